@@ -1,0 +1,196 @@
+// Memory initialization after reset and March C- self-test of the ten SRAMs.
+module ipc_mbist
+  import ipc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  // TEST ACCESS PORT
+  input  logic                 bist_request,        // tck domain
+  output logic                 bist_done,
+  output logic                 bist_pass,
+  output logic                 bist_refused,
+  output logic                 bist_running,
+  output logic [9:0]           bist_fail,
+
+  // CORE
+  input  logic                 drained,
+  output logic                 init_done,
+
+  // SRAM TEST PORTS
+  output logic                 bist_mode,
+  output logic [9:0]           bist_ce,
+  output logic                 bist_we,
+  output logic [7:0]           bist_addr,
+  output logic [9:0]           bist_wdata,          // one bit per SRAM, repeated across its word
+  input  logic [9:0][63:0]     bist_rdata           // 32-bit SRAMs in the low half
+);
+
+  // SRAM ORDER
+  // Bit i stands for, in order: u_asn_data0..3, u_asn_tag, u_es0, u_es1, u_qd0, u_qd1, u_vpb.
+  localparam logic [9:0] WIDE_SRAMS = 10'b01_1001_1111;     // 64-bit words
+  localparam logic [9:0] SHORT_SRAMS = 10'b01_1000_0000;    // 128 words
+  localparam logic [9:0] SWEPT_SRAMS = 10'b10_1111_0000;    // written after reset
+  localparam logic [9:0] OFF_SRAMS = 10'b00_0110_0000;      // swept with ones (every source off)
+
+  // March C- elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 down(r0).
+  localparam logic [2:0] ELEMENT_LAST_OP = 3'd5;
+  localparam logic [2:0] ELEMENT_COMPARE = 3'd6;
+  localparam logic [2:0] ELEMENT_REPORT = 3'd7;
+
+  logic       root_clk;
+  logic       request_sync;
+  logic       request_taken;
+  logic       testing;
+  logic [2:0] element;
+  logic       read_phase;
+  logic [7:0] counter;
+  logic       compare_expected;
+  logic [9:0] compare_enable;
+
+  logic       request_new;
+  logic       start;
+  logic       issuing;
+  logic       descending;
+  logic       last_op;
+  logic       last_address;
+  logic [2:0] element_next;
+  logic       write_value;
+  logic [9:0] mismatch;
+  logic [9:0] fail_next;
+
+  // REQUEST SYNCHRONIZER
+  ipc_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk      (clk),
+    .async_in (bist_request),
+    .sync_out (request_sync)
+  );
+
+  // ROOT GATE
+  ipc_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (!init_done || testing || (request_sync != request_taken) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (root_clk)
+  );
+
+  // SEQUENCE
+  assign request_new = request_sync && !request_taken && init_done && !testing;
+  assign start = request_new && drained;
+  assign issuing = rst_n && (!init_done || (testing && element <= ELEMENT_LAST_OP));
+  assign descending = element >= 3'd3;
+  assign last_op = !read_phase || element == ELEMENT_LAST_OP;
+  assign last_address = counter == 8'hFF;
+  assign element_next = (last_op && last_address) ? element + 3'd1 : element;
+  assign write_value = element == 3'd1 || element == 3'd3;
+
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      init_done <= 1'b0;
+      bist_mode <= 1'b1;
+      testing <= 1'b0;
+      element <= 3'd0;
+      read_phase <= 1'b0;
+      counter <= 8'd0;
+    end else if (!init_done) begin
+      counter <= counter + 8'd1;
+      if (last_address) begin
+        init_done <= 1'b1;
+        bist_mode <= 1'b0;
+      end
+    end else if (start) begin
+      bist_mode <= 1'b1;
+      testing <= 1'b1;
+      element <= 3'd0;
+      read_phase <= 1'b0;
+      counter <= 8'd0;
+    end else if (testing && element <= ELEMENT_LAST_OP) begin
+      if (last_op) begin
+        counter <= counter + 8'd1;
+      end
+      element <= element_next;
+      read_phase <= last_op && element_next != 3'd0 && element_next <= ELEMENT_LAST_OP;
+    end else if (testing && element == ELEMENT_COMPARE) begin
+      element <= ELEMENT_REPORT;
+    end else if (testing) begin
+      bist_mode <= 1'b0;
+      testing <= 1'b0;
+    end
+  end
+
+  // SRAM PORTS
+  assign bist_we = !read_phase;
+  assign bist_addr = descending ? ~counter : counter;
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      bist_ce[i] = issuing && (init_done || SWEPT_SRAMS[i]) && (!SHORT_SRAMS[i] || !bist_addr[7]);
+      bist_wdata[i] = init_done ? write_value : OFF_SRAMS[i];
+    end
+  end
+
+  // COMPARE
+  // Read data is valid in the cycle after the read, so the expected value and the enables trail by one cycle.
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      compare_enable <= '0;
+    end else begin
+      compare_enable <= (init_done && read_phase) ? bist_ce : 10'd0;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    compare_expected <= element == 3'd2 || element == 3'd4;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      if (WIDE_SRAMS[i]) begin
+        mismatch[i] = |(bist_rdata[i] ^ {64{compare_expected}});
+      end else begin
+        mismatch[i] = |(bist_rdata[i][31:0] ^ {32{compare_expected}});
+      end
+    end
+  end
+
+  assign fail_next = bist_fail | (compare_enable & mismatch);
+
+  // STATUS
+  // Pass and the fail flags settle one cycle before done rises, so a TAP capture that sees done also sees them.
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+      bist_done <= 1'b0;
+      bist_pass <= 1'b0;
+      bist_refused <= 1'b0;
+      bist_fail <= '0;
+    end else begin
+      if (request_new) begin
+        request_taken <= 1'b1;
+      end else if (!request_sync) begin
+        request_taken <= 1'b0;
+      end
+
+      if (request_new) begin
+        bist_done <= 1'b0;
+        bist_pass <= 1'b0;
+        bist_refused <= !drained;
+        bist_fail <= '0;
+      end else if (testing) begin
+        bist_fail <= fail_next;
+        if (element == ELEMENT_COMPARE) begin
+          bist_pass <= fail_next == 10'd0;
+        end
+        if (element == ELEMENT_REPORT) begin
+          bist_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bist_running = testing;
+
+endmodule
