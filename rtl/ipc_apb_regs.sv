@@ -357,7 +357,11 @@ module ipc_apb_regs
       REG_SRC_STATE, REG_SRC_QUERY, REG_ASN_INVAL, REG_DESC_SYNC, REG_ES_FILL: read_value = 32'd0;
       default: begin
         listed = is_counter;
-        read_value = is_counter ? counter[counter_index] : 32'd0;
+        for (int c = 0; c < COUNTERS; c++) begin
+          if (is_counter && counter_index == 3'(c)) begin
+            read_value = counter[c];
+          end
+        end
       end
     endcase
   end

@@ -35,19 +35,21 @@ module ipc_mbist
   localparam logic [9:0] OFF_SRAMS = 10'b00_0110_0000;      // swept with ones (every source off)
 
   // March C- elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1), 4 down(r1,w0), 5 down(r0).
-  localparam logic [2:0] ELEMENT_LAST_OP = 3'd5;
-  localparam logic [2:0] ELEMENT_COMPARE = 3'd6;
-  localparam logic [2:0] ELEMENT_REPORT = 3'd7;
+  // Three more steps follow the last read: compare (6), record (7) and report.
+  localparam logic [3:0] ELEMENT_LAST_OP = 4'd5;
+  localparam logic [3:0] ELEMENT_RECORD = 4'd7;
+  localparam logic [3:0] ELEMENT_REPORT = 4'd8;
 
   logic       root_clk;
   logic       request_sync;
   logic       request_taken;
   logic       testing;
-  logic [2:0] element;
+  logic [3:0] element;
   logic       read_phase;
   logic [7:0] counter;
   logic       compare_expected;
   logic [9:0] compare_enable;
+  logic [9:0] mismatch_q;
 
   logic       request_new;
   logic       start;
@@ -55,7 +57,7 @@ module ipc_mbist
   logic       descending;
   logic       last_op;
   logic       last_address;
-  logic [2:0] element_next;
+  logic [3:0] element_next;
   logic       write_value;
   logic [9:0] mismatch;
   logic [9:0] fail_next;
@@ -81,18 +83,18 @@ module ipc_mbist
   assign request_new = request_sync && !request_taken && init_done && !testing;
   assign start = request_new && drained;
   assign issuing = rst_n && (!init_done || (testing && element <= ELEMENT_LAST_OP));
-  assign descending = element >= 3'd3;
+  assign descending = element >= 4'd3;
   assign last_op = !read_phase || element == ELEMENT_LAST_OP;
   assign last_address = counter == 8'hFF;
-  assign element_next = (last_op && last_address) ? element + 3'd1 : element;
-  assign write_value = element == 3'd1 || element == 3'd3;
+  assign element_next = (last_op && last_address) ? element + 4'd1 : element;
+  assign write_value = element == 4'd1 || element == 4'd3;
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       init_done <= 1'b0;
       bist_mode <= 1'b1;
       testing <= 1'b0;
-      element <= 3'd0;
+      element <= 4'd0;
       read_phase <= 1'b0;
       counter <= 8'd0;
     end else if (!init_done) begin
@@ -104,7 +106,7 @@ module ipc_mbist
     end else if (start) begin
       bist_mode <= 1'b1;
       testing <= 1'b1;
-      element <= 3'd0;
+      element <= 4'd0;
       read_phase <= 1'b0;
       counter <= 8'd0;
     end else if (testing && element <= ELEMENT_LAST_OP) begin
@@ -112,9 +114,9 @@ module ipc_mbist
         counter <= counter + 8'd1;
       end
       element <= element_next;
-      read_phase <= last_op && element_next != 3'd0 && element_next <= ELEMENT_LAST_OP;
-    end else if (testing && element == ELEMENT_COMPARE) begin
-      element <= ELEMENT_REPORT;
+      read_phase <= last_op && element_next != 4'd0 && element_next <= ELEMENT_LAST_OP;
+    end else if (testing && element != ELEMENT_REPORT) begin
+      element <= element + 4'd1;
     end else if (testing) begin
       bist_mode <= 1'b0;
       testing <= 1'b0;
@@ -134,16 +136,19 @@ module ipc_mbist
 
   // COMPARE
   // Read data is valid in the cycle after the read, so the expected value and the enables trail by one cycle.
+  // The mismatch is registered before it reaches the fail flags, because the read data crosses the macro row.
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       compare_enable <= '0;
+      mismatch_q <= '0;
     end else begin
       compare_enable <= (init_done && read_phase) ? bist_ce : 10'd0;
+      mismatch_q <= compare_enable & mismatch;
     end
   end
 
   always_ff @(posedge root_clk) begin
-    compare_expected <= element == 3'd2 || element == 3'd4;
+    compare_expected <= element == 4'd2 || element == 4'd4;
   end
 
   always_comb begin
@@ -156,7 +161,7 @@ module ipc_mbist
     end
   end
 
-  assign fail_next = bist_fail | (compare_enable & mismatch);
+  assign fail_next = bist_fail | mismatch_q;
 
   // STATUS
   // Pass and the fail flags settle one cycle before done rises, so a TAP capture that sees done also sees them.
@@ -181,7 +186,7 @@ module ipc_mbist
         bist_fail <= '0;
       end else if (testing) begin
         bist_fail <= fail_next;
-        if (element == ELEMENT_COMPARE) begin
+        if (element == ELEMENT_RECORD) begin
           bist_pass <= fail_next == 10'd0;
         end
         if (element == ELEMENT_REPORT) begin
