@@ -244,7 +244,6 @@ module ipc_apb_regs
   logic [31:0] read_value;
   logic        base_write;
   logic [1:0]  command_op;
-  logic [17:0] command_data;
   logic [1:0]  increment [COUNTERS];
   logic        counter_clear [COUNTERS];
 
@@ -397,25 +396,14 @@ module ipc_apb_regs
   end
 
   // COMMANDS
-  // Every intake command carries the source in [12:0] and a state in [17:16].
+  // The write data goes to the intake as it is, in the register's own layout, and the intake takes the fields
+  // of each command from it.
   always_comb begin
-    command_op = ICMD_SRC_STATE;
-    command_data = {access_wdata[17:16], 3'd0, access_wdata[12:0]};
-    unique case (access_addr)
-      REG_SRC_QUERY: begin
-        command_op = ICMD_SRC_QUERY;
-        command_data = {5'd0, access_wdata[12:0]};
-      end
-      REG_ASN_INVAL: begin
-        command_op = ICMD_ASN_INVAL;
-        command_data = {5'd0, access_wdata[12:0]};
-      end
-      REG_ES_FILL: begin
-        command_op = ICMD_ES_FILL;
-        command_data = {access_wdata[1:0], 16'd0};
-      end
-      default: begin
-      end
+    case (access_addr)
+      REG_SRC_QUERY: command_op = ICMD_SRC_QUERY;
+      REG_ASN_INVAL: command_op = ICMD_ASN_INVAL;
+      REG_ES_FILL:   command_op = ICMD_ES_FILL;
+      default:       command_op = ICMD_SRC_STATE;
     endcase
   end
 
@@ -428,7 +416,7 @@ module ipc_apb_regs
 
   always_ff @(posedge command_gclk) begin
     icmd_op <= command_op;
-    icmd_data <= command_data;
+    icmd_data <= access_wdata[17:0];
     dsync_queue <= access_wdata[QUEUE_BITS-1:0];
   end
 
