@@ -1,0 +1,636 @@
+// Queue writer: descriptor cache, queue-entry writes and the completion buffer.
+module ipc_queue_writer
+  import ipc_pkg::*;
+(
+  // CLOCK, RESET AND MODE
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   init_done,
+  input  logic                   bist_mode,
+  output logic                   sram_clk,          // root-gated clock for the descriptor SRAMs
+  output logic                   qw_busy,
+
+  // EVENTS FROM THE INTAKE
+  input  logic                   evt_valid,
+  output logic                   evt_ready,
+  input  logic [QUEUE_BITS-1:0]  evt_queue,
+  input  logic [31:0]            evt_data,
+  input  logic [SOURCE_BITS-1:0] evt_source,
+
+  // DESCRIPTOR SYNC
+  input  logic                   dsync_valid,
+  output logic                   dsync_ready,
+  input  logic [QUEUE_BITS-1:0]  dsync_queue,
+  output logic                   dsync_done,
+  input  logic [ADDR_BITS-1:4]   desc_base,
+
+  // MEMORY PORT REQUESTS
+  output logic                   qwr_req_valid,
+  input  logic                   qwr_req_ready,
+  output logic [ADDR_BITS-1:0]   qwr_req_addr,
+  output logic [63:0]            qwr_req_data,
+  output logic [4:0]             qwr_req_index,
+  output logic                   dsc_rd_valid,
+  input  logic                   dsc_rd_ready,
+  output logic [ADDR_BITS-1:0]   dsc_rd_addr,
+  output logic                   dsc_rd_word,
+  output logic                   dsc_wb_valid,
+  input  logic                   dsc_wb_ready,
+  output logic [ADDR_BITS-1:0]   dsc_wb_addr,
+  output logic [63:0]            dsc_wb_data,
+
+  // MEMORY PORT RESPONSES
+  input  logic                   rsp_wake,          // a response is in the port's capture register
+  input  logic                   qwr_ack_valid,
+  input  logic [4:0]             qwr_ack_index,
+  input  logic                   qwr_ack_error,
+  input  logic                   dsc_rsp_valid,
+  input  logic                   dsc_rsp_word,
+  input  logic                   dsc_rsp_error,
+  input  logic [63:0]            dsc_rsp_data,
+  input  logic                   dsc_wb_ack_valid,
+  input  logic                   dsc_wb_ack_error,
+
+  // PRESENTATION
+  output logic                   pres_valid,
+  input  logic                   pres_ready,
+  output logic [1:0]             pres_level,
+  output logic [VP_BITS-1:0]     pres_target,
+  output logic [PRIO_BITS-1:0]   pres_prio,
+  output logic [THREAD_BITS-1:0] pres_esc_thread,
+  output logic [PRIO_BITS-1:0]   pres_esc_prio,
+  output logic                   pres_esc_enable,
+
+  // DESCRIPTOR SRAMS
+  output logic [1:0]             qd_ce,
+  output logic [1:0]             qd_we,
+  output logic [6:0]             qd_addr,
+  output logic [1:0][63:0]       qd_wdata,
+  input  logic [1:0][63:0]       qd_rdata,
+
+  // COUNTER PULSES
+  output logic                   cnt_drop_qw,
+  output logic                   cnt_memerr_qw
+);
+
+  localparam int ENTRIES = COMPLETION_ENTRIES;
+  localparam int PRES_BITS = 25;
+
+  // Word 0 keeps the line's tag, valid and dirty bits in its reserved field;
+  // they are cleared before the word goes back to memory.
+  localparam int W0_TAG = 48;
+  localparam int W0_VALID = 53;
+  localparam int W0_DIRTY = 54;
+
+  // Miss and sync sequence
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_READ,                                     // wait for the write-back ack, then read both words
+    SEQ_FILL,                                     // wait for both read responses
+    SEQ_INSTALL,
+    SEQ_REPLAY,
+    SEQ_SYNC                                      // wait for the sync write-back ack
+  } seq_t;
+
+  seq_t                   seq;
+  logic                   s_valid;
+  logic                   write_valid;
+  logic                   rd_valid;
+  logic                   wb_valid;
+  logic                   wb_pending;             // write-back issued and not yet acknowledged
+  logic [ENTRIES-1:0]     entry_valid;
+  logic [4:0]             fifo_count;
+  logic                   ack_error_q;
+  logic                   active_q;
+  logic                   busy_q;
+
+  // ROOT CLOCK GATE
+  logic gclk;
+  logic root_enable;
+
+  assign root_enable = active_q | evt_valid | dsync_valid | rsp_wake | dsc_rsp_valid | dsc_wb_ack_valid
+                     | bist_mode | ~init_done | ~rst_n;
+
+  ipc_clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      (root_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  assign sram_clk = gclk;
+
+  // ISSUE
+  logic                   entry_free;
+  logic                   write_room;
+  logic                   issue_slot;
+  logic                   replay_go;
+  logic                   sync_go;
+  logic                   evt_go;
+  logic                   s_load;
+  logic [QUEUE_BITS-1:0]  m_queue;
+  logic [31:0]            m_data;
+  logic [SOURCE_BITS-1:0] m_source;
+  logic [QUEUE_BITS-1:0]  issue_queue;
+
+  // Each read is followed by its write-back slot, so a read is issued only
+  // when the previous descriptor is not in flight.
+  assign entry_free = ~&entry_valid;
+  assign write_room = entry_free & (~write_valid | qwr_req_ready);
+  assign issue_slot = ~s_valid;
+  assign replay_go = issue_slot & (seq == SEQ_REPLAY) & write_room;
+  assign sync_go = issue_slot & (seq == SEQ_IDLE) & dsync_valid;
+  assign evt_go = issue_slot & (seq == SEQ_IDLE) & ~dsync_valid & evt_valid & write_room;
+  assign s_load = replay_go | sync_go | evt_go;
+  assign evt_ready = evt_go;
+  assign dsync_ready = sync_go;
+
+  always_comb begin
+    issue_queue = evt_queue;
+    if (replay_go) begin
+      issue_queue = m_queue;
+    end else if (sync_go) begin
+      issue_queue = dsync_queue;
+    end
+  end
+
+  // DESCRIPTOR STAGE
+  logic                   s_clk;
+  logic                   s_sync;
+  logic [QUEUE_BITS-1:0]  s_queue;
+  logic [31:0]            s_data;
+  logic [SOURCE_BITS-1:0] s_source;
+
+  ipc_clock_gate u_stage_gate (
+    .clk         (gclk),
+    .enable      (s_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (s_clk)
+  );
+
+  always_ff @(posedge s_clk) begin
+    s_sync <= sync_go;
+    s_queue <= issue_queue;
+    if (replay_go) begin
+      s_data <= m_data;
+      s_source <= m_source;
+    end else begin
+      s_data <= evt_data;
+      s_source <= evt_source;
+    end
+  end
+
+  // Descriptor fields
+  logic [63:0]            word0;
+  logic [63:0]            word1;
+  logic                   line_valid;
+  logic                   line_dirty;
+  logic [4:0]             line_tag;
+  logic                   line_hit;
+  logic                   queue_enable;
+  logic [3:0]             queue_size;
+  logic [14:0]            write_index;
+  logic                   write_gen;
+  logic [14:0]            size_mask;
+  logic                   index_wrap;
+  logic [14:0]            next_index;
+  logic [63:0]            advanced_word;
+  logic [63:0]            cleared_word;
+
+  assign word0 = qd_rdata[0];
+  assign word1 = qd_rdata[1];
+  assign line_valid = word0[W0_VALID];
+  assign line_dirty = word0[W0_DIRTY];
+  assign line_tag = word0[W0_TAG +: 5];
+  assign line_hit = line_valid & (line_tag == s_queue[11:7]);
+  assign queue_enable = word0[63];
+  assign queue_size = word0[31:28];
+  assign write_index = word0[46:32];
+  assign write_gen = word0[47];
+
+  // Index advance
+  assign size_mask = ~(15'h7FFF << queue_size);
+  assign index_wrap = &(write_index | ~size_mask);
+  assign next_index = index_wrap ? 15'd0 : write_index + 15'd1;
+  assign advanced_word = {word0[63], 8'd0, 1'b1, 1'b1, line_tag, write_gen ^ index_wrap, next_index, word0[31:0]};
+  assign cleared_word = {word0[63], 15'd0, word0[47:0]};
+
+  // Stage outcome
+  logic s_event;
+  logic write_hit;
+  logic queue_off;
+  logic desc_miss;
+  logic victim_dirty;
+  logic sync_hit;
+  logic sync_dirty;
+
+  assign s_event = s_valid & ~s_sync;
+  assign write_hit = s_event & line_hit & queue_enable;
+  assign queue_off = s_event & line_hit & ~queue_enable;
+  assign desc_miss = s_event & ~line_hit;
+  assign victim_dirty = desc_miss & line_valid & line_dirty;
+  assign sync_hit = s_valid & s_sync & line_hit;
+  assign sync_dirty = sync_hit & line_dirty;
+
+  // MISSED EVENT
+  logic m_clk;
+
+  ipc_clock_gate u_miss_gate (
+    .clk         (gclk),
+    .enable      (desc_miss | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (m_clk)
+  );
+
+  always_ff @(posedge m_clk) begin
+    m_queue <= s_queue;
+    m_data <= s_data;
+    m_source <= s_source;
+  end
+
+  // WRITE-BACK REQUEST
+  logic                  wb_load;
+  logic                  wb_clk;
+  logic [QUEUE_BITS-1:0] wb_queue;
+  logic [63:0]           wb_data;
+  logic [ADDR_BITS-1:4]  wb_line;
+
+  assign wb_load = victim_dirty | sync_dirty;
+
+  ipc_clock_gate u_writeback_gate (
+    .clk         (gclk),
+    .enable      (wb_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_queue <= {line_tag, s_queue[6:0]};
+    wb_data <= cleared_word;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      wb_pending <= 1'b0;
+    end else begin
+      wb_valid <= wb_load | (wb_valid & ~dsc_wb_ready);
+      wb_pending <= wb_load | (wb_pending & ~dsc_wb_ack_valid);
+    end
+  end
+
+  assign wb_line = desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, wb_queue};
+  assign dsc_wb_valid = wb_valid;
+  assign dsc_wb_addr = {wb_line, 4'b0000};
+  assign dsc_wb_data = wb_data;
+
+  // DESCRIPTOR READ REQUESTS
+  logic                 rd_word;
+  logic                 rd_start;
+  logic                 rd_last;
+  logic [ADDR_BITS-1:4] rd_line;
+
+  // A refill read never overtakes the write-back of that line, because memory
+  // may reorder them and the read would return the old index.
+  assign rd_start = (seq == SEQ_READ) & ~wb_pending & ~rd_valid;
+  assign rd_last = rd_valid & dsc_rd_ready & rd_word;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      rd_valid <= 1'b0;
+      rd_word <= 1'b0;
+    end else if (rd_start) begin
+      rd_valid <= 1'b1;
+      rd_word <= 1'b0;
+    end else if (rd_valid & dsc_rd_ready) begin
+      rd_valid <= ~rd_word;
+      rd_word <= 1'b1;
+    end
+  end
+
+  assign rd_line = desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, m_queue};
+  assign dsc_rd_valid = rd_valid;
+  assign dsc_rd_word = rd_word;
+  assign dsc_rd_addr = {rd_line, rd_word, 3'b000};
+
+  // FILL RESPONSES
+  logic        fill_clk;
+  logic        fill_load0;
+  logic [63:0] fill_word0;
+  logic        got_word0;
+  logic        got_word1;
+  logic        fill_error;
+  logic        fill_write1;
+  logic        install;
+  logic [63:0] install_word;
+  logic        unused_fill;
+
+  assign fill_load0 = dsc_rsp_valid & ~dsc_rsp_word;
+  assign fill_write1 = dsc_rsp_valid & dsc_rsp_word;
+
+  ipc_clock_gate u_fill_gate (
+    .clk         (gclk),
+    .enable      (fill_load0 | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_word0 <= dsc_rsp_data;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      got_word0 <= 1'b0;
+      got_word1 <= 1'b0;
+      fill_error <= 1'b0;
+    end else if (desc_miss) begin
+      got_word0 <= 1'b0;
+      got_word1 <= 1'b0;
+      fill_error <= 1'b0;
+    end else if (dsc_rsp_valid) begin
+      got_word0 <= got_word0 | ~dsc_rsp_word;
+      got_word1 <= got_word1 | dsc_rsp_word;
+      fill_error <= fill_error | dsc_rsp_error;
+    end
+  end
+
+  // A failed fill still writes word 0, with the valid bit clear, so that the
+  // victim's word 0 no longer pairs with the new word 1.
+  assign install = (seq == SEQ_INSTALL);
+  assign unused_fill = ^fill_word0[62:48];
+  assign install_word = {fill_word0[63], 8'd0, 1'b0, ~fill_error, m_queue[11:7], fill_word0[47:0]};
+
+  // SEQUENCE
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      seq <= SEQ_IDLE;
+    end else begin
+      case (seq)
+        SEQ_IDLE: begin
+          if (desc_miss) begin
+            seq <= SEQ_READ;
+          end else if (sync_dirty) begin
+            seq <= SEQ_SYNC;
+          end
+        end
+        SEQ_READ: begin
+          if (rd_last) begin
+            seq <= SEQ_FILL;
+          end
+        end
+        SEQ_FILL: begin
+          if (got_word0 & got_word1) begin
+            seq <= SEQ_INSTALL;
+          end
+        end
+        SEQ_INSTALL: begin
+          seq <= fill_error ? SEQ_IDLE : SEQ_REPLAY;
+        end
+        SEQ_REPLAY: begin
+          if (replay_go) begin
+            seq <= SEQ_IDLE;
+          end
+        end
+        SEQ_SYNC: begin
+          if (dsc_wb_ack_valid) begin
+            seq <= SEQ_IDLE;
+          end
+        end
+        default: begin
+          seq <= SEQ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // DESCRIPTOR SRAM PORT
+  assign qd_ce[0] = s_load | write_hit | sync_hit | install;
+  assign qd_ce[1] = (s_load & ~sync_go) | fill_write1;
+  assign qd_we[0] = write_hit | sync_hit | install;
+  assign qd_we[1] = fill_write1;
+  assign qd_addr = s_load ? issue_queue[6:0] : (s_valid ? s_queue[6:0] : m_queue[6:0]);
+  assign qd_wdata[0] = install ? install_word : (write_hit ? advanced_word : cleared_word);
+  assign qd_wdata[1] = dsc_rsp_data;
+
+  // QUEUE WRITE REQUEST
+  logic       write_clk;
+  logic [4:0] alloc_index;
+
+  always_comb begin
+    alloc_index = 5'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!entry_valid[i]) begin
+        alloc_index = 5'(i);
+      end
+    end
+  end
+
+  ipc_clock_gate u_write_gate (
+    .clk         (gclk),
+    .enable      (write_hit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // The entry address ORs the index into the base, which is aligned to the
+  // queue size.
+  always_ff @(posedge write_clk) begin
+    qwr_req_addr <= {word0[27:0], 12'd0} | {22'd0, write_index, 3'b000};
+    qwr_req_data <= {write_gen, 18'd0, s_source, s_data};
+    qwr_req_index <= alloc_index;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      s_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      s_valid <= s_load;
+      write_valid <= write_hit | (write_valid & ~qwr_req_ready);
+    end
+  end
+
+  assign qwr_req_valid = write_valid;
+
+  // COMPLETION BUFFER
+  logic [PRES_BITS-1:0] entry_info [ENTRIES];
+  logic [PRES_BITS-1:0] word1_info;
+  logic                 unused_word1;
+
+  assign word1_info = {word1[27], word1[26:24], word1[22:16], word1[14:12], word1[10:9], word1[8:0]};
+  assign unused_word1 = ^{word1[63:28], word1[23], word1[15], word1[11]};
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                 entry_clk;
+    logic [PRES_BITS-1:0] info;
+
+    ipc_clock_gate u_entry_gate (
+      .clk         (gclk),
+      .enable      ((write_hit & (alloc_index == 5'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      info <= word1_info;
+    end
+
+    assign entry_info[i] = info;
+  end
+
+  // ACKNOWLEDGE ORDER
+  // An acknowledge goes straight into the presentation register when nothing
+  // older waits; otherwise its index queues here in arrival order.
+  logic                 ack_ok;
+  logic                 ack_error;
+  logic                 fifo_empty;
+  logic                 pres_free;
+  logic                 ack_direct;
+  logic                 fifo_push;
+  logic                 fifo_pop;
+  logic                 pres_load;
+  logic [4:0]           fifo_head;
+  logic [4:0]           fifo_tail;
+  logic [4:0]           fifo_index [ENTRIES];
+  logic                 fifo_clk;
+  logic [4:0]           pres_index;
+  logic [PRES_BITS-1:0] pres_info;
+
+  assign ack_ok = qwr_ack_valid & ~qwr_ack_error;
+  assign ack_error = qwr_ack_valid & qwr_ack_error;
+  assign fifo_empty = (fifo_count == 5'd0);
+  assign pres_free = ~pres_valid | pres_ready;
+  assign ack_direct = ack_ok & fifo_empty & pres_free;
+  assign fifo_push = ack_ok & ~ack_direct;
+  assign fifo_pop = ~fifo_empty & pres_free;
+  assign pres_load = ack_direct | fifo_pop;
+  assign pres_index = fifo_empty ? qwr_ack_index : fifo_index[fifo_head];
+
+  ipc_clock_gate u_order_gate (
+    .clk         (gclk),
+    .enable      (fifo_push | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    if (fifo_push) begin
+      fifo_index[fifo_tail] <= qwr_ack_index;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      fifo_head <= 5'd0;
+      fifo_tail <= 5'd0;
+      fifo_count <= 5'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_tail <= (fifo_tail == 5'(ENTRIES - 1)) ? 5'd0 : fifo_tail + 5'd1;
+      end
+      if (fifo_pop) begin
+        fifo_head <= (fifo_head == 5'(ENTRIES - 1)) ? 5'd0 : fifo_head + 5'd1;
+      end
+      fifo_count <= fifo_count + 5'(fifo_push) - 5'(fifo_pop);
+    end
+  end
+
+  // Entry valid bits
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (write_hit && alloc_index == 5'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if ((pres_load && pres_index == 5'(i)) || (ack_error && qwr_ack_index == 5'(i))) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // PRESENTATION REGISTER
+  logic pres_clk;
+
+  ipc_clock_gate u_present_gate (
+    .clk         (gclk),
+    .enable      (pres_load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pres_clk)
+  );
+
+  always_ff @(posedge pres_clk) begin
+    pres_info <= entry_info[pres_index];
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      pres_valid <= 1'b0;
+    end else begin
+      pres_valid <= pres_load | (pres_valid & ~pres_ready);
+    end
+  end
+
+  assign {pres_esc_enable, pres_esc_prio, pres_esc_thread, pres_prio, pres_level, pres_target} = pres_info;
+
+  // SYNC COMPLETION AND COUNTERS
+  // Error pulses are lined up one cycle behind the port's registered responses,
+  // so that two of them never fall in the same cycle.
+  logic done_q;
+  logic drop_q;
+  logic memerr_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      done_q <= 1'b0;
+      drop_q <= 1'b0;
+      memerr_q <= 1'b0;
+      ack_error_q <= 1'b0;
+    end else begin
+      done_q <= (s_valid & s_sync & ~sync_dirty) | ((seq == SEQ_SYNC) & dsc_wb_ack_valid);
+      drop_q <= queue_off;
+      ack_error_q <= ack_error;
+      memerr_q <= ack_error_q | (dsc_rsp_valid & dsc_rsp_error) | (dsc_wb_ack_valid & dsc_wb_ack_error);
+    end
+  end
+
+  assign dsync_done = done_q;
+  assign cnt_drop_qw = drop_q;
+  assign cnt_memerr_qw = memerr_q;
+
+  // ACTIVITY AND BUSY
+  // Outstanding writes and fills keep no clock running; their responses wake
+  // the unit through the port's registered valid bits.
+  logic active_next;
+  logic seq_active;
+
+  assign seq_active = ((seq == SEQ_READ) & ~wb_pending) | install | (seq == SEQ_REPLAY);
+  assign active_next = evt_valid | dsync_valid | rsp_wake | dsc_rsp_valid | dsc_wb_ack_valid | s_valid
+                     | write_valid | rd_valid | wb_valid | seq_active | pres_valid | ~fifo_empty | ack_error_q;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      active_q <= 1'b0;
+      busy_q <= 1'b0;
+    end else begin
+      active_q <= active_next;
+      busy_q <= active_next | wb_pending | (seq != SEQ_IDLE) | (|entry_valid);
+    end
+  end
+
+  assign qw_busy = busy_q;
+
+  // INVARIANTS
+  always_ff @(posedge gclk) begin
+    if (rst_n) begin
+      assert (!(write_hit && &entry_valid));
+      assert (!(s_load && s_valid));
+      assert (!(fifo_push && fifo_count == 5'(ENTRIES)));
+      assert (!(fill_write1 && s_valid));
+    end
+  end
+
+endmodule
