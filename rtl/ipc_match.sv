@@ -265,6 +265,10 @@ module ipc_match
     end
   end
 
+  // INVARIANTS
+  paced_accept: assert property (@(posedge clk) disable iff (!rst_n) accept |-> !broadcast_valid);
+  single_backlog_access: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({miss, write_valid, pp_state == PP_READ || pp_state == PP_WRITE}));
+
   // COUNTERS
   always_ff @(posedge match_clk) begin
     if (!rst_n) begin

@@ -159,8 +159,10 @@ module ipc_tm_port
   assign cmd_ring = head.ring;
   assign cmd_prio = head.prio;
   assign cmd_vp = head.vp;
-  assign cmd_ack = simple & (head.op == TM_ACK);
-  assign cmd_set = simple & (head.op == TM_SET_PRIO);
+  // An acknowledge or set priority is never in the push and pull sequence, so these two
+  // strobes leave out its flags and the error terms, which only select no ring.
+  assign cmd_ack = head_valid & response_free & (head.op == TM_ACK);
+  assign cmd_set = head_valid & response_free & (head.op == TM_SET_PRIO);
   assign cmd_push = commit & (head.op == TM_PUSH);
   assign cmd_pull = commit & (head.op == TM_PULL);
 
@@ -292,6 +294,10 @@ module ipc_tm_port
   always_ff @(posedge back_clk) begin
     back_data <= response;
   end
+
+  // INVARIANTS
+  sequence_owns_head: assert property (@(posedge clk) disable iff (!rst_n) (pp_check | pp_hold) |-> (head_valid & dispatch_op));
+  single_sequence_state: assert property (@(posedge clk) disable iff (!rst_n) !(pp_check & pp_hold));
 
   // BUSY
   always_ff @(posedge clk) begin
