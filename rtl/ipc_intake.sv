@@ -91,6 +91,7 @@ module ipc_intake
   logic                   f_request;             // miss waiting for the memory port to take the read
   logic                   f_wait;                // fill read outstanding
   logic                   f_replay;              // entry installed, lookup not yet replayed
+  logic [SOURCE_BITS-1:0] f_source;
   logic                   fill_active;
   logic                   active_q;
   logic                   busy_q;
@@ -418,13 +419,12 @@ module ipc_intake
   logic                   asn_invalid;
   logic                   asn_error;
   logic                   f_clk;
-  logic [SOURCE_BITS-1:0] f_source;
   logic [63:0]            f_tags;
   logic [3:0]             way_free;
   logic [1:0]             install_way;
   logic [1:0]             rr_way;
   logic [63:0]            install_word;
-  logic [ADDR_BITS-1:3]   fill_word;
+  logic [ADDR_BITS-1:3]   fill_word;            // assignment address, bits 39:3
 
   assign miss = t_valid & ~t_inval & ~t_hit;
   assign fill_finish = f_wait & fill_rsp_valid;
@@ -438,9 +438,12 @@ module ipc_intake
     .gated_clk   (f_clk)
   );
 
+  // The address sum is registered here so that the memory port's request
+  // mux starts from a flop.
   always_ff @(posedge f_clk) begin
     f_source <= t_source;
     f_tags <= tag_rdata;
+    fill_word <= asn_base + {{(ADDR_BITS-3-SOURCE_BITS){1'b0}}, t_source};
   end
 
   always_ff @(posedge gclk) begin
@@ -455,7 +458,6 @@ module ipc_intake
     end
   end
 
-  assign fill_word = asn_base + {{(ADDR_BITS-3-SOURCE_BITS){1'b0}}, f_source};
   assign fill_req_valid = f_request;
   assign fill_req_addr = {fill_word, 3'b000};
 

@@ -234,7 +234,8 @@ module ipc_queue_writer
   assign sync_dirty = sync_hit & line_dirty;
 
   // MISSED EVENT
-  logic m_clk;
+  logic                 m_clk;
+  logic [ADDR_BITS-1:4] m_line;                  // descriptor address of the missed queue
 
   ipc_clock_gate u_miss_gate (
     .clk         (gclk),
@@ -247,12 +248,12 @@ module ipc_queue_writer
     m_queue <= s_queue;
     m_data <= s_data;
     m_source <= s_source;
+    m_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, s_queue};
   end
 
   // WRITE-BACK REQUEST
   logic                  wb_load;
   logic                  wb_clk;
-  logic [QUEUE_BITS-1:0] wb_queue;
   logic [63:0]           wb_data;
   logic [ADDR_BITS-1:4]  wb_line;
 
@@ -266,7 +267,7 @@ module ipc_queue_writer
   );
 
   always_ff @(posedge wb_clk) begin
-    wb_queue <= {line_tag, s_queue[6:0]};
+    wb_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, line_tag, s_queue[6:0]};
     wb_data <= cleared_word;
   end
 
@@ -280,7 +281,6 @@ module ipc_queue_writer
     end
   end
 
-  assign wb_line = desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, wb_queue};
   assign dsc_wb_valid = wb_valid;
   assign dsc_wb_addr = {wb_line, 4'b0000};
   assign dsc_wb_data = wb_data;
@@ -289,7 +289,6 @@ module ipc_queue_writer
   logic                 rd_word;
   logic                 rd_start;
   logic                 rd_last;
-  logic [ADDR_BITS-1:4] rd_line;
 
   // A refill read never overtakes the write-back of that line, because memory
   // may reorder them and the read would return the old index.
@@ -309,10 +308,9 @@ module ipc_queue_writer
     end
   end
 
-  assign rd_line = desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, m_queue};
   assign dsc_rd_valid = rd_valid;
   assign dsc_rd_word = rd_word;
-  assign dsc_rd_addr = {rd_line, rd_word, 3'b000};
+  assign dsc_rd_addr = {m_line, rd_word, 3'b000};
 
   // FILL RESPONSES
   logic        fill_clk;
@@ -495,7 +493,9 @@ module ipc_queue_writer
   logic [4:0]           fifo_tail;
   logic [4:0]           fifo_index [ENTRIES];
   logic                 fifo_clk;
+  logic [4:0]           fifo_head_index;
   logic [4:0]           pres_index;
+  logic [PRES_BITS-1:0] pres_next;
   logic [PRES_BITS-1:0] pres_info;
 
   assign ack_ok = qwr_ack_valid & ~qwr_ack_error;
@@ -506,7 +506,16 @@ module ipc_queue_writer
   assign fifo_push = ack_ok & ~ack_direct;
   assign fifo_pop = ~fifo_empty & pres_free;
   assign pres_load = ack_direct | fifo_pop;
-  assign pres_index = fifo_empty ? qwr_ack_index : fifo_index[fifo_head];
+  assign pres_index = fifo_empty ? qwr_ack_index : fifo_head_index;
+
+  always_comb begin
+    fifo_head_index = 5'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (fifo_head == 5'(i)) begin
+        fifo_head_index = fifo_index[i];
+      end
+    end
+  end
 
   ipc_clock_gate u_order_gate (
     .clk         (gclk),
@@ -562,8 +571,17 @@ module ipc_queue_writer
     .gated_clk   (pres_clk)
   );
 
+  always_comb begin
+    pres_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (pres_index == 5'(i)) begin
+        pres_next = entry_info[i];
+      end
+    end
+  end
+
   always_ff @(posedge pres_clk) begin
-    pres_info <= entry_info[pres_index];
+    pres_info <= pres_next;
   end
 
   always_ff @(posedge gclk) begin
@@ -607,7 +625,8 @@ module ipc_queue_writer
   logic active_next;
   logic seq_active;
 
-  assign seq_active = ((seq == SEQ_READ) & ~wb_pending) | install | (seq == SEQ_REPLAY);
+  assign seq_active = ((seq == SEQ_READ) & ~wb_pending) | ((seq == SEQ_FILL) & got_word0 & got_word1) | install
+                    | (seq == SEQ_REPLAY);
   assign active_next = evt_valid | dsync_valid | rsp_wake | dsc_rsp_valid | dsc_wb_ack_valid | s_valid
                      | write_valid | rd_valid | wb_valid | seq_active | pres_valid | ~fifo_empty | ack_error_q;
 
