@@ -230,6 +230,7 @@ module ipc_apb_regs
   logic        request_pending;
   logic        core_start;
   logic        count_event;
+  logic        counting;
   logic        complete;
   logic        command_done;
   logic        icmd_accepted;
@@ -263,8 +264,9 @@ module ipc_apb_regs
 
   ipc_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (request_pending || access_busy || count_event || (apb_reset_sync != apb_reset_ack)
-                  || (core_reset_flag && init_done && core_reset_ack_sync) || !rst_n),
+    .enable      (request_pending || access_busy || count_event || counting
+                  || (apb_reset_sync != apb_reset_ack) || (core_reset_flag && init_done && core_reset_ack_sync)
+                  || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
@@ -446,14 +448,32 @@ module ipc_apb_regs
   end
 
   // COUNTERS
+  // The pulses come from units all over the block, so their sum is registered before it reaches the adders.
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      increment[0] <= 2'd0;
+      increment[1] <= 2'd0;
+      increment[2] <= 2'd0;
+      increment[3] <= 2'd0;
+      increment[4] <= 2'd0;
+      increment[5] <= 2'd0;
+      increment[6] <= 2'd0;
+    end else begin
+      increment[0] <= {1'b0, cnt_notify};
+      increment[1] <= {1'b0, cnt_eoi_err};
+      increment[2] <= 2'(cnt_drop_intake) + 2'(cnt_drop_qw) + 2'(cnt_drop_match);
+      increment[3] <= {1'b0, cnt_stale};
+      increment[4] <= 2'(cnt_memerr_intake) + 2'(cnt_memerr_qw) + 2'(cnt_memerr_port);
+      increment[5] <= {1'b0, cnt_present};
+      increment[6] <= {1'b0, cnt_escalate};
+    end
+  end
+
   always_comb begin
-    increment[0] = {1'b0, cnt_notify};
-    increment[1] = {1'b0, cnt_eoi_err};
-    increment[2] = 2'(cnt_drop_intake) + 2'(cnt_drop_qw) + 2'(cnt_drop_match);
-    increment[3] = {1'b0, cnt_stale};
-    increment[4] = 2'(cnt_memerr_intake) + 2'(cnt_memerr_qw) + 2'(cnt_memerr_port);
-    increment[5] = {1'b0, cnt_present};
-    increment[6] = {1'b0, cnt_escalate};
+    counting = 1'b0;
+    for (int c = 0; c < COUNTERS; c++) begin
+      counting = counting || increment[c] != 2'd0;
+    end
   end
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
@@ -469,7 +489,7 @@ module ipc_apb_regs
       .gated_clk   (counter_gclk)
     );
 
-    // An event in the cycle of a clearing write is counted after the clear.
+    // An event registered in the cycle of a clearing write is counted after the clear.
     always_ff @(posedge counter_gclk) begin
       if (!rst_n) begin
         count <= 32'd0;

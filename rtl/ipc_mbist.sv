@@ -51,14 +51,22 @@ module ipc_mbist
   logic [9:0] compare_enable;
   logic [9:0] mismatch_q;
 
+  logic       armed;
+
   logic       request_new;
   logic       start;
-  logic       issuing;
-  logic       descending;
   logic       last_op;
   logic       last_address;
+  logic [3:0] element_step;
+  logic       armed_next;
+  logic       init_done_next;
+  logic       testing_next;
   logic [3:0] element_next;
-  logic       write_value;
+  logic       read_phase_next;
+  logic [7:0] counter_next;
+  logic       issuing_next;
+  logic [7:0] address_next;
+  logic       write_value_next;
   logic [9:0] mismatch;
   logic [9:0] fail_next;
 
@@ -80,57 +88,87 @@ module ipc_mbist
   );
 
   // SEQUENCE
+  // The next state is worked out first so that every SRAM test input leaves a flop: the ten macros sit far
+  // apart along the macro row and each input fans out to a whole word.
   assign request_new = request_sync && !request_taken && init_done && !testing;
   assign start = request_new && drained;
-  assign issuing = rst_n && (!init_done || (testing && element <= ELEMENT_LAST_OP));
-  assign descending = element >= 4'd3;
   assign last_op = !read_phase || element == ELEMENT_LAST_OP;
   assign last_address = counter == 8'hFF;
-  assign element_next = (last_op && last_address) ? element + 4'd1 : element;
-  assign write_value = element == 4'd1 || element == 4'd3;
+  assign element_step = (last_op && last_address) ? element + 4'd1 : element;
+
+  always_comb begin
+    armed_next = armed;
+    init_done_next = init_done;
+    testing_next = testing;
+    element_next = element;
+    read_phase_next = read_phase;
+    counter_next = counter;
+    if (!init_done) begin
+      armed_next = 1'b1;
+      if (armed) begin
+        counter_next = counter + 8'd1;
+        init_done_next = last_address;
+      end
+    end else if (start) begin
+      testing_next = 1'b1;
+      element_next = 4'd0;
+      read_phase_next = 1'b0;
+      counter_next = 8'd0;
+    end else if (testing && element <= ELEMENT_LAST_OP) begin
+      if (last_op) begin
+        counter_next = counter + 8'd1;
+      end
+      element_next = element_step;
+      read_phase_next = last_op && element_step != 4'd0 && element_step <= ELEMENT_LAST_OP;
+    end else if (testing && element != ELEMENT_REPORT) begin
+      element_next = element + 4'd1;
+    end else if (testing) begin
+      testing_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
+      armed <= 1'b0;
       init_done <= 1'b0;
       bist_mode <= 1'b1;
       testing <= 1'b0;
       element <= 4'd0;
       read_phase <= 1'b0;
       counter <= 8'd0;
-    end else if (!init_done) begin
-      counter <= counter + 8'd1;
-      if (last_address) begin
-        init_done <= 1'b1;
-        bist_mode <= 1'b0;
-      end
-    end else if (start) begin
-      bist_mode <= 1'b1;
-      testing <= 1'b1;
-      element <= 4'd0;
-      read_phase <= 1'b0;
-      counter <= 8'd0;
-    end else if (testing && element <= ELEMENT_LAST_OP) begin
-      if (last_op) begin
-        counter <= counter + 8'd1;
-      end
+    end else begin
+      armed <= armed_next;
+      init_done <= init_done_next;
+      bist_mode <= !init_done_next || testing_next;
+      testing <= testing_next;
       element <= element_next;
-      read_phase <= last_op && element_next != 4'd0 && element_next <= ELEMENT_LAST_OP;
-    end else if (testing && element != ELEMENT_REPORT) begin
-      element <= element + 4'd1;
-    end else if (testing) begin
-      bist_mode <= 1'b0;
-      testing <= 1'b0;
+      read_phase <= read_phase_next;
+      counter <= counter_next;
     end
   end
 
   // SRAM PORTS
-  assign bist_we = !read_phase;
-  assign bist_addr = descending ? ~counter : counter;
+  // The sweep writes its first word in the cycle after reset, once armed.
+  assign issuing_next = (!init_done_next && armed_next) || (testing_next && element_next <= ELEMENT_LAST_OP);
+  assign address_next = (element_next >= 4'd3) ? ~counter_next : counter_next;
+  assign write_value_next = element_next == 4'd1 || element_next == 4'd3;
 
-  always_comb begin
+  always_ff @(posedge root_clk) begin
+    if (!rst_n) begin
+      bist_ce <= '0;
+    end else begin
+      for (int i = 0; i < 10; i++) begin
+        bist_ce[i] <= issuing_next && (init_done_next || SWEPT_SRAMS[i])
+                      && (!SHORT_SRAMS[i] || !address_next[7]);
+      end
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    bist_we <= !read_phase_next;
+    bist_addr <= address_next;
     for (int i = 0; i < 10; i++) begin
-      bist_ce[i] = issuing && (init_done || SWEPT_SRAMS[i]) && (!SHORT_SRAMS[i] || !bist_addr[7]);
-      bist_wdata[i] = init_done ? write_value : OFF_SRAMS[i];
+      bist_wdata[i] <= init_done_next ? write_value_next : OFF_SRAMS[i];
     end
   end
 
