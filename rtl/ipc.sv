@@ -67,6 +67,7 @@ module ipc
   logic core_rst_n;
   logic apb_rst_n;
   logic tap_rst_n;
+  logic core_alive_pclk;
 
   ipc_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -80,6 +81,15 @@ module ipc
     .rst_in_n  (presetn),
     .test_mode (test_mode),
     .rst_out_n (apb_rst_n)
+  );
+
+  // The APB side learns of a core reset through this one at once, because a four-cycle core reset can fall
+  // between two pclk edges.
+  ipc_reset_sync u_core_reset_pclk_sync (
+    .clk       (pclk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_alive_pclk)
   );
 
   ipc_reset_sync u_tap_reset_sync (
@@ -294,6 +304,7 @@ module ipc
     .rst_n             (core_rst_n),
     .pclk              (pclk),
     .presetn           (apb_rst_n),
+    .core_alive        (core_alive_pclk),
     .scan_en           (scan_en),
     .apb_sel           (apb_sel),
     .apb_enable        (apb_enable),

@@ -8,6 +8,7 @@ module ipc_apb_regs
   input  logic                  rst_n,                 // core reset after its synchronizer
   input  logic                  pclk,
   input  logic                  presetn,               // APB reset after its synchronizer
+  input  logic                  core_alive,            // core reset after a pclk synchronizer, falls at once
   input  logic                  scan_en,
 
   // APB
@@ -178,6 +179,9 @@ module ipc_apb_regs
   end
 
   // ANSWER
+  // An access that the core finished just before a core reset is still answered with an error when the reset
+  // asserted before the answer, because the requester sees it as cut by the reset. The reset reaches this
+  // decision at once through its own synchronizer, before the synchronized reset flag of the core arrives.
   ipc_clock_gate u_answer_gate (
     .clk         (pclk),
     .enable      (answer || !presetn),
@@ -191,7 +195,7 @@ module ipc_apb_regs
       slverr_q <= 1'b0;
     end else begin
       rdata_q <= finish ? response_rdata : 32'd0;
-      slverr_q <= finish ? response_error : 1'b1;
+      slverr_q <= (finish && core_alive) ? response_error : 1'b1;
     end
   end
 
@@ -219,7 +223,8 @@ module ipc_apb_regs
 
   logic        access_busy;
   logic        execute;
-  logic        command_wait;
+  logic        command_wait;                // a command is out at the intake or queue writer
+  logic        command_owned;               // and the current access waits for it
   logic [11:0] access_addr;
   logic [31:0] access_wdata;
   logic        access_write;
@@ -233,6 +238,10 @@ module ipc_apb_regs
   logic        counting;
   logic        complete;
   logic        command_done;
+  logic        command_write;
+  logic        command_stall;
+  logic        command_issue;
+  logic        detach;
   logic        icmd_accepted;
   logic        dsync_accepted;
   logic        is_command;
@@ -264,7 +273,7 @@ module ipc_apb_regs
 
   ipc_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (request_pending || access_busy || count_event || counting
+    .enable      (request_pending || access_busy || command_wait || count_event || counting
                   || (apb_reset_sync != apb_reset_ack) || (core_reset_flag && init_done && core_reset_ack_sync)
                   || !rst_n),
     .test_enable (scan_en),
@@ -273,27 +282,34 @@ module ipc_apb_regs
 
   // ACCESS SEQUENCE
   // Capture the held request, decode it in the next cycle, then either answer at once or wait for the
-  // command to be carried out.
+  // command to be carried out. An APB reset releases an access that waits on its command: the command
+  // still finishes in the core, and a later command waits for it. An access that is still queued behind
+  // such a command when another APB reset comes is dropped.
   assign core_start = request_pending && !access_busy && !core_reset_flag && !apb_reset_sync;
+  assign command_write = is_command && access_write;
+  assign command_stall = execute && command_write && command_wait;
+  assign command_issue = execute && command_write && !command_wait;
   assign icmd_accepted = icmd_valid && icmd_ready;
   assign dsync_accepted = dsync_valid && dsync_ready;
   assign command_done = command_wait && (icmd_done || dsync_done);
-  assign complete = (execute && !(is_command && access_write)) || command_done;
+  assign detach = apb_reset_sync && ((command_owned && !command_done) || command_stall);
+  assign complete = (execute && !command_write) || (command_owned && command_done) || detach;
 
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
       access_busy <= 1'b0;
       execute <= 1'b0;
       command_wait <= 1'b0;
+      command_owned <= 1'b0;
       icmd_valid <= 1'b0;
       dsync_valid <= 1'b0;
     end else begin
       access_busy <= core_start || (access_busy && !complete);
-      execute <= core_start;
-      command_wait <= (execute && is_command && access_write) || (command_wait && !command_done);
-      icmd_valid <= (execute && is_intake_command && access_write) || (icmd_valid && !icmd_accepted);
-      dsync_valid <= (execute && access_addr == REG_DESC_SYNC && access_write)
-                     || (dsync_valid && !dsync_accepted);
+      execute <= core_start || (command_stall && !apb_reset_sync);
+      command_wait <= command_issue || (command_wait && !command_done);
+      command_owned <= command_issue || (command_owned && !command_done && !apb_reset_sync);
+      icmd_valid <= (command_issue && is_intake_command) || (icmd_valid && !icmd_accepted);
+      dsync_valid <= (command_issue && access_addr == REG_DESC_SYNC) || (dsync_valid && !dsync_accepted);
     end
   end
 
@@ -411,7 +427,7 @@ module ipc_apb_regs
 
   ipc_clock_gate u_command_gate (
     .clk         (root_clk),
-    .enable      (execute && is_command),
+    .enable      (command_issue),
     .test_enable (scan_en),
     .gated_clk   (command_gclk)
   );
@@ -433,7 +449,7 @@ module ipc_apb_regs
 
   always_ff @(posedge response_gclk) begin
     response_rdata <= (execute && !access_write) ? read_value : 32'd0;
-    response_error <= execute && register_error;
+    response_error <= execute && !command_write && register_error;
   end
 
   // QUERY RESULT
