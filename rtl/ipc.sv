@@ -263,6 +263,7 @@ module ipc
   ipc_tap u_tap (
     .tck          (tck),
     .rst_n        (tap_rst_n),
+    .scan_en      (scan_en),
     .tms          (tap_tms),
     .tdi          (tap_tdi),
     .tdo          (tap_tdo),

@@ -2,6 +2,7 @@
 module ipc_tap (
   input  logic       tck,
   input  logic       rst_n,                  // trst_n after its synchronizer
+  input  logic       scan_en,
   input  logic       tms,
   input  logic       tdi,
   output logic       tdo,
@@ -50,6 +51,7 @@ module ipc_tap (
   logic [31:0] data_shift;
   logic [31:0] data_shifted;
   logic [31:0] data_capture;
+  logic        data_tck;
   logic        bist_ctrl;
   logic [13:0] status_sync;
   logic        status_done;
@@ -136,12 +138,15 @@ module ipc_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (state == CAPTURE_DR) begin
-      data_shift <= data_capture;
-    end else if (state == SHIFT_DR) begin
-      data_shift <= data_shifted;
-    end
+  ipc_clock_gate u_data_gate (
+    .clk         (tck),
+    .enable      (state == CAPTURE_DR || state == SHIFT_DR),
+    .test_enable (scan_en),
+    .gated_clk   (data_tck)
+  );
+
+  always_ff @(posedge data_tck) begin
+    data_shift <= (state == CAPTURE_DR) ? data_capture : data_shifted;
   end
 
   // BIST REQUEST
