@@ -148,7 +148,7 @@ module ipc_intake
       ready_q <= 1'b0;
     end else begin
       cap_valid <= cap_valid_next;
-      ready_q <= init_done & ~(cap_valid_next & hold_valid_next);
+      ready_q <= init_done & ~bist_mode & ~(cap_valid_next & hold_valid_next);
     end
   end
 
@@ -185,6 +185,7 @@ module ipc_intake
   logic                   head_valid;
   logic [1:0]             head_op;
   logic [SOURCE_BITS-1:0] head_source;
+  logic                   head_reserved;
   logic                   l_issue;
   logic                   slot_free;
   logic                   cmd_go;
@@ -198,6 +199,7 @@ module ipc_intake
   assign head_valid = hold_valid | cap_valid;
   assign head_op = hold_valid ? hold_op : cap_op;
   assign head_source = hold_valid ? hold_source : cap_source;
+  assign head_reserved = (head_op != NTF_TRIGGER) & (head_op != NTF_EOI);
 
   // A read is issued only when no write-back is due in this cycle and the
   // lookup request register will be free when the state step finishes.
@@ -206,15 +208,15 @@ module ipc_intake
 
   // A reserved operation is held back in the cycle of a fill response, whose
   // drop would otherwise share the counter pulse.
-  assign ntf_pop = head_valid & slot_free & ~icmd_valid & ~(head_op[1] & fill_rsp_valid);
+  assign ntf_pop = head_valid & slot_free & ~icmd_valid & ~(head_reserved & fill_rsp_valid);
   assign icmd_ready = cmd_go;
-  assign reserved_drop = ntf_pop & head_op[1];
+  assign reserved_drop = ntf_pop & head_reserved;
   assign fill_start = cmd_go & (icmd_op == CMD_ES_FILL);
-  assign r_load = (cmd_go & (icmd_op != CMD_ES_FILL)) | (ntf_pop & ~head_op[1]);
+  assign r_load = (cmd_go & (icmd_op != CMD_ES_FILL)) | (ntf_pop & ~head_reserved);
   assign issue_source = cmd_go ? icmd_data[SOURCE_BITS-1:0] : head_source;
 
   always_comb begin
-    issue_op = {1'b0, head_op};
+    issue_op = (head_op == NTF_EOI) ? OP_EOI : OP_TRIGGER;
     if (cmd_go) begin
       case (icmd_op)
         CMD_SRC_STATE: issue_op = OP_SET;
@@ -267,22 +269,38 @@ module ipc_intake
     eoi_error = 1'b0;
     case (r_op)
       OP_TRIGGER: begin
-        if (es_old == ES_RESET) begin
-          es_new = ES_PENDING;
-          es_forward = 1'b1;
-        end else if (es_old == ES_PENDING) begin
-          es_new = ES_QUEUED;
-        end
+        case (es_old)
+          ES_RESET: begin
+            es_new = ES_PENDING;
+            es_forward = 1'b1;
+          end
+          ES_PENDING: begin
+            es_new = ES_QUEUED;
+          end
+          default: begin
+            es_new = es_old;
+          end
+        endcase
       end
       OP_EOI: begin
-        if (es_old == ES_RESET) begin
-          eoi_error = 1'b1;
-        end else if (es_old == ES_PENDING) begin
-          es_new = ES_RESET;
-        end else if (es_old == ES_QUEUED) begin
-          es_new = ES_PENDING;
-          es_forward = 1'b1;
-        end
+        case (es_old)
+          ES_RESET: begin
+            eoi_error = 1'b1;
+          end
+          ES_PENDING: begin
+            es_new = ES_RESET;
+          end
+          ES_QUEUED: begin
+            es_new = ES_PENDING;
+            es_forward = 1'b1;
+          end
+          ES_OFF: begin
+            es_new = ES_OFF;
+          end
+          default: begin
+            es_new = es_old;
+          end
+        endcase
       end
       OP_SET: begin
         es_new = r_state;
