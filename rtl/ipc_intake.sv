@@ -80,19 +80,19 @@ module ipc_intake
   localparam logic [2:0] OP_INVAL = 3'd4;
 
   // Stage valids
-  logic                   cap_valid;
+  logic                   capture_valid;
   logic                   hold_valid;
-  logic                   r_valid;
-  logic                   l_valid;
-  logic                   t_valid;
-  logic                   d_valid;
-  logic                   e0_valid;
-  logic                   e1_valid;
-  logic                   f_request;             // miss waiting for the memory port to take the read
-  logic                   f_wait;                // fill read outstanding
-  logic                   f_replay;              // entry installed, lookup not yet replayed
-  logic [SOURCE_BITS-1:0] f_source;
-  logic                   fill_active;
+  logic                   update_valid;
+  logic                   request_valid;
+  logic                   lookup_valid;
+  logic                   read_valid;
+  logic                   out0_valid;
+  logic                   out1_valid;
+  logic                   fill_request;         // miss waiting for the memory port to take the read
+  logic                   fill_wait;            // fill read outstanding
+  logic                   fill_replay;          // entry installed, lookup not yet replayed
+  logic [SOURCE_BITS-1:0] fill_source;
+  logic                   sweep_active;
   logic                   active_q;
   logic                   busy_q;
 
@@ -100,7 +100,7 @@ module ipc_intake
   logic gclk;
   logic root_enable;
 
-  assign root_enable = active_q | cap_valid | icmd_valid | fill_rsp_valid | bist_mode | ~init_done | ~rst_n;
+  assign root_enable = active_q | capture_valid | icmd_valid | fill_rsp_valid | bist_mode | ~init_done | ~rst_n;
 
   ipc_clock_gate u_root_gate (
     .clk         (clk),
@@ -114,10 +114,10 @@ module ipc_intake
   // PORT CAPTURE
   logic                   ready_q;
   logic                   ntf_transfer;
-  logic                   cap_clk;
-  logic [1:0]             cap_op;
-  logic [SOURCE_BITS-1:0] cap_source;
-  logic                   cap_valid_next;
+  logic                   capture_clk;
+  logic [1:0]             capture_op;
+  logic [SOURCE_BITS-1:0] capture_source;
+  logic                   capture_valid_next;
   logic                   hold_valid_next;
   logic                   ntf_pop;
   logic                   unused_ntf;
@@ -132,23 +132,23 @@ module ipc_intake
     .clk         (clk),
     .enable      (ntf_transfer | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (cap_clk)
+    .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge cap_clk) begin
-    cap_op <= ntf_data[17:16];
-    cap_source <= ntf_data[SOURCE_BITS-1:0];
+  always_ff @(posedge capture_clk) begin
+    capture_op <= ntf_data[17:16];
+    capture_source <= ntf_data[SOURCE_BITS-1:0];
   end
 
-  assign cap_valid_next = ntf_transfer | (cap_valid & hold_valid & ~ntf_pop);
+  assign capture_valid_next = ntf_transfer | (capture_valid & hold_valid & ~ntf_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cap_valid <= 1'b0;
+      capture_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      cap_valid <= cap_valid_next;
-      ready_q <= init_done & ~bist_mode & ~(cap_valid_next & hold_valid_next);
+      capture_valid <= capture_valid_next;
+      ready_q <= init_done & ~bist_mode & ~(capture_valid_next & hold_valid_next);
     end
   end
 
@@ -158,8 +158,8 @@ module ipc_intake
   logic [1:0]             hold_op;
   logic [SOURCE_BITS-1:0] hold_source;
 
-  assign hold_load = cap_valid & (hold_valid ~^ ntf_pop);
-  assign hold_valid_next = hold_valid ? (~ntf_pop | cap_valid) : (cap_valid & ~ntf_pop);
+  assign hold_load = capture_valid & (hold_valid ~^ ntf_pop);
+  assign hold_valid_next = hold_valid ? (~ntf_pop | capture_valid) : (capture_valid & ~ntf_pop);
 
   ipc_clock_gate u_hold_gate (
     .clk         (gclk),
@@ -169,8 +169,8 @@ module ipc_intake
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_op <= cap_op;
-    hold_source <= cap_source;
+    hold_op <= capture_op;
+    hold_source <= capture_source;
   end
 
   always_ff @(posedge gclk) begin
@@ -186,38 +186,38 @@ module ipc_intake
   logic [1:0]             head_op;
   logic [SOURCE_BITS-1:0] head_source;
   logic                   head_reserved;
-  logic                   l_issue;
+  logic                   request_issue;
   logic                   slot_free;
-  logic                   cmd_go;
-  logic                   fill_start;
-  logic                   r_load;
+  logic                   command_issue;
+  logic                   sweep_start;
+  logic                   update_load;
   logic                   es_read;
   logic [2:0]             issue_op;
   logic [SOURCE_BITS-1:0] issue_source;
   logic                   reserved_drop;
 
-  assign head_valid = hold_valid | cap_valid;
-  assign head_op = hold_valid ? hold_op : cap_op;
-  assign head_source = hold_valid ? hold_source : cap_source;
+  assign head_valid = hold_valid | capture_valid;
+  assign head_op = hold_valid ? hold_op : capture_op;
+  assign head_source = hold_valid ? hold_source : capture_source;
   assign head_reserved = (head_op != NTF_TRIGGER) & (head_op != NTF_EOI);
 
   // A read is issued only when no write-back is due in this cycle and the
   // lookup request register will be free when the state step finishes.
-  assign slot_free = ~r_valid & (~l_valid | l_issue) & ~fill_active;
-  assign cmd_go = icmd_valid & slot_free;
+  assign slot_free = ~update_valid & (~request_valid | request_issue) & ~sweep_active;
+  assign command_issue = icmd_valid & slot_free;
 
   // A reserved operation is held back in the cycle of a fill response, whose
   // drop would otherwise share the counter pulse.
   assign ntf_pop = head_valid & slot_free & ~icmd_valid & ~(head_reserved & fill_rsp_valid);
-  assign icmd_ready = cmd_go;
+  assign icmd_ready = command_issue;
   assign reserved_drop = ntf_pop & head_reserved;
-  assign fill_start = cmd_go & (icmd_op == CMD_ES_FILL);
-  assign r_load = (cmd_go & (icmd_op != CMD_ES_FILL)) | (ntf_pop & ~head_reserved);
-  assign issue_source = cmd_go ? icmd_data[SOURCE_BITS-1:0] : head_source;
+  assign sweep_start = command_issue & (icmd_op == CMD_ES_FILL);
+  assign update_load = (command_issue & (icmd_op != CMD_ES_FILL)) | (ntf_pop & ~head_reserved);
+  assign issue_source = command_issue ? icmd_data[SOURCE_BITS-1:0] : head_source;
 
   always_comb begin
     issue_op = (head_op == NTF_EOI) ? OP_EOI : OP_TRIGGER;
-    if (cmd_go) begin
+    if (command_issue) begin
       case (icmd_op)
         CMD_SRC_STATE: issue_op = OP_SET;
         CMD_SRC_QUERY: issue_op = OP_QUERY;
@@ -227,13 +227,13 @@ module ipc_intake
     end
   end
 
-  assign es_read = r_load & (issue_op != OP_INVAL);
+  assign es_read = update_load & (issue_op != OP_INVAL);
 
   // STATE STAGE
-  logic                   r_clk;
-  logic [2:0]             r_op;
-  logic [SOURCE_BITS-1:0] r_source;
-  logic [1:0]             r_state;
+  logic                   update_clk;
+  logic [2:0]             update_op;
+  logic [SOURCE_BITS-1:0] update_source;
+  logic [1:0]             update_state;
   logic [31:0]            es_word;
   logic [1:0]             es_old;
   logic [1:0]             es_new;
@@ -241,33 +241,33 @@ module ipc_intake
   logic                   eoi_error;
   logic                   es_write;
   logic [31:0]            es_merged;
-  logic                   r_forward;
-  logic                   unused_cmd;
+  logic                   update_forward;
+  logic                   unused_command;
 
-  assign unused_cmd = ^icmd_data[15:13];
+  assign unused_command = ^icmd_data[15:13];
 
   ipc_clock_gate u_state_gate (
     .clk         (gclk),
-    .enable      (r_load | ~rst_n),
+    .enable      (update_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (r_clk)
+    .gated_clk   (update_clk)
   );
 
-  always_ff @(posedge r_clk) begin
-    r_op <= issue_op;
-    r_source <= issue_source;
-    r_state <= icmd_data[17:16];
+  always_ff @(posedge update_clk) begin
+    update_op <= issue_op;
+    update_source <= issue_source;
+    update_state <= icmd_data[17:16];
   end
 
-  assign es_word = es_rdata[r_source[12]];
-  assign es_old = es_word[{r_source[3:0], 1'b0} +: 2];
+  assign es_word = es_rdata[update_source[12]];
+  assign es_old = es_word[{update_source[3:0], 1'b0} +: 2];
 
   // State table
   always_comb begin
     es_new = es_old;
     es_forward = 1'b0;
     eoi_error = 1'b0;
-    case (r_op)
+    case (update_op)
       OP_TRIGGER: begin
         case (es_old)
           ES_RESET: begin
@@ -303,7 +303,7 @@ module ipc_intake
         endcase
       end
       OP_SET: begin
-        es_new = r_state;
+        es_new = update_state;
       end
       default: begin
         es_new = es_old;
@@ -313,108 +313,108 @@ module ipc_intake
 
   always_comb begin
     es_merged = es_word;
-    es_merged[{r_source[3:0], 1'b0} +: 2] = es_new;
+    es_merged[{update_source[3:0], 1'b0} +: 2] = es_new;
   end
 
   // Unchanged words are not written back, which leaves the slot idle.
-  assign es_write = r_valid & (es_new != es_old);
-  assign r_forward = r_valid & (es_forward | (r_op == OP_INVAL));
+  assign es_write = update_valid & (es_new != es_old);
+  assign update_forward = update_valid & (es_forward | (update_op == OP_INVAL));
 
-  // STATE FILL
-  logic [7:0] fill_count;
-  logic [1:0] fill_state;
-  logic       fill_last;
+  // STATE SWEEP
+  logic [7:0] sweep_count;
+  logic [1:0] sweep_state;
+  logic       sweep_last;
 
-  assign fill_last = fill_active & (fill_count == 8'hFF);
+  assign sweep_last = sweep_active & (sweep_count == 8'hFF);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      fill_active <= 1'b0;
-    end else if (fill_start) begin
-      fill_active <= 1'b1;
-    end else if (fill_last) begin
-      fill_active <= 1'b0;
+      sweep_active <= 1'b0;
+    end else if (sweep_start) begin
+      sweep_active <= 1'b1;
+    end else if (sweep_last) begin
+      sweep_active <= 1'b0;
     end
   end
 
   always_ff @(posedge gclk) begin
-    if (fill_start) begin
-      fill_count <= 8'd0;
-      fill_state <= icmd_data[1:0];
-    end else if (fill_active) begin
-      fill_count <= fill_count + 8'd1;
+    if (sweep_start) begin
+      sweep_count <= 8'd0;
+      sweep_state <= icmd_data[1:0];
+    end else if (sweep_active) begin
+      sweep_count <= sweep_count + 8'd1;
     end
   end
 
   // EVENT-STATE SRAM PORT
-  assign es_ce[0] = fill_active | (es_read & ~issue_source[12]) | (es_write & ~r_source[12]);
-  assign es_ce[1] = fill_active | (es_read & issue_source[12]) | (es_write & r_source[12]);
-  assign es_we = fill_active | es_write;
-  assign es_addr = fill_active ? fill_count : (r_valid ? r_source[11:4] : issue_source[11:4]);
-  assign es_wdata = fill_active ? {16{fill_state}} : es_merged;
+  assign es_ce[0] = sweep_active | (es_read & ~issue_source[12]) | (es_write & ~update_source[12]);
+  assign es_ce[1] = sweep_active | (es_read & issue_source[12]) | (es_write & update_source[12]);
+  assign es_we = sweep_active | es_write;
+  assign es_addr = sweep_active ? sweep_count : (update_valid ? update_source[11:4] : issue_source[11:4]);
+  assign es_wdata = sweep_active ? {16{sweep_state}} : es_merged;
 
   // LOOKUP REQUEST
-  logic                   l_clk;
-  logic                   l_inval;
-  logic [SOURCE_BITS-1:0] l_source;
+  logic                   request_clk;
+  logic                   request_inval;
+  logic [SOURCE_BITS-1:0] request_source;
 
   ipc_clock_gate u_request_gate (
     .clk         (gclk),
-    .enable      (r_forward | ~rst_n),
+    .enable      (update_forward | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (l_clk)
+    .gated_clk   (request_clk)
   );
 
-  always_ff @(posedge l_clk) begin
-    l_inval <= (r_op == OP_INVAL);
-    l_source <= r_source;
+  always_ff @(posedge request_clk) begin
+    request_inval <= (update_op == OP_INVAL);
+    request_source <= update_source;
   end
 
   // TAG PORT SCHEDULE
-  logic f_idle;
+  logic fill_idle;
   logic install;
   logic tag_read_ok;
-  logic credit_ok;
+  logic out_room;
   logic replay_issue;
-  logic t_inval_write;
-  logic t_hit;
+  logic inval_write;
+  logic lookup_hit;
 
   // Only a hit that has a free output slot waiting for it is looked up, so the
   // data read never has to be held.
-  assign f_idle = ~(f_request | f_wait | f_replay);
-  assign install = f_wait & fill_rsp_valid & ~fill_rsp_error & fill_rsp_data[63];
-  assign tag_read_ok = ~t_valid & ~install;
-  assign credit_ok = ~e1_valid & ~(e0_valid & d_valid);
-  assign replay_issue = f_replay & tag_read_ok & credit_ok;
-  assign l_issue = l_valid & f_idle & tag_read_ok & (l_inval | credit_ok);
+  assign fill_idle = ~(fill_request | fill_wait | fill_replay);
+  assign install = fill_wait & fill_rsp_valid & ~fill_rsp_error & fill_rsp_data[63];
+  assign tag_read_ok = ~lookup_valid & ~install;
+  assign out_room = ~out1_valid & ~(out0_valid & read_valid);
+  assign replay_issue = fill_replay & tag_read_ok & out_room;
+  assign request_issue = request_valid & fill_idle & tag_read_ok & (request_inval | out_room);
 
-  // TAG STAGE
-  logic                   t_clk;
-  logic                   t_load;
-  logic                   t_inval;
-  logic [SOURCE_BITS-1:0] t_source;
+  // LOOKUP STAGE
+  logic                   lookup_clk;
+  logic                   lookup_load;
+  logic                   lookup_inval;
+  logic [SOURCE_BITS-1:0] lookup_source;
   logic [3:0]             way_hit;
   logic [1:0]             hit_way;
   logic [63:0]            inval_word;
 
-  assign t_load = replay_issue | l_issue;
+  assign lookup_load = replay_issue | request_issue;
 
   ipc_clock_gate u_tag_gate (
     .clk         (gclk),
-    .enable      (t_load | ~rst_n),
+    .enable      (lookup_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (t_clk)
+    .gated_clk   (lookup_clk)
   );
 
-  always_ff @(posedge t_clk) begin
-    t_inval <= l_issue & l_inval;
-    t_source <= replay_issue ? f_source : l_source;
+  always_ff @(posedge lookup_clk) begin
+    lookup_inval <= request_issue & request_inval;
+    lookup_source <= replay_issue ? fill_source : request_source;
   end
 
   always_comb begin
     inval_word = tag_rdata;
     for (int w = 0; w < 4; w++) begin
-      way_hit[w] = tag_rdata[16*w+15] & (tag_rdata[16*w +: 5] == t_source[12:8]);
+      way_hit[w] = tag_rdata[16*w+15] & (tag_rdata[16*w +: 5] == lookup_source[12:8]);
       inval_word[16*w+15] = tag_rdata[16*w+15] & ~way_hit[w];
     end
   end
@@ -428,24 +428,24 @@ module ipc_intake
     end
   end
 
-  assign t_hit = |way_hit;
-  assign t_inval_write = t_valid & t_inval & t_hit;
+  assign lookup_hit = |way_hit;
+  assign inval_write = lookup_valid & lookup_inval & lookup_hit;
 
   // FILL
   logic                   miss;
   logic                   fill_finish;
   logic                   asn_invalid;
   logic                   asn_error;
-  logic                   f_clk;
-  logic [63:0]            f_tags;
+  logic                   fill_clk;
+  logic [63:0]            fill_tags;
   logic [3:0]             way_free;
   logic [1:0]             install_way;
-  logic [1:0]             rr_way;
+  logic [1:0]             round_robin_way;
   logic [63:0]            install_word;
-  logic [ADDR_BITS-1:3]   fill_word;            // assignment address, bits 39:3
+  logic [ADDR_BITS-1:3]   fill_address;         // assignment address, bits 39:3
 
-  assign miss = t_valid & ~t_inval & ~t_hit;
-  assign fill_finish = f_wait & fill_rsp_valid;
+  assign miss = lookup_valid & ~lookup_inval & ~lookup_hit;
+  assign fill_finish = fill_wait & fill_rsp_valid;
   assign asn_error = fill_finish & fill_rsp_error;
   assign asn_invalid = fill_finish & ~fill_rsp_error & ~fill_rsp_data[63];
 
@@ -453,39 +453,39 @@ module ipc_intake
     .clk         (gclk),
     .enable      (miss | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (f_clk)
+    .gated_clk   (fill_clk)
   );
 
   // The address sum is registered here so that the memory port's request
   // mux starts from a flop.
-  always_ff @(posedge f_clk) begin
-    f_source <= t_source;
-    f_tags <= tag_rdata;
-    fill_word <= asn_base + {{(ADDR_BITS-3-SOURCE_BITS){1'b0}}, t_source};
+  always_ff @(posedge fill_clk) begin
+    fill_source <= lookup_source;
+    fill_tags <= tag_rdata;
+    fill_address <= asn_base + {{(ADDR_BITS-3-SOURCE_BITS){1'b0}}, lookup_source};
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      f_request <= 1'b0;
-      f_wait <= 1'b0;
-      f_replay <= 1'b0;
+      fill_request <= 1'b0;
+      fill_wait <= 1'b0;
+      fill_replay <= 1'b0;
     end else begin
-      f_request <= miss | (f_request & ~fill_req_ready);
-      f_wait <= (f_request & fill_req_ready) | (f_wait & ~fill_rsp_valid);
-      f_replay <= install | (f_replay & ~replay_issue);
+      fill_request <= miss | (fill_request & ~fill_req_ready);
+      fill_wait <= (fill_request & fill_req_ready) | (fill_wait & ~fill_rsp_valid);
+      fill_replay <= install | (fill_replay & ~replay_issue);
     end
   end
 
-  assign fill_req_valid = f_request;
-  assign fill_req_addr = {fill_word, 3'b000};
+  assign fill_req_valid = fill_request;
+  assign fill_req_addr = {fill_address, 3'b000};
 
   // Replacement takes the lowest invalid way of the set. With every way valid
   // it takes the way named by one round-robin pointer shared by all sets,
   // which advances on each such replacement.
   always_comb begin
-    install_way = rr_way;
+    install_way = round_robin_way;
     for (int w = 3; w >= 0; w--) begin
-      way_free[w] = ~f_tags[16*w+15];
+      way_free[w] = ~fill_tags[16*w+15];
       if (way_free[w]) begin
         install_way = 2'(w);
       end
@@ -494,136 +494,136 @@ module ipc_intake
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      rr_way <= 2'd0;
+      round_robin_way <= 2'd0;
     end else if (install & ~|way_free) begin
-      rr_way <= rr_way + 2'd1;
+      round_robin_way <= round_robin_way + 2'd1;
     end
   end
 
   always_comb begin
-    install_word = f_tags;
-    install_word[{install_way, 4'b0000} +: 16] = {1'b1, 10'b0, f_source[12:8]};
+    install_word = fill_tags;
+    install_word[{install_way, 4'b0000} +: 16] = {1'b1, 10'b0, fill_source[12:8]};
   end
 
   // ASSIGNMENT SRAM PORT
   logic [3:0] data_read;
   logic [3:0] data_fill;
 
-  assign data_read = way_hit & {4{t_valid & ~t_inval}};
+  assign data_read = way_hit & {4{lookup_valid & ~lookup_inval}};
   assign data_fill = {4{install}} & (4'b0001 << install_way);
 
-  assign tag_ce = t_load | install | t_inval_write;
-  assign tag_we = install | t_inval_write;
-  assign tag_addr = (install | replay_issue) ? f_source[7:0] : (t_inval_write ? t_source[7:0] : l_source[7:0]);
+  assign tag_ce = lookup_load | install | inval_write;
+  assign tag_we = install | inval_write;
+  assign tag_addr = (install | replay_issue) ? fill_source[7:0] : (inval_write ? lookup_source[7:0] : request_source[7:0]);
   assign tag_wdata = install ? install_word : inval_word;
 
   assign data_ce = data_read | data_fill;
   assign data_we = install;
-  assign data_addr = install ? f_source[7:0] : t_source[7:0];
+  assign data_addr = install ? fill_source[7:0] : lookup_source[7:0];
   assign data_wdata = fill_rsp_data;
 
   // DATA STAGE
-  logic                   d_clk;
-  logic [SOURCE_BITS-1:0] d_source;
-  logic [1:0]             d_way;
-  logic [63:0]            d_entry;
+  logic                   read_clk;
+  logic [SOURCE_BITS-1:0] read_source;
+  logic [1:0]             read_way;
+  logic [63:0]            read_entry;
 
   ipc_clock_gate u_data_gate (
     .clk         (gclk),
     .enable      (|data_read | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (d_clk)
+    .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge d_clk) begin
-    d_source <= t_source;
-    d_way <= hit_way;
+  always_ff @(posedge read_clk) begin
+    read_source <= lookup_source;
+    read_way <= hit_way;
   end
 
-  assign d_entry = data_rdata[d_way];
+  assign read_entry = data_rdata[read_way];
 
   // OUTPUT BUFFER
-  logic                   e_pop;
-  logic                   e0_load;
-  logic                   e1_load;
-  logic                   e0_clk;
-  logic                   e1_clk;
-  logic [QUEUE_BITS-1:0]  e0_queue;
-  logic [31:0]            e0_data;
-  logic [SOURCE_BITS-1:0] e0_source;
-  logic [QUEUE_BITS-1:0]  e1_queue;
-  logic [31:0]            e1_data;
-  logic [SOURCE_BITS-1:0] e1_source;
+  logic                   out_pop;
+  logic                   out0_load;
+  logic                   out1_load;
+  logic                   out0_clk;
+  logic                   out1_clk;
+  logic [QUEUE_BITS-1:0]  out0_queue;
+  logic [31:0]            out0_data;
+  logic [SOURCE_BITS-1:0] out0_source;
+  logic [QUEUE_BITS-1:0]  out1_queue;
+  logic [31:0]            out1_data;
+  logic [SOURCE_BITS-1:0] out1_source;
   logic                   unused_entry;
 
-  assign unused_entry = ^{d_entry[63:44]};
-  assign e_pop = e0_valid & evt_ready;
-  assign e0_load = (e_pop | ~e0_valid) & (e1_valid | d_valid);
-  assign e1_load = d_valid & e0_valid & (~e_pop | e1_valid);
+  assign unused_entry = ^{read_entry[63:44]};
+  assign out_pop = out0_valid & evt_ready;
+  assign out0_load = (out_pop | ~out0_valid) & (out1_valid | read_valid);
+  assign out1_load = read_valid & out0_valid & (~out_pop | out1_valid);
 
   ipc_clock_gate u_out0_gate (
     .clk         (gclk),
-    .enable      (e0_load | ~rst_n),
+    .enable      (out0_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (e0_clk)
+    .gated_clk   (out0_clk)
   );
 
   ipc_clock_gate u_out1_gate (
     .clk         (gclk),
-    .enable      (e1_load | ~rst_n),
+    .enable      (out1_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (e1_clk)
+    .gated_clk   (out1_clk)
   );
 
-  always_ff @(posedge e0_clk) begin
-    if (e1_valid) begin
-      e0_queue <= e1_queue;
-      e0_data <= e1_data;
-      e0_source <= e1_source;
+  always_ff @(posedge out0_clk) begin
+    if (out1_valid) begin
+      out0_queue <= out1_queue;
+      out0_data <= out1_data;
+      out0_source <= out1_source;
     end else begin
-      e0_queue <= d_entry[43:32];
-      e0_data <= d_entry[31:0];
-      e0_source <= d_source;
+      out0_queue <= read_entry[43:32];
+      out0_data <= read_entry[31:0];
+      out0_source <= read_source;
     end
   end
 
-  always_ff @(posedge e1_clk) begin
-    e1_queue <= d_entry[43:32];
-    e1_data <= d_entry[31:0];
-    e1_source <= d_source;
+  always_ff @(posedge out1_clk) begin
+    out1_queue <= read_entry[43:32];
+    out1_data <= read_entry[31:0];
+    out1_source <= read_source;
   end
 
-  assign evt_valid = e0_valid;
-  assign evt_queue = e0_queue;
-  assign evt_data = e0_data;
-  assign evt_source = e0_source;
+  assign evt_valid = out0_valid;
+  assign evt_queue = out0_queue;
+  assign evt_data = out0_data;
+  assign evt_source = out0_source;
 
   // PIPELINE VALIDS
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      r_valid <= 1'b0;
-      l_valid <= 1'b0;
-      t_valid <= 1'b0;
-      d_valid <= 1'b0;
-      e0_valid <= 1'b0;
-      e1_valid <= 1'b0;
+      update_valid <= 1'b0;
+      request_valid <= 1'b0;
+      lookup_valid <= 1'b0;
+      read_valid <= 1'b0;
+      out0_valid <= 1'b0;
+      out1_valid <= 1'b0;
     end else begin
-      r_valid <= r_load;
-      l_valid <= r_forward | (l_valid & ~l_issue);
-      t_valid <= t_load;
-      d_valid <= |data_read;
-      e0_valid <= e0_load | (e0_valid & ~e_pop);
-      e1_valid <= e1_load | (e1_valid & ~e_pop);
+      update_valid <= update_load;
+      request_valid <= update_forward | (request_valid & ~request_issue);
+      lookup_valid <= lookup_load;
+      read_valid <= |data_read;
+      out0_valid <= out0_load | (out0_valid & ~out_pop);
+      out1_valid <= out1_load | (out1_valid & ~out_pop);
     end
   end
 
   // COMMAND COMPLETION AND COUNTERS
-  logic done_q;
+  logic       done_q;
   logic [1:0] result_q;
-  logic notify_q;
-  logic eoi_error_q;
-  logic drop_q;
-  logic memerr_q;
+  logic       notify_q;
+  logic       eoi_error_q;
+  logic       drop_q;
+  logic       memerr_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -634,12 +634,12 @@ module ipc_intake
       memerr_q <= 1'b0;
       result_q <= 2'd0;
     end else begin
-      done_q <= (r_valid & ((r_op == OP_SET) | (r_op == OP_QUERY))) | (t_valid & t_inval) | fill_last;
+      done_q <= (update_valid & ((update_op == OP_SET) | (update_op == OP_QUERY))) | (lookup_valid & lookup_inval) | sweep_last;
       notify_q <= ntf_pop;
-      eoi_error_q <= r_valid & (r_op == OP_EOI) & eoi_error;
+      eoi_error_q <= update_valid & (update_op == OP_EOI) & eoi_error;
       drop_q <= reserved_drop | asn_invalid;
       memerr_q <= asn_error;
-      if (r_valid & (r_op == OP_QUERY)) begin
+      if (update_valid & (update_op == OP_QUERY)) begin
         result_q <= es_old;
       end
     end
@@ -658,8 +658,8 @@ module ipc_intake
   // one-cycle pulses above always return to zero.
   logic active_next;
 
-  assign active_next = cap_valid | hold_valid | icmd_valid | r_valid | l_valid | t_valid | d_valid | e0_valid
-                     | e1_valid | f_request | f_replay | fill_rsp_valid | fill_active;
+  assign active_next = capture_valid | hold_valid | icmd_valid | update_valid | request_valid | lookup_valid | read_valid | out0_valid
+                     | out1_valid | fill_request | fill_replay | fill_rsp_valid | sweep_active;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -667,7 +667,7 @@ module ipc_intake
       busy_q <= 1'b0;
     end else begin
       active_q <= active_next;
-      busy_q <= active_next | f_wait;
+      busy_q <= active_next | fill_wait;
     end
   end
 
@@ -676,10 +676,10 @@ module ipc_intake
   // INVARIANTS
   always_ff @(posedge gclk) begin
     if (rst_n) begin
-      assert (!(install && t_valid));
-      assert (!(e1_load && e1_valid && !e_pop));
-      assert (!(r_forward && l_valid));
-      assert ($onehot0(way_hit) || !t_valid);
+      assert (!(install && lookup_valid));
+      assert (!(out1_load && out1_valid && !out_pop));
+      assert (!(update_forward && request_valid));
+      assert ($onehot0(way_hit) || !lookup_valid);
     end
   end
 

@@ -62,7 +62,7 @@ module ipc_mem_port
 
   logic out_valid;
   logic skid_valid;
-  logic cap_valid;
+  logic capture_valid;
   logic fill_rsp_valid_q;
   logic dsc_rsp_valid_q;
   logic wb_ack_valid_q;
@@ -74,7 +74,7 @@ module ipc_mem_port
   logic gclk;
   logic root_enable;
 
-  assign root_enable = active_q | cap_valid | fill_req_valid | qwr_req_valid | dsc_rd_valid | dsc_wb_valid
+  assign root_enable = active_q | capture_valid | fill_req_valid | qwr_req_valid | dsc_rd_valid | dsc_wb_valid
                      | release_q | ~rst_n;
 
   ipc_clock_gate u_root_gate (
@@ -195,11 +195,11 @@ module ipc_mem_port
   // enough and ready only follows reset and initialization.
   logic                ready_q;
   logic                rsp_transfer;
-  logic                cap_clk;
-  logic [63:0]         cap_data;
-  logic [TAG_BITS-1:0] cap_tag;
-  logic                cap_write;
-  logic                cap_error;
+  logic                capture_clk;
+  logic [63:0]         capture_data;
+  logic [TAG_BITS-1:0] capture_tag;
+  logic                capture_write;
+  logic                capture_error;
   logic                unused_rsp;
 
   assign mem_rsp_ready = ready_q & rst_n;
@@ -210,27 +210,27 @@ module ipc_mem_port
     .clk         (clk),
     .enable      (rsp_transfer | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (cap_clk)
+    .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge cap_clk) begin
-    cap_data <= mem_rsp_data[63:0];
-    cap_tag <= mem_rsp_data[111:104];
-    cap_write <= mem_rsp_data[112];
-    cap_error <= mem_rsp_data[113];
+  always_ff @(posedge capture_clk) begin
+    capture_data <= mem_rsp_data[63:0];
+    capture_tag <= mem_rsp_data[111:104];
+    capture_write <= mem_rsp_data[112];
+    capture_error <= mem_rsp_data[113];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cap_valid <= 1'b0;
+      capture_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      cap_valid <= rsp_transfer;
+      capture_valid <= rsp_transfer;
       ready_q <= init_done;
     end
   end
 
-  assign rsp_wake = cap_valid;
+  assign rsp_wake = capture_valid;
 
   // OUTSTANDING TAGS
   logic [ENTRIES-1:0] write_out;
@@ -239,8 +239,8 @@ module ipc_mem_port
   logic               wb_out;
 
   // RESPONSE ROUTING
-  logic [1:0]  cap_kind;
-  logic [4:0]  cap_index;
+  logic [1:0]  capture_kind;
+  logic [4:0]  capture_index;
   logic        stale;
   logic [31:0] write_open;
   logic        known;
@@ -250,31 +250,31 @@ module ipc_mem_port
   logic        accept_desc;
   logic        accept_wb;
 
-  assign cap_kind = cap_tag[6:5];
-  assign cap_index = cap_tag[4:0];
-  assign stale = cap_tag[7] ^ epoch;
+  assign capture_kind = capture_tag[6:5];
+  assign capture_index = capture_tag[4:0];
+  assign stale = capture_tag[7] ^ epoch;
   assign write_open = {{(32-ENTRIES){1'b0}}, write_out};
 
   always_comb begin
-    case (cap_kind)
-      KIND_QUEUE_WRITE: known = cap_write & write_open[cap_index];
-      KIND_ASN_FILL: known = ~cap_write & (cap_index == 5'd0) & fill_out;
-      KIND_DESC_FILL: known = ~cap_write & (cap_index[4:1] == 4'd0) & desc_out[cap_index[0]];
-      default: known = cap_write & (cap_index == 5'd0) & wb_out;
+    case (capture_kind)
+      KIND_QUEUE_WRITE: known = capture_write & write_open[capture_index];
+      KIND_ASN_FILL: known = ~capture_write & (capture_index == 5'd0) & fill_out;
+      KIND_DESC_FILL: known = ~capture_write & (capture_index[4:1] == 4'd0) & desc_out[capture_index[0]];
+      default: known = capture_write & (capture_index == 5'd0) & wb_out;
     endcase
   end
 
-  assign accept = cap_valid & ~stale & known;
-  assign accept_write = accept & (cap_kind == KIND_QUEUE_WRITE);
-  assign accept_fill = accept & (cap_kind == KIND_ASN_FILL);
-  assign accept_desc = accept & (cap_kind == KIND_DESC_FILL);
-  assign accept_wb = accept & (cap_kind == KIND_DESC_WRITEBACK);
+  assign accept = capture_valid & ~stale & known;
+  assign accept_write = accept & (capture_kind == KIND_QUEUE_WRITE);
+  assign accept_fill = accept & (capture_kind == KIND_ASN_FILL);
+  assign accept_desc = accept & (capture_kind == KIND_DESC_FILL);
+  assign accept_wb = accept & (capture_kind == KIND_DESC_WRITEBACK);
 
   // The write acknowledge goes to the completion buffer in this same cycle:
   // its presentation must be registered at the next edge.
   assign qwr_ack_valid = accept_write;
-  assign qwr_ack_index = cap_index;
-  assign qwr_ack_error = cap_error;
+  assign qwr_ack_index = capture_index;
+  assign qwr_ack_error = capture_error;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -286,7 +286,7 @@ module ipc_mem_port
       for (int i = 0; i < ENTRIES; i++) begin
         if (grant_write && qwr_req_index == 5'(i)) begin
           write_out[i] <= 1'b1;
-        end else if (accept_write && cap_index == 5'(i)) begin
+        end else if (accept_write && capture_index == 5'(i)) begin
           write_out[i] <= 1'b0;
         end
       end
@@ -298,7 +298,7 @@ module ipc_mem_port
       for (int w = 0; w < 2; w++) begin
         if (grant_rd && dsc_rd_word == 1'(w)) begin
           desc_out[w] <= 1'b1;
-        end else if (accept_desc && cap_index[0] == 1'(w)) begin
+        end else if (accept_desc && capture_index[0] == 1'(w)) begin
           desc_out[w] <= 1'b0;
         end
       end
@@ -326,9 +326,9 @@ module ipc_mem_port
   );
 
   always_ff @(posedge rsp_clk) begin
-    rsp_data_q <= cap_data;
-    rsp_error_q <= cap_error;
-    rsp_word_q <= cap_index[0];
+    rsp_data_q <= capture_data;
+    rsp_error_q <= capture_error;
+    rsp_word_q <= capture_index[0];
   end
 
   always_ff @(posedge gclk) begin
@@ -342,8 +342,8 @@ module ipc_mem_port
       fill_rsp_valid_q <= accept_fill;
       dsc_rsp_valid_q <= accept_desc;
       wb_ack_valid_q <= accept_wb;
-      stale_q <= cap_valid & stale;
-      unknown_q <= cap_valid & ~stale & ~known;
+      stale_q <= capture_valid & stale;
+      unknown_q <= capture_valid & ~stale & ~known;
     end
   end
 
@@ -362,7 +362,7 @@ module ipc_mem_port
   // ACTIVITY AND BUSY
   logic active_next;
 
-  assign active_next = out_valid | skid_valid | cap_valid | fill_req_valid | qwr_req_valid | dsc_rd_valid
+  assign active_next = out_valid | skid_valid | capture_valid | fill_req_valid | qwr_req_valid | dsc_rd_valid
                      | dsc_wb_valid | fill_rsp_valid_q | dsc_rsp_valid_q | wb_ack_valid_q;
 
   always_ff @(posedge gclk) begin

@@ -85,20 +85,20 @@ module ipc_queue_writer
 
   // Miss and sync sequence
   typedef enum logic [2:0] {
-    SEQ_IDLE,
-    SEQ_READ,                                     // wait for the write-back ack, then read both words
-    SEQ_FILL,                                     // wait for both read responses
-    SEQ_INSTALL,
-    SEQ_REPLAY,
-    SEQ_SYNC                                      // wait for the sync write-back ack
-  } seq_t;
+    STEP_IDLE,
+    STEP_READ,                                   // wait for the write-back ack, then read both words
+    STEP_FILL,                                   // wait for both read responses
+    STEP_INSTALL,
+    STEP_REPLAY,
+    STEP_SYNC                                    // wait for the sync write-back ack
+  } step_t;
 
-  seq_t                   seq;
-  logic                   s_valid;
+  step_t                  step;
+  logic                   stage_valid;
   logic                   write_valid;
-  logic                   rd_valid;
-  logic                   wb_valid;
-  logic                   wb_pending;             // write-back issued and not yet acknowledged
+  logic                   read_valid;
+  logic                   writeback_valid;
+  logic                   writeback_pending;    // write-back issued and not yet acknowledged
   logic [ENTRIES-1:0]     entry_valid;
   logic [4:0]             fifo_count;
   logic                   ack_error_q;
@@ -125,59 +125,59 @@ module ipc_queue_writer
   logic                   entry_free;
   logic                   write_room;
   logic                   issue_slot;
-  logic                   replay_go;
-  logic                   sync_go;
-  logic                   evt_go;
-  logic                   s_load;
-  logic [QUEUE_BITS-1:0]  m_queue;
-  logic [31:0]            m_data;
-  logic [SOURCE_BITS-1:0] m_source;
+  logic                   replay_issue;
+  logic                   sync_issue;
+  logic                   event_issue;
+  logic                   stage_load;
+  logic [QUEUE_BITS-1:0]  miss_queue;
+  logic [31:0]            miss_data;
+  logic [SOURCE_BITS-1:0] miss_source;
   logic [QUEUE_BITS-1:0]  issue_queue;
 
   // Each read is followed by its write-back slot, so a read is issued only
   // when the previous descriptor is not in flight.
   assign entry_free = ~&entry_valid;
   assign write_room = entry_free & (~write_valid | qwr_req_ready);
-  assign issue_slot = ~s_valid;
-  assign replay_go = issue_slot & (seq == SEQ_REPLAY) & write_room;
-  assign sync_go = issue_slot & (seq == SEQ_IDLE) & dsync_valid;
-  assign evt_go = issue_slot & (seq == SEQ_IDLE) & ~dsync_valid & evt_valid & write_room;
-  assign s_load = replay_go | sync_go | evt_go;
-  assign evt_ready = evt_go;
-  assign dsync_ready = sync_go;
+  assign issue_slot = ~stage_valid;
+  assign replay_issue = issue_slot & (step == STEP_REPLAY) & write_room;
+  assign sync_issue = issue_slot & (step == STEP_IDLE) & dsync_valid;
+  assign event_issue = issue_slot & (step == STEP_IDLE) & ~dsync_valid & evt_valid & write_room;
+  assign stage_load = replay_issue | sync_issue | event_issue;
+  assign evt_ready = event_issue;
+  assign dsync_ready = sync_issue;
 
   always_comb begin
     issue_queue = evt_queue;
-    if (replay_go) begin
-      issue_queue = m_queue;
-    end else if (sync_go) begin
+    if (replay_issue) begin
+      issue_queue = miss_queue;
+    end else if (sync_issue) begin
       issue_queue = dsync_queue;
     end
   end
 
   // DESCRIPTOR STAGE
-  logic                   s_clk;
-  logic                   s_sync;
-  logic [QUEUE_BITS-1:0]  s_queue;
-  logic [31:0]            s_data;
-  logic [SOURCE_BITS-1:0] s_source;
+  logic                   stage_clk;
+  logic                   stage_sync;
+  logic [QUEUE_BITS-1:0]  stage_queue;
+  logic [31:0]            stage_data;
+  logic [SOURCE_BITS-1:0] stage_source;
 
   ipc_clock_gate u_stage_gate (
     .clk         (gclk),
-    .enable      (s_load | ~rst_n),
+    .enable      (stage_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (s_clk)
+    .gated_clk   (stage_clk)
   );
 
-  always_ff @(posedge s_clk) begin
-    s_sync <= sync_go;
-    s_queue <= issue_queue;
-    if (replay_go) begin
-      s_data <= m_data;
-      s_source <= m_source;
+  always_ff @(posedge stage_clk) begin
+    stage_sync <= sync_issue;
+    stage_queue <= issue_queue;
+    if (replay_issue) begin
+      stage_data <= miss_data;
+      stage_source <= miss_source;
     end else begin
-      s_data <= evt_data;
-      s_source <= evt_source;
+      stage_data <= evt_data;
+      stage_source <= evt_source;
     end
   end
 
@@ -191,7 +191,7 @@ module ipc_queue_writer
   logic                   queue_enable;
   logic [3:0]             queue_size;
   logic [14:0]            write_index;
-  logic                   write_gen;
+  logic                   write_generation;
   logic [14:0]            size_mask;
   logic                   index_wrap;
   logic [14:0]            next_index;
@@ -203,21 +203,21 @@ module ipc_queue_writer
   assign line_valid = word0[W0_VALID];
   assign line_dirty = word0[W0_DIRTY];
   assign line_tag = word0[W0_TAG +: 5];
-  assign line_hit = line_valid & (line_tag == s_queue[11:7]);
+  assign line_hit = line_valid & (line_tag == stage_queue[11:7]);
   assign queue_enable = word0[63];
   assign queue_size = word0[31:28];
   assign write_index = word0[46:32];
-  assign write_gen = word0[47];
+  assign write_generation = word0[47];
 
   // Index advance
   assign size_mask = ~(15'h7FFF << queue_size);
   assign index_wrap = &(write_index | ~size_mask);
   assign next_index = index_wrap ? 15'd0 : write_index + 15'd1;
-  assign advanced_word = {word0[63], 8'd0, 1'b1, 1'b1, line_tag, write_gen ^ index_wrap, next_index, word0[31:0]};
+  assign advanced_word = {word0[63], 8'd0, 1'b1, 1'b1, line_tag, write_generation ^ index_wrap, next_index, word0[31:0]};
   assign cleared_word = {word0[63], 15'd0, word0[47:0]};
 
   // Stage outcome
-  logic s_event;
+  logic stage_event;
   logic write_hit;
   logic queue_off;
   logic desc_miss;
@@ -225,92 +225,92 @@ module ipc_queue_writer
   logic sync_hit;
   logic sync_dirty;
 
-  assign s_event = s_valid & ~s_sync;
-  assign write_hit = s_event & line_hit & queue_enable;
-  assign queue_off = s_event & line_hit & ~queue_enable;
-  assign desc_miss = s_event & ~line_hit;
+  assign stage_event = stage_valid & ~stage_sync;
+  assign write_hit = stage_event & line_hit & queue_enable;
+  assign queue_off = stage_event & line_hit & ~queue_enable;
+  assign desc_miss = stage_event & ~line_hit;
   assign victim_dirty = desc_miss & line_valid & line_dirty;
-  assign sync_hit = s_valid & s_sync & line_hit;
+  assign sync_hit = stage_valid & stage_sync & line_hit;
   assign sync_dirty = sync_hit & line_dirty;
 
   // MISSED EVENT
-  logic                 m_clk;
-  logic [ADDR_BITS-1:4] m_line;                  // descriptor address of the missed queue
+  logic                 miss_clk;
+  logic [ADDR_BITS-1:4] miss_line;              // descriptor address of the missed queue
 
   ipc_clock_gate u_miss_gate (
     .clk         (gclk),
     .enable      (desc_miss | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (m_clk)
+    .gated_clk   (miss_clk)
   );
 
-  always_ff @(posedge m_clk) begin
-    m_queue <= s_queue;
-    m_data <= s_data;
-    m_source <= s_source;
-    m_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, s_queue};
+  always_ff @(posedge miss_clk) begin
+    miss_queue <= stage_queue;
+    miss_data <= stage_data;
+    miss_source <= stage_source;
+    miss_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, stage_queue};
   end
 
   // WRITE-BACK REQUEST
-  logic                  wb_load;
-  logic                  wb_clk;
-  logic [63:0]           wb_data;
-  logic [ADDR_BITS-1:4]  wb_line;
+  logic                 writeback_load;
+  logic                 writeback_clk;
+  logic [63:0]          writeback_data;
+  logic [ADDR_BITS-1:4] writeback_line;
 
-  assign wb_load = victim_dirty | sync_dirty;
+  assign writeback_load = victim_dirty | sync_dirty;
 
   ipc_clock_gate u_writeback_gate (
     .clk         (gclk),
-    .enable      (wb_load | ~rst_n),
+    .enable      (writeback_load | ~rst_n),
     .test_enable (scan_en),
-    .gated_clk   (wb_clk)
+    .gated_clk   (writeback_clk)
   );
 
-  always_ff @(posedge wb_clk) begin
-    wb_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, line_tag, s_queue[6:0]};
-    wb_data <= cleared_word;
+  always_ff @(posedge writeback_clk) begin
+    writeback_line <= desc_base + {{(ADDR_BITS-4-QUEUE_BITS){1'b0}}, line_tag, stage_queue[6:0]};
+    writeback_data <= cleared_word;
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      wb_valid <= 1'b0;
-      wb_pending <= 1'b0;
+      writeback_valid <= 1'b0;
+      writeback_pending <= 1'b0;
     end else begin
-      wb_valid <= wb_load | (wb_valid & ~dsc_wb_ready);
-      wb_pending <= wb_load | (wb_pending & ~dsc_wb_ack_valid);
+      writeback_valid <= writeback_load | (writeback_valid & ~dsc_wb_ready);
+      writeback_pending <= writeback_load | (writeback_pending & ~dsc_wb_ack_valid);
     end
   end
 
-  assign dsc_wb_valid = wb_valid;
-  assign dsc_wb_addr = {wb_line, 4'b0000};
-  assign dsc_wb_data = wb_data;
+  assign dsc_wb_valid = writeback_valid;
+  assign dsc_wb_addr = {writeback_line, 4'b0000};
+  assign dsc_wb_data = writeback_data;
 
   // DESCRIPTOR READ REQUESTS
-  logic                 rd_word;
-  logic                 rd_start;
-  logic                 rd_last;
+  logic read_word;
+  logic read_start;
+  logic read_last;
 
   // A refill read never overtakes the write-back of that line, because memory
   // may reorder them and the read would return the old index.
-  assign rd_start = (seq == SEQ_READ) & ~wb_pending & ~rd_valid;
-  assign rd_last = rd_valid & dsc_rd_ready & rd_word;
+  assign read_start = (step == STEP_READ) & ~writeback_pending & ~read_valid;
+  assign read_last = read_valid & dsc_rd_ready & read_word;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      rd_valid <= 1'b0;
-      rd_word <= 1'b0;
-    end else if (rd_start) begin
-      rd_valid <= 1'b1;
-      rd_word <= 1'b0;
-    end else if (rd_valid & dsc_rd_ready) begin
-      rd_valid <= ~rd_word;
-      rd_word <= 1'b1;
+      read_valid <= 1'b0;
+      read_word <= 1'b0;
+    end else if (read_start) begin
+      read_valid <= 1'b1;
+      read_word <= 1'b0;
+    end else if (read_valid & dsc_rd_ready) begin
+      read_valid <= ~read_word;
+      read_word <= 1'b1;
     end
   end
 
-  assign dsc_rd_valid = rd_valid;
-  assign dsc_rd_word = rd_word;
-  assign dsc_rd_addr = {m_line, rd_word, 3'b000};
+  assign dsc_rd_valid = read_valid;
+  assign dsc_rd_word = read_word;
+  assign dsc_rd_addr = {miss_line, read_word, 3'b000};
 
   // FILL RESPONSES
   logic        fill_clk;
@@ -356,71 +356,71 @@ module ipc_queue_writer
 
   // A failed fill still writes word 0, with the valid bit clear, so that the
   // victim's word 0 no longer pairs with the new word 1.
-  assign install = (seq == SEQ_INSTALL);
+  assign install = (step == STEP_INSTALL);
   assign unused_fill = ^fill_word0[62:48];
-  assign install_word = {fill_word0[63], 8'd0, 1'b0, ~fill_error, m_queue[11:7], fill_word0[47:0]};
+  assign install_word = {fill_word0[63], 8'd0, 1'b0, ~fill_error, miss_queue[11:7], fill_word0[47:0]};
 
   // SEQUENCE
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      seq <= SEQ_IDLE;
+      step <= STEP_IDLE;
     end else begin
-      case (seq)
-        SEQ_IDLE: begin
+      case (step)
+        STEP_IDLE: begin
           if (desc_miss) begin
-            seq <= SEQ_READ;
+            step <= STEP_READ;
           end else if (sync_dirty) begin
-            seq <= SEQ_SYNC;
+            step <= STEP_SYNC;
           end
         end
-        SEQ_READ: begin
-          if (rd_last) begin
-            seq <= SEQ_FILL;
+        STEP_READ: begin
+          if (read_last) begin
+            step <= STEP_FILL;
           end
         end
-        SEQ_FILL: begin
+        STEP_FILL: begin
           if (got_word0 & got_word1) begin
-            seq <= SEQ_INSTALL;
+            step <= STEP_INSTALL;
           end
         end
-        SEQ_INSTALL: begin
-          seq <= fill_error ? SEQ_IDLE : SEQ_REPLAY;
+        STEP_INSTALL: begin
+          step <= fill_error ? STEP_IDLE : STEP_REPLAY;
         end
-        SEQ_REPLAY: begin
-          if (replay_go) begin
-            seq <= SEQ_IDLE;
+        STEP_REPLAY: begin
+          if (replay_issue) begin
+            step <= STEP_IDLE;
           end
         end
-        SEQ_SYNC: begin
+        STEP_SYNC: begin
           if (dsc_wb_ack_valid) begin
-            seq <= SEQ_IDLE;
+            step <= STEP_IDLE;
           end
         end
         default: begin
-          seq <= SEQ_IDLE;
+          step <= STEP_IDLE;
         end
       endcase
     end
   end
 
   // DESCRIPTOR SRAM PORT
-  assign qd_ce[0] = s_load | write_hit | sync_hit | install;
-  assign qd_ce[1] = (s_load & ~sync_go) | fill_write1;
+  assign qd_ce[0] = stage_load | write_hit | sync_hit | install;
+  assign qd_ce[1] = (stage_load & ~sync_issue) | fill_write1;
   assign qd_we[0] = write_hit | sync_hit | install;
   assign qd_we[1] = fill_write1;
-  assign qd_addr = s_load ? issue_queue[6:0] : (s_valid ? s_queue[6:0] : m_queue[6:0]);
+  assign qd_addr = stage_load ? issue_queue[6:0] : (stage_valid ? stage_queue[6:0] : miss_queue[6:0]);
   assign qd_wdata[0] = install ? install_word : (write_hit ? advanced_word : cleared_word);
   assign qd_wdata[1] = dsc_rsp_data;
 
   // QUEUE WRITE REQUEST
   logic       write_clk;
-  logic [4:0] alloc_index;
+  logic [4:0] free_index;
 
   always_comb begin
-    alloc_index = 5'd0;
+    free_index = 5'd0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
       if (!entry_valid[i]) begin
-        alloc_index = 5'(i);
+        free_index = 5'(i);
       end
     end
   end
@@ -436,16 +436,16 @@ module ipc_queue_writer
   // queue size.
   always_ff @(posedge write_clk) begin
     qwr_req_addr <= {word0[27:0], 12'd0} | {22'd0, write_index, 3'b000};
-    qwr_req_data <= {write_gen, 18'd0, s_source, s_data};
-    qwr_req_index <= alloc_index;
+    qwr_req_data <= {write_generation, 18'd0, stage_source, stage_data};
+    qwr_req_index <= free_index;
   end
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      s_valid <= 1'b0;
+      stage_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      s_valid <= s_load;
+      stage_valid <= stage_load;
       write_valid <= write_hit | (write_valid & ~qwr_req_ready);
     end
   end
@@ -466,7 +466,7 @@ module ipc_queue_writer
 
     ipc_clock_gate u_entry_gate (
       .clk         (gclk),
-      .enable      ((write_hit & (alloc_index == 5'(i))) | ~rst_n),
+      .enable      ((write_hit & (free_index == 5'(i))) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -552,7 +552,7 @@ module ipc_queue_writer
       entry_valid <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (write_hit && alloc_index == 5'(i)) begin
+        if (write_hit && free_index == 5'(i)) begin
           entry_valid[i] <= 1'b1;
         end else if ((pres_load && pres_index == 5'(i)) || (ack_error && qwr_ack_index == 5'(i))) begin
           entry_valid[i] <= 1'b0;
@@ -608,7 +608,7 @@ module ipc_queue_writer
       memerr_q <= 1'b0;
       ack_error_q <= 1'b0;
     end else begin
-      done_q <= (s_valid & s_sync & ~sync_dirty) | ((seq == SEQ_SYNC) & dsc_wb_ack_valid);
+      done_q <= (stage_valid & stage_sync & ~sync_dirty) | ((step == STEP_SYNC) & dsc_wb_ack_valid);
       drop_q <= queue_off;
       ack_error_q <= ack_error;
       memerr_q <= ack_error_q | (dsc_rsp_valid & dsc_rsp_error) | (dsc_wb_ack_valid & dsc_wb_ack_error);
@@ -623,12 +623,12 @@ module ipc_queue_writer
   // Outstanding writes and fills keep no clock running; their responses wake
   // the unit through the port's registered valid bits.
   logic active_next;
-  logic seq_active;
+  logic step_active;
 
-  assign seq_active = ((seq == SEQ_READ) & ~wb_pending) | ((seq == SEQ_FILL) & got_word0 & got_word1) | install
-                    | (seq == SEQ_REPLAY);
-  assign active_next = evt_valid | dsync_valid | rsp_wake | dsc_rsp_valid | dsc_wb_ack_valid | s_valid
-                     | write_valid | rd_valid | wb_valid | seq_active | pres_valid | ~fifo_empty | ack_error_q;
+  assign step_active = ((step == STEP_READ) & ~writeback_pending) | ((step == STEP_FILL) & got_word0 & got_word1) | install
+                    | (step == STEP_REPLAY);
+  assign active_next = evt_valid | dsync_valid | rsp_wake | dsc_rsp_valid | dsc_wb_ack_valid | stage_valid
+                     | write_valid | read_valid | writeback_valid | step_active | pres_valid | ~fifo_empty | ack_error_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -636,7 +636,7 @@ module ipc_queue_writer
       busy_q <= 1'b0;
     end else begin
       active_q <= active_next;
-      busy_q <= active_next | wb_pending | (seq != SEQ_IDLE) | (|entry_valid);
+      busy_q <= active_next | writeback_pending | (step != STEP_IDLE) | (|entry_valid);
     end
   end
 
@@ -646,9 +646,9 @@ module ipc_queue_writer
   always_ff @(posedge gclk) begin
     if (rst_n) begin
       assert (!(write_hit && &entry_valid));
-      assert (!(s_load && s_valid));
+      assert (!(stage_load && stage_valid));
       assert (!(fifo_push && fifo_count == 5'(ENTRIES)));
-      assert (!(fill_write1 && s_valid));
+      assert (!(fill_write1 && stage_valid));
     end
   end
 
