@@ -159,8 +159,9 @@ module ipc_tm_port
   assign cmd_ring = head.ring;
   assign cmd_prio = head.prio;
   assign cmd_vp = head.vp;
-  // An acknowledge or set priority is never in the push and pull sequence, so these two
-  // strobes leave out its flags and the error terms, which only select no ring.
+
+  // An acknowledge or set priority never runs the push and pull sequence, and its only error,
+  // a thread out of range, selects no ring. Its strobes skip those terms to stay short.
   assign cmd_ack = head_valid & response_free & (head.op == TM_ACK);
   assign cmd_set = head_valid & response_free & (head.op == TM_SET_PRIO);
   assign cmd_push = commit & (head.op == TM_PUSH);
