@@ -65,7 +65,7 @@ module ipc_mem_port
   logic capture_valid;
   logic fill_rsp_valid_q;
   logic dsc_rsp_valid_q;
-  logic wb_ack_valid_q;
+  logic writeback_ack_q;
   logic release_q;
   logic active_q;
   logic busy_q;
@@ -107,23 +107,23 @@ module ipc_mem_port
   // ARBITRATION
   // Fills and descriptor requests block their pipelines and are rare, so they
   // go ahead of queue writes.
-  logic                 grant_open;
-  logic                 grant_wb;
-  logic                 grant_rd;
-  logic                 grant_fill;
-  logic                 grant_write;
-  logic                 grant;
-  logic [REQ_BITS-1:0]  request;
+  logic                grant_open;
+  logic                grant_writeback;
+  logic                grant_read;
+  logic                grant_fill;
+  logic                grant_write;
+  logic                grant;
+  logic [REQ_BITS-1:0] request;
 
   assign grant_open = ~skid_valid;
-  assign grant_wb = grant_open & dsc_wb_valid;
-  assign grant_rd = grant_open & ~dsc_wb_valid & dsc_rd_valid;
+  assign grant_writeback = grant_open & dsc_wb_valid;
+  assign grant_read = grant_open & ~dsc_wb_valid & dsc_rd_valid;
   assign grant_fill = grant_open & ~dsc_wb_valid & ~dsc_rd_valid & fill_req_valid;
   assign grant_write = grant_open & ~dsc_wb_valid & ~dsc_rd_valid & ~fill_req_valid & qwr_req_valid;
-  assign grant = grant_wb | grant_rd | grant_fill | grant_write;
+  assign grant = grant_writeback | grant_read | grant_fill | grant_write;
 
-  assign dsc_wb_ready = grant_wb;
-  assign dsc_rd_ready = grant_rd;
+  assign dsc_wb_ready = grant_writeback;
+  assign dsc_rd_ready = grant_read;
   assign fill_req_ready = grant_fill;
   assign qwr_req_ready = grant_write;
 
@@ -235,8 +235,8 @@ module ipc_mem_port
   // OUTSTANDING TAGS
   logic [ENTRIES-1:0] write_out;
   logic               fill_out;
-  logic [1:0]         desc_out;
-  logic               wb_out;
+  logic [1:0]         read_out;
+  logic               writeback_out;
 
   // RESPONSE ROUTING
   logic [1:0]  capture_kind;
@@ -247,8 +247,8 @@ module ipc_mem_port
   logic        accept;
   logic        accept_write;
   logic        accept_fill;
-  logic        accept_desc;
-  logic        accept_wb;
+  logic        accept_read;
+  logic        accept_writeback;
 
   assign capture_kind = capture_tag[6:5];
   assign capture_index = capture_tag[4:0];
@@ -259,16 +259,16 @@ module ipc_mem_port
     case (capture_kind)
       KIND_QUEUE_WRITE: known = capture_write & write_open[capture_index];
       KIND_ASN_FILL: known = ~capture_write & (capture_index == 5'd0) & fill_out;
-      KIND_DESC_FILL: known = ~capture_write & (capture_index[4:1] == 4'd0) & desc_out[capture_index[0]];
-      default: known = capture_write & (capture_index == 5'd0) & wb_out;
+      KIND_DESC_FILL: known = ~capture_write & (capture_index[4:1] == 4'd0) & read_out[capture_index[0]];
+      default: known = capture_write & (capture_index == 5'd0) & writeback_out;
     endcase
   end
 
   assign accept = capture_valid & ~stale & known;
   assign accept_write = accept & (capture_kind == KIND_QUEUE_WRITE);
   assign accept_fill = accept & (capture_kind == KIND_ASN_FILL);
-  assign accept_desc = accept & (capture_kind == KIND_DESC_FILL);
-  assign accept_wb = accept & (capture_kind == KIND_DESC_WRITEBACK);
+  assign accept_read = accept & (capture_kind == KIND_DESC_FILL);
+  assign accept_writeback = accept & (capture_kind == KIND_DESC_WRITEBACK);
 
   // The write acknowledge goes to the completion buffer in this same cycle:
   // its presentation must be registered at the next edge.
@@ -280,8 +280,8 @@ module ipc_mem_port
     if (!rst_n) begin
       write_out <= '0;
       fill_out <= 1'b0;
-      desc_out <= 2'b00;
-      wb_out <= 1'b0;
+      read_out <= 2'b00;
+      writeback_out <= 1'b0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
         if (grant_write && qwr_req_index == 5'(i)) begin
@@ -296,16 +296,16 @@ module ipc_mem_port
         fill_out <= 1'b0;
       end
       for (int w = 0; w < 2; w++) begin
-        if (grant_rd && dsc_rd_word == 1'(w)) begin
-          desc_out[w] <= 1'b1;
-        end else if (accept_desc && capture_index[0] == 1'(w)) begin
-          desc_out[w] <= 1'b0;
+        if (grant_read && dsc_rd_word == 1'(w)) begin
+          read_out[w] <= 1'b1;
+        end else if (accept_read && capture_index[0] == 1'(w)) begin
+          read_out[w] <= 1'b0;
         end
       end
-      if (grant_wb) begin
-        wb_out <= 1'b1;
-      end else if (accept_wb) begin
-        wb_out <= 1'b0;
+      if (grant_writeback) begin
+        writeback_out <= 1'b1;
+      end else if (accept_writeback) begin
+        writeback_out <= 1'b0;
       end
     end
   end
@@ -320,7 +320,7 @@ module ipc_mem_port
 
   ipc_clock_gate u_response_gate (
     .clk         (gclk),
-    .enable      (accept_fill | accept_desc | accept_wb | ~rst_n),
+    .enable      (accept_fill | accept_read | accept_writeback | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rsp_clk)
   );
@@ -335,13 +335,13 @@ module ipc_mem_port
     if (!rst_n) begin
       fill_rsp_valid_q <= 1'b0;
       dsc_rsp_valid_q <= 1'b0;
-      wb_ack_valid_q <= 1'b0;
+      writeback_ack_q <= 1'b0;
       stale_q <= 1'b0;
       unknown_q <= 1'b0;
     end else begin
       fill_rsp_valid_q <= accept_fill;
-      dsc_rsp_valid_q <= accept_desc;
-      wb_ack_valid_q <= accept_wb;
+      dsc_rsp_valid_q <= accept_read;
+      writeback_ack_q <= accept_writeback;
       stale_q <= capture_valid & stale;
       unknown_q <= capture_valid & ~stale & ~known;
     end
@@ -354,7 +354,7 @@ module ipc_mem_port
   assign dsc_rsp_word = rsp_word_q;
   assign dsc_rsp_error = rsp_error_q;
   assign dsc_rsp_data = rsp_data_q;
-  assign dsc_wb_ack_valid = wb_ack_valid_q;
+  assign dsc_wb_ack_valid = writeback_ack_q;
   assign dsc_wb_ack_error = rsp_error_q;
   assign cnt_stale = stale_q;
   assign cnt_memerr_port = unknown_q;
@@ -363,7 +363,7 @@ module ipc_mem_port
   logic active_next;
 
   assign active_next = out_valid | skid_valid | capture_valid | fill_req_valid | qwr_req_valid | dsc_rd_valid
-                     | dsc_wb_valid | fill_rsp_valid_q | dsc_rsp_valid_q | wb_ack_valid_q;
+                     | dsc_wb_valid | fill_rsp_valid_q | dsc_rsp_valid_q | writeback_ack_q;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -371,7 +371,7 @@ module ipc_mem_port
       busy_q <= 1'b0;
     end else begin
       active_q <= active_next;
-      busy_q <= active_next | (|write_out) | fill_out | (|desc_out) | wb_out;
+      busy_q <= active_next | (|write_out) | fill_out | (|read_out) | writeback_out;
     end
   end
 
@@ -382,8 +382,8 @@ module ipc_mem_port
     if (rst_n) begin
       assert (!(grant_write && write_open[qwr_req_index]));
       assert (!(grant_fill && fill_out));
-      assert (!(grant_wb && wb_out));
-      assert (!(grant_rd && desc_out[dsc_rd_word]));
+      assert (!(grant_writeback && writeback_out));
+      assert (!(grant_read && read_out[dsc_rd_word]));
       assert (!(skid_load && skid_valid));
     end
   end
