@@ -68,6 +68,8 @@ module ipc
   logic apb_rst_n;
   logic tap_rst_n;
   logic core_alive_pclk;
+  logic north_port_rst_n;
+  logic south_port_rst_n;
 
   ipc_reset_sync u_core_reset_sync (
     .clk       (clk),
@@ -90,6 +92,22 @@ module ipc
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_alive_pclk)
+  );
+
+  // Port readies and withdrawn valids take their reset from copies of their own, placed at their edge, because
+  // the main synchronizer output drives every core flop and is far too slow for the port budgets.
+  ipc_reset_sync u_north_port_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (north_port_rst_n)
+  );
+
+  ipc_reset_sync u_south_port_reset_sync (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (south_port_rst_n)
   );
 
   ipc_reset_sync u_tap_reset_sync (
@@ -345,6 +363,7 @@ module ipc
   ipc_intake u_intake (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (south_port_rst_n),
     .scan_en           (scan_en),
     .init_done         (init_done),
     .bist_mode         (bist_mode),
@@ -455,6 +474,7 @@ module ipc
   ipc_mem_port u_mem_port (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .port_rst_n       (south_port_rst_n),
     .scan_en          (scan_en),
     .init_done        (init_done),
     .port_busy        (port_busy),
@@ -589,6 +609,7 @@ module ipc
   ) u_tm_port (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (north_port_rst_n),
     .scan_en       (scan_en),
     .init_done     (init_done),
     .tm_req_valid  (tm_req_valid),

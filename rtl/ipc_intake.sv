@@ -5,6 +5,7 @@ module ipc_intake
   // CLOCK, RESET AND MODE
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   port_rst_n,          // gates the port handshake outputs only
   input  logic                   scan_en,
   input  logic                   init_done,
   input  logic                   bist_mode,
@@ -122,7 +123,7 @@ module ipc_intake
   logic                   ntf_pop;
   logic                   unused_ntf;
 
-  assign ntf_ready = ready_q & rst_n;
+  assign ntf_ready = ready_q & port_rst_n;
   assign ntf_transfer = ntf_valid & ntf_ready;
   assign unused_ntf = ^{ntf_data[63:18], ntf_data[15:13]};
 

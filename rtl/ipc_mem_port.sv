@@ -5,6 +5,7 @@ module ipc_mem_port
   // CLOCK, RESET AND MODE
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,          // gates the port handshake outputs only
   input  logic                 scan_en,
   input  logic                 init_done,
   output logic                 port_busy,
@@ -187,7 +188,7 @@ module ipc_mem_port
     end
   end
 
-  assign mem_req_valid = out_valid & rst_n;
+  assign mem_req_valid = out_valid & port_rst_n;
   assign mem_req_data = {15'd0, out_request[REQ_BITS-1:64], 3'b000, out_request[63:0]};
 
   // RESPONSE CAPTURE
@@ -202,7 +203,7 @@ module ipc_mem_port
   logic                capture_error;
   logic                unused_rsp;
 
-  assign mem_rsp_ready = ready_q & rst_n;
+  assign mem_rsp_ready = ready_q & port_rst_n;
   assign rsp_transfer = mem_rsp_valid & mem_rsp_ready;
   assign unused_rsp = ^{mem_rsp_data[127:114], mem_rsp_data[103:64]};
 

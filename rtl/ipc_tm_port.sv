@@ -6,6 +6,7 @@ module ipc_tm_port
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,          // gates the port handshake outputs only
   input  logic                    scan_en,
   input  logic                    init_done,
 
@@ -82,7 +83,7 @@ module ipc_tm_port
   // REQUEST SKID BUFFER
   // The head is the port register. Both entries sit on gates from the ungated clock, so a
   // request is captured while every root gate is closed.
-  assign tm_req_ready = ready & rst_n;
+  assign tm_req_ready = ready & port_rst_n;
   assign incoming = tm_req_valid & tm_req_ready;
   assign head_free = ~head_valid | respond;
 
@@ -257,7 +258,7 @@ module ipc_tm_port
   logic        back_clk;
 
   assign response_free = ~back_valid;
-  assign tm_rsp_valid = out_valid & rst_n;
+  assign tm_rsp_valid = out_valid & port_rst_n;
   assign tm_rsp_data = out_data;
 
   always_ff @(posedge clk) begin
