@@ -18,7 +18,7 @@ define layout_stage
 $(B)/$(1).odb: $(B)/$(1).sum
 	@mkdir -p $(B)/logs $(B)/reports
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/$(2).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
-	@grep -E '^(outline|macro row|scan|bumps|constraints|macros|supplies|[0-9]_[a-z]+):' $(B)/logs/$(1).log || true
+	@grep -E '^(outline|macro row|root gates|scan|bumps|constraints|macros|supplies|clock tree|routing|[0-9]_[a-z]+):' $(B)/logs/$(1).log || true
 endef
 $(eval $(call layout_stage,2_floorplan,floorplan))
 $(eval $(call layout_stage,3_power,power))
