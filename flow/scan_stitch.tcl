@@ -110,11 +110,12 @@ foreach {clock count} $chains_of {
     set port [$block findBTerm "scan_out\[$chain\]"]
     set old [$port getNet]
     $port disconnect
-    # The RTL ties the scan outputs low; a tie cell left with no load goes.
+    # The RTL ties the scan outputs low: the tie or port buffer left without a
+    # load goes, and so does its net.
     if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      set driver [[lindex [$old getITerms] 0] getInst]
+      if {[regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
       }
     }
     if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {

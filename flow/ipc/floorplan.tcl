@@ -98,13 +98,14 @@ foreach {wrappers orientation space} [concat $west_group $east_group] {
 set east_on_edge [expr {$row_width > $core_x1 - $core_x0}]
 puts [format "macro row: %.2f um of %.2f um, east group %s" $row_width [expr {$core_x1 - $core_x0}] [expr {$east_on_edge ? "on the east edge" : "in the row"}]]
 
+# Stacked macros keep a gap, since pins run up to their top and bottom edges.
 proc place_column {wrappers orientation x y} {
+  global back_gap
   foreach wrapper $wrappers {
     set inst [find_macro $wrapper]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [lindex [macro_size $inst] 1]}]
+    set y [expr {$y + [lindex [macro_size $inst] 1] + $back_gap}]
   }
-  $inst setPlacementStatus FIRM
 }
 
 set x $core_x0
@@ -122,9 +123,8 @@ if {$east_on_edge} {
     set width [column_width $wrappers]
     place_column $wrappers R0 [expr {$core_x1 - $width}] $y
     foreach wrapper $wrappers {
-      set y [expr {$y + [lindex [macro_size [find_macro $wrapper]] 1]}]
+      set y [expr {$y + [lindex [macro_size [find_macro $wrapper]] 1] + $back_gap}]
     }
-    set y [expr {$y + $back_gap}]
   }
 } else {
   foreach {wrappers orientation space} $east_group {
