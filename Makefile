@@ -1,0 +1,104 @@
+BUILD_DIR ?= build/ipc
+NUM_THREADS ?= 64
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := $(wildcard constraints/*.sdc)
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+export BUILD_DIR PLATFORM_DIR MACROS
+
+B := $(BUILD_DIR)
+
+.PHONY: all synth floorplan power place clock route final gds picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
+all: gds
+
+# CONTENT STAMPS
+# A stage is redone only when the content of its inputs changes: its stamp
+# holds a sum of their files and settings and is rewritten only on a change,
+# so dates left by a checkout or a kept build folder do not count.
+define content_sum
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2; echo '$3'; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+FORCE:
+
+FLOW_COMMON := flow/ipc/setup.tcl $(SDC_FILES)
+
+$(B)/1_synth.sum: FORCE
+	$(call content_sum,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_THREADS=$(NUM_THREADS) MACROS=$(MACROS))
+$(B)/2_floorplan.sum: FORCE | $(B)/1_synth.v
+	$(call content_sum,$@,$(B)/1_synth.v flow/ipc/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
+$(B)/3_power.sum: FORCE | $(B)/2_floorplan.odb
+	$(call content_sum,$@,$(B)/2_floorplan.odb flow/ipc/power.tcl $(FLOW_COMMON),)
+$(B)/4_place.sum: FORCE | $(B)/3_power.odb
+	$(call content_sum,$@,$(B)/3_power.odb flow/ipc/place.tcl flow/ipc/checks.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
+$(B)/5_clock.sum: FORCE | $(B)/4_place.odb
+	$(call content_sum,$@,$(B)/4_place.odb flow/ipc/clock.tcl $(FLOW_COMMON),)
+$(B)/6_route.sum: FORCE | $(B)/5_clock.odb
+	$(call content_sum,$@,$(B)/5_clock.odb flow/ipc/route.tcl $(FLOW_COMMON),)
+$(B)/7_final.sum: FORCE | $(B)/6_route.odb
+	$(call content_sum,$@,$(B)/6_route.odb flow/ipc/eco.tcl $(FLOW_COMMON),)
+
+include tools/flow.mk
+
+synth: $(B)/1_synth.v
+floorplan: $(B)/2_floorplan.odb
+power: $(B)/3_power.odb
+place: $(B)/4_place.odb
+clock: $(B)/5_clock.odb
+route: $(B)/6_route.odb
+final: $(B)/7_final.odb
+
+# GDS
+$(B)/ipc.gds: $(B)/7_final.odb flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $(B)/7_final.def $@
+gds: $(B)/ipc.gds
+
+picture: $(B)/4_place.odb
+	PICTURE_DEF=$(B)/$(or $(PICTURE_STAGE),7_final).def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# CHECKS
+floorplan-check: $(B)/4_place.odb
+	$(PYTHON) flow/floorplan_check.py --def $(B)/4_place.def --chains $(B)/scan_chains.txt --config signoff/ipc.toml > $(B)/reports/floorplan_check.txt; \
+	  status=$$?; cat $(B)/reports/floorplan_check.txt; exit $$status
+
+# The bad case has a turned macro, a port on the wrong edge and a chain that
+# mixes clocks; the check must name each of them.
+check-bad-case:
+	@$(PYTHON) flow/floorplan_check.py --def tests/cases/floorplan_bad.def > $(B)/reports/floorplan_bad.txt; \
+	  status=$$?; cat $(B)/reports/floorplan_bad.txt; \
+	  test $$status -eq 1 && grep -q 'is turned W' $(B)/reports/floorplan_bad.txt \
+	    && grep -q 'tm_req_valid is on the south edge' $(B)/reports/floorplan_bad.txt \
+	    && grep -q 'mixes the clocks clk, pclk' $(B)/reports/floorplan_bad.txt \
+	    && echo "floorplan check: the bad case is refused, as it must be"
+
+power-sources: $(B)/3_power.odb
+	$(PYTHON) flow/floorplan_check.py --def $(B)/3_power.def --print-sources
+
+early: $(B)/4_place.odb
+	signoff run signoff/ipc.toml --early $(B)/4_place.def
+
+# Each step runs whatever the one before gave; the last line counts them.
+CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case
+
+signoff-function:
+	signoff run signoff/ipc.toml --only lock,design,bench
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+signoff: gds
+	signoff run signoff/ipc.toml
+
+clean-flow:
+	rm -rf $(B)
