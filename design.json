@@ -1,0 +1,58 @@
+{
+  "top": "ipc",
+  "files": [
+    "rtl/ipc_pkg.sv",
+    "rtl/ipc_clock_gate.sv",
+    "rtl/ipc_sync.sv",
+    "rtl/ipc_reset_sync.sv",
+    "rtl/ipc_sram_256x64.sv",
+    "rtl/ipc_sram_256x32.sv",
+    "rtl/ipc_sram_128x64.sv",
+    "rtl/ipc_tap.sv",
+    "rtl/ipc_mbist.sv",
+    "rtl/ipc_apb_regs.sv",
+    "rtl/ipc_intake.sv",
+    "rtl/ipc_queue_writer.sv",
+    "rtl/ipc_mem_port.sv",
+    "rtl/ipc_match.sv",
+    "rtl/ipc_thread_rings.sv",
+    "rtl/ipc_ring_array.sv",
+    "rtl/ipc_tm_port.sv",
+    "rtl/ipc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false},
+    {"port": "trst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ipc_tb",
+    "files": ["tb/ipc_sram_fault_pkg.sv", "tb/ipc_tb_pkg.sv", "tb/ipc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": ["constraints/ipc_func.sdc"]
+  },
+  "goal": {
+    "figure": "bench_notify_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
