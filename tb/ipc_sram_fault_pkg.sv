@@ -1,9 +1,13 @@
 // Stuck-at fault that the testbench plants in one SRAM model.
 package ipc_sram_fault_pkg;
 
-  string fault_instance = "";    // trailing part of the macro's hierarchical name; empty for none
+  string fault_instance = "";    // instance name in the macro's hierarchical path, or its trailing part; empty for none
   int fault_address = 0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
+
+  // IDLE CHECK
+  bit idle_window = 1'b0;        // set by the testbench while no SRAM may be enabled
+  int idle_violations = 0;
 
 endpackage

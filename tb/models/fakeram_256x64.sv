@@ -26,6 +26,21 @@ module fakeram_256x64 (
     faulty = 1'b0;
     if (fault_instance.len() > 0 && path.len() >= fault_instance.len()) begin
       faulty = path.substr(path.len() - fault_instance.len(), path.len() - 1) == fault_instance;
+      for (int start = 0; start + fault_instance.len() + 2 <= path.len(); start++) begin
+        if (path.substr(start, start + fault_instance.len() + 1) == {".", fault_instance, "."}) begin
+          faulty = 1'b1;
+        end
+      end
+    end
+  end
+
+  // IDLE CHECK
+  always @(posedge clk) begin
+    if (idle_window && ce_in) begin
+      idle_violations++;
+      if (idle_violations <= 5) begin
+        $display("ERROR %m enabled in an idle cycle at %0t", $time);
+      end
     end
   end
 
