@@ -36,8 +36,21 @@
     "files": ["tb/ipc_sram_fault_pkg.sv", "tb/ipc_tb_pkg.sv", "tb/ipc_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter",
+      "+test=idle",
+      "+test=ring",
+      "+test=miss",
+      "+test=escalate",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
