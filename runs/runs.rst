@@ -1,0 +1,52 @@
+Runs
+====
+
+Slack is at SS with the SDC's derates and uncertainty (setup) and at SS and FF
+(hold); before the clock tree the clocks are ideal. Area is the standard-cell
+area that the placer reports, taps included, macros not. Overflow is global
+routing's; DRC is the detailed router's count. SRAM timing rests on their
+typical-only views with a 10% derate, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `First placement <placement_scan_order.rst>`_
+     - placement
+     - -68.7
+     - -68.7
+     - -9.8 (ideal clocks)
+     - 
+     - 
+     - 12570
+   * - Falling-edge flop moved in its chain
+     - placement
+     - +104.9
+     - 0
+     - -9.8 (ideal clocks)
+     - 
+     - 
+     - not kept
+   * - `First route <route_stacked_macros.rst>`_
+     - detailed route, extracted
+     - +121.4
+     - 0
+     - -27.9
+     - 0
+     - 1
+     - not kept
+   * - `Post-route hold ECO, gap between stacked macros <route_stacked_macros.rst>`_
+     - ECO on the routed database
+     - +49.9
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 13360
