@@ -78,5 +78,5 @@ reason = "BIST status, synchronized into the TAP clock"
 # its rail at three points on its M9 strap under the pad (make power-sources).
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 24.131, 3.95], ["M9", 24.131, 9.95], ["M9", 24.131, 15.95], ["M9", 24.131, 103.95], ["M9", 24.131, 109.95], ["M9", 24.131, 115.95], ["M9", 74.131, 53.95], ["M9", 74.131, 59.95], ["M9", 74.131, 65.95], ["M9", 124.131, 3.95], ["M9", 124.131, 9.95], ["M9", 124.131, 15.95], ["M9", 124.131, 103.95], ["M9", 124.131, 109.95], ["M9", 124.131, 115.95], ["M9", 174.131, 53.95], ["M9", 174.131, 59.95], ["M9", 174.131, 65.95]]
-sources.VSS = [["M9", 16.131, 53.95], ["M9", 16.131, 59.95], ["M9", 16.131, 65.95], ["M9", 66.131, 3.95], ["M9", 66.131, 9.95], ["M9", 66.131, 15.95], ["M9", 66.131, 103.95], ["M9", 66.131, 109.95], ["M9", 66.131, 115.95], ["M9", 116.131, 53.95], ["M9", 116.131, 59.95], ["M9", 116.131, 65.95], ["M9", 166.131, 3.95], ["M9", 166.131, 9.95], ["M9", 166.131, 15.95], ["M9", 166.131, 103.95], ["M9", 166.131, 109.95], ["M9", 166.131, 115.95]]
+sources.VDD = [["M9", 23.2, 3.2], ["M9", 23.2, 9.2], ["M9", 23.2, 15.2], ["M9", 23.2, 103.2], ["M9", 23.2, 109.2], ["M9", 23.2, 115.2], ["M9", 73.2, 53.2], ["M9", 73.2, 59.2], ["M9", 73.2, 65.2], ["M9", 123.2, 3.2], ["M9", 123.2, 9.2], ["M9", 123.2, 15.2], ["M9", 123.2, 103.2], ["M9", 123.2, 109.2], ["M9", 123.2, 115.2], ["M9", 173.2, 53.2], ["M9", 173.2, 59.2], ["M9", 173.2, 65.2]]
+sources.VSS = [["M9", 15.2, 53.2], ["M9", 15.2, 59.2], ["M9", 15.2, 65.2], ["M9", 65.2, 3.2], ["M9", 65.2, 9.2], ["M9", 65.2, 15.2], ["M9", 65.2, 103.2], ["M9", 65.2, 109.2], ["M9", 65.2, 115.2], ["M9", 115.2, 53.2], ["M9", 115.2, 59.2], ["M9", 115.2, 65.2], ["M9", 165.2, 3.2], ["M9", 165.2, 9.2], ["M9", 165.2, 15.2], ["M9", 165.2, 103.2], ["M9", 165.2, 109.2], ["M9", 165.2, 115.2]]
