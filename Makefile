@@ -12,7 +12,7 @@ export BUILD_DIR PLATFORM_DIR MACROS
 
 B := $(BUILD_DIR)
 
-.PHONY: all synth floorplan power place clock route final gds picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
+.PHONY: all synth floorplan power place clock route final gds views picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
 all: gds
 
 # CONTENT STAMPS
@@ -59,6 +59,10 @@ $(B)/ipc.gds: $(B)/7_final.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(B)/7_final.def $@
 gds: $(B)/ipc.gds
 
+# Hand-off: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC.
+views: $(B)/ipc.gds $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib
+	@ls $(B)/ipc.gds $(B)/views/ipc.lef $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(B)/7_final.sdc
+
 picture: $(B)/4_place.odb
 	PICTURE_DEF=$(B)/$(or $(PICTURE_STAGE),7_final).def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
@@ -97,7 +101,7 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-signoff: gds
+signoff: views floorplan-check
 	signoff run signoff/ipc.toml
 
 clean-flow:

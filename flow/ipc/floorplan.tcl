@@ -66,9 +66,13 @@ proc macro_size {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-set channel 7.02
-set back_gap 1.08
-set centre_window 10.8
+# A facing pair sends 200 to 270 nets north through its channel on M3, M5
+# and M7, 64 tracks a micron together; at half of them that is 6 to 8 um.
+# Backs and stacked macros keep four rows apart. The window between the
+# groups carries the notification and memory nets to the south pins.
+set channel 7.02                ;# 130 sites
+set back_gap 1.08               ;# 4 rows
+set centre_window 10.8          ;# 200 sites
 
 # Each entry: wrappers stacked bottom-up in one column, orientation, space after it.
 set west_group [list \

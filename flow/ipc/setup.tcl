@@ -5,9 +5,14 @@ set macros {fakeram_256x64 fakeram7_256x32 fakeram7_128x64}
 # CORNERS
 # Setup at SS (0.63 V, 100 C) and hold at SS and FF. The SRAM views are typical
 # only and serve both corners.
-define_corners ss ff
+# Hand-off timing views are written in a session of one corner (VIEW_CORNER).
+set corners {ss SS ff FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corners [list $::env(VIEW_CORNER) [string toupper $::env(VIEW_CORNER)]]
+}
+define_corners {*}[dict keys $corners]
 set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
-foreach {corner kit_corner} {ss SS ff FF} {
+foreach {corner kit_corner} $corners {
   foreach vt {LVT RVT SLVT} {
     foreach family $families {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $kit_corner]
