@@ -40,3 +40,8 @@ equivalence: $(B)/4_place.odb
 	cp -r $(B)/stages $(EQ_DIR)/in/stages
 	sed -e 's|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'\''$(lib)'\'',)|; s|,]|]|; s|@WALL@|$(EQCHECK_WALL)|; s|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > $(EQ_DIR)/eqcheck.log 2>&1; status=$$?; tail -15 $(EQ_DIR)/eqcheck.log; exit $$status
+
+# HAND-OFF TIMING VIEWS, one session a corner
+$(B)/views/ipc_%.lib: $(B)/7_final.odb flow/ipc/views.tcl
+	@mkdir -p $(B)/views
+	VIEW_CORNER=$* $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/views.tcl > $(B)/logs/views_$*.log 2>&1 || { tail -30 $(B)/logs/views_$*.log; exit 1; }
