@@ -119,17 +119,16 @@ foreach {wrappers orientation space} $west_group {
 }
 set centre_x [expr {$x - $centre_window / 2}]
 if {$east_on_edge} {
-  # The row is too long for the outline: the east group stands at the east edge
-  # above the row, pins facing west, backs to the edge.
+  # The row is too long for the outline: the east group stands at the east
+  # edge above the row as one facing pair, descriptors mirrored to the west of
+  # a shared channel, backlog against the edge.
   set row_top [expr {$core_y0 + 42.0 + $channel}]
-  set y $row_top
-  foreach {wrappers orientation space} $east_group {
-    set width [column_width $wrappers]
-    place_column $wrappers R0 [expr {$core_x1 - $width}] $y
-    foreach wrapper $wrappers {
-      set y [expr {$y + [lindex [macro_size [find_macro $wrapper]] 1] + $back_gap}]
-    }
-  }
+  set descriptors [lindex $east_group 0]
+  set backlog [lindex $east_group 3]
+  set x [expr {$core_x1 - [column_width $backlog]}]
+  place_column $backlog R0 $x $row_top
+  set x [expr {$x - $channel - [column_width $descriptors]}]
+  place_column $descriptors MY $x $row_top
 } else {
   foreach {wrappers orientation space} $east_group {
     place_column $wrappers $orientation $x $core_y0
