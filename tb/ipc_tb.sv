@@ -8,9 +8,9 @@ module ipc_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic trst_n = 1'b1;
 
   // PORTS
   logic                tm_req_valid = 1'b0;
@@ -99,6 +99,7 @@ module ipc_tb;
 
   // EDGE STATE
   longint edge_count = 0;
+  real    last_posedge_ns = 0.0;
   bit     line_checks = 1'b0;
   bit     in_core_reset = 1'b1;
   longint ready_allowed_edge = 0;
@@ -172,6 +173,7 @@ module ipc_tb;
     logic [63:0] request;
     request_t    r;
     edge_count++;
+    last_posedge_ns = $realtime;
     model.now = edge_count;
 
     if (trace && (exc_hv != last_hv || exc_os != last_os || exc_usr != last_usr)) begin
@@ -707,6 +709,13 @@ module ipc_tb;
     #(period_ns * (0.05 * real'(random.range(1, 17)) + 0.013));
   endtask
 
+  // Keep reset changes off the sampling edge so that the checks at that edge are not a race.
+  task automatic away_from_edge();
+    real phase;
+    phase = $realtime - last_posedge_ns;
+    if (phase < 0.1 || phase > period_ns - 0.1) #0.2;
+  endtask
+
   task automatic assert_core_reset();
     in_core_reset = 1;
     line_checks = 0;
@@ -777,7 +786,9 @@ module ipc_tb;
     end
   endtask
 
+  // The resets fall just after time zero so that their asynchronous assertion is an event.
   task automatic power_up();
+    #0.2;
     rst_n = 0;
     presetn = 0;
     trst_n = 0;
@@ -1902,9 +1913,11 @@ module ipc_tb;
     wait_cycles(600);
 
     // mid-traffic, with writes outstanding and senders holding valid
-    while (model.kind_count[KIND_QUEUE_WRITE] < 3) @(posedge clk);
     apb_write_reg(REG_ASN_BASE_LO, ASN_BASE[31:0]);
     apb_parity(1);
+    memory_agent.freeze = 1;
+    while (model.kind_count[KIND_QUEUE_WRITE] < 4) @(posedge clk);
+    memory_agent.freeze = 0;
     memory_agent.hold_stale = 1;
     random_phase();
     assert_core_reset();
@@ -1953,6 +1966,7 @@ module ipc_tb;
       @(posedge pclk);
       #(0.7 + step * trial);
       if (apb_busy) begin
+        away_from_edge();
         assert_core_reset();
         repeat (5) @(posedge clk);
         #(period_ns * 0.3);
@@ -1970,6 +1984,22 @@ module ipc_tb;
     world_reload();
     software_setup();
     ring_setup(os_vp, usr_vp);
+
+    // an access while the core is held in reset
+    random_phase();
+    assert_core_reset();
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(0, REG_ID, '0, unused, slverr, aborted);
+      end
+    join_none
+    repeat (80) @(posedge clk);
+    random_phase();
+    release_core_reset();
+    while (apb_busy) @(posedge pclk);
+    if (!slverr) fail("APB read during a core reset completed without apb_slverr");
+    restart_after_core_reset();
 
     // a core reset while a command waits for memory
     fire(hot_sources[0]);
