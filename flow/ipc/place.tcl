@@ -57,6 +57,12 @@ check_macros
 
 source [file dirname [info script]]/../scan_stitch.tcl
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, the scan ports included, so
+# this comes after stitching. scan_en and test_mode are held by case analysis
+# and keep their nets as they are.
+buffer_ports
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
