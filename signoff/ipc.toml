@@ -40,17 +40,18 @@ stage = "layout"
 reason = "the chains are stitched by place after the first global placement; the RTL ties the scan outputs low"
 
 # CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn", "trst_n"]
-modes = ["func", "mbist"]
-reason = "each reset asserts at once and releases through a two-flop synchronizer in its own domain"
-
+# The raw resets clear their synchronizers at once, and through the clear
+# those flops pass the assertion on to the domain's synchronous resets, port
+# readies and clock gate enables. Only the release is synchronized.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn", "trst_n"]
-modes = ["shift"]
-reason = "with test_mode high the reset pins drive their domains directly, so that scan controls the resets"
+reason = "asynchronous assertion through each two-flop reset synchronizer's clear, held at least four cycles; release through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_tap_reset_sync.stage2"]
+reason = "the TAP's synchronized reset clears the BIST request ahead of its synchronizer in the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -63,6 +64,16 @@ from = ["u_apb_regs.acknowledge_toggle*", "u_apb_regs.core_reset_flag*", "u_apb_
 reason = "core acknowledge toggle and reset handshake flags, synchronized into the APB clock"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_addr*", "u_apb_regs.held_wdata*", "u_apb_regs.held_write*"]
+reason = "APB access held from the request toggle until the core's acknowledge; the core loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.response_rdata*", "u_apb_regs.response_error*"]
+reason = "core response held until the next request; the APB side loads it on the synchronized acknowledge toggle"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.bist_ctrl*"]
 gated_by = ["u_tap_reset_sync.stage2*"]
@@ -70,7 +81,7 @@ reason = "BIST start from the TAP, held low in TAP reset and synchronized into t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist.bist_done*", "u_mbist.bist_pass*", "u_mbist.bist_refused*", "u_mbist.bist_running*", "u_mbist.bist_fail*"]
+from = ["u_mbist.bist_done*", "u_mbist.bist_pass*", "u_mbist.bist_refused*", "u_mbist.testing*", "u_mbist.bist_fail*"]
 reason = "BIST status, synchronized into the TAP clock"
 
 # POWER
