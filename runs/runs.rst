@@ -50,3 +50,19 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 13360
+   * - `First sign-off of a routed layout <signoff_first_layout.rst>`_
+     - filled layout, sign-off
+     - +14.5 (flow), +22.1 (sign-off)
+     - 0
+     - +9.4 (flow), +9.0 (sign-off, FF)
+     - 0
+     - 0
+     - 8053 (sign-off's, without fill and taps)
+   * - Port buffers after stitching
+     - ECO on the routed database
+     - +44.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 13391
