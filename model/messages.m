@@ -9,6 +9,7 @@ const
   CHECK_EPOCH: true;
   BACKLOG_BY_LEVEL: true;
   RESET_AFTER_OLD_RESPONSES: true;
+  REBUILD_AFTER_OLD_WRITES: true;
 
 type
   source_t: 0..1;                        -- source s is the only source of queue s
@@ -624,7 +625,7 @@ end;
 
 -- Writes accepted before the reset still land, so software rebuilds queues and descriptors after them.
 rule "software rebuild"
-  reinit & old_requests_done()
+  reinit & (old_requests_done() | !REBUILD_AFTER_OLD_WRITES)
 ==>
 begin
   reset_memory();
@@ -674,6 +675,25 @@ ruleset s: source_t do
     (event_state[s] != ES_RESET | stage[s] = NONE)
     & ((event_state[s] != ES_PENDING & event_state[s] != ES_QUEUED) | stage[s] != NONE);
 end;
+
+-- REACHED
+cover "fill waits for a write-back"
+  writer = WRITER_FILL & writebacks[writer_source] > 0;
+
+cover "push waits for a missed event"
+  management_full & missed_count > 0;
+
+cover "old write acknowledge meets a reused tag"
+  exists i: slot_t do
+    request[i].busy & request[i].epoch != epoch & request[i].operation = QUEUE_WRITE
+    & completion_valid[request[i].tag]
+  endexists;
+
+cover "trigger queued behind a presented event"
+  exists s: source_t do event_state[s] = ES_QUEUED & stage[s] = PRESENTED endexists;
+
+cover "both queue writes outstanding"
+  stage[0] = WRITING & stage[1] = WRITING;
 
 -- DEADLOCK
 liveness "every event can retire"
