@@ -101,16 +101,12 @@ module ipc_tb;
   longint edge_count = 0;
   real    last_posedge_ns = 0.0;
   bit     line_checks = 1'b0;
-  bit     in_core_reset = 1'b1;
   longint ready_allowed_edge = 0;
   longint release_edge = 0;
   longint accepted = 0;
   longint last_mem_rsp_edge = -1;
   longint last_tm_req_edge = -1;
   longint last_ntf_edge = -1;
-  longint last_mem_req_edge = -1;
-  longint last_writeback_ack_edge = -1;
-  longint last_fill_response_edge = -1;
   bit     quiet_watch = 1'b0;
   logic [THREADS-1:0] idle_hv = '0;
   logic [THREADS-1:0] idle_os = '0;
@@ -243,7 +239,6 @@ module ipc_tb;
         if (trace) $display("trace %0d mem request %h", edge_count, mem_req_data);
         model.on_mem_request(edge_count, mem_req_data, r);
         memory_agent.accept(r, edge_count);
-        last_mem_req_edge = edge_count;
       end
       if (mem_rsp_valid && mem_rsp_ready) begin
         r = memory_agent.transferred();
@@ -251,12 +246,6 @@ module ipc_tb;
         model.on_mem_response(edge_count, r, r.error, r.read_data);
         mem_rsp_taken = 1;
         last_mem_rsp_edge = edge_count;
-        if (!r.stale && !r.spurious && r.tag[6:5] == KIND_DESC_WRITEBACK) begin
-          last_writeback_ack_edge = edge_count;
-        end
-        if (!r.stale && !r.spurious && r.tag[6:5] == KIND_ASN_FILL) begin
-          last_fill_response_edge = edge_count;
-        end
       end
     end
 
@@ -674,6 +663,50 @@ module ipc_tb;
     tap_cycle(0, 0, tdo);
   endtask
 
+  // A data scan of IDCODE split by Pause-DR, then an instruction scan split by Pause-IR.
+  task automatic tap_check_pauses();
+    logic [31:0] value;
+    logic [3:0] captured;
+    bit tdo;
+    value = '0;
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    for (int i = 0; i < 32; i++) begin
+      tap_cycle(i == 12 || i == 31, 0, tdo);
+      value[i] = tdo;
+      if (i == 12) begin
+        tap_cycle(0, 0, tdo);
+        tap_cycle(0, 0, tdo);
+        tap_cycle(1, 0, tdo);
+        tap_cycle(0, 0, tdo);
+      end
+    end
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    if (value != IDCODE) fail($sformatf("IDCODE read through Pause-DR %h, expected %h", value, IDCODE));
+    tap_cycle(1, 0, tdo);
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 1, tdo);
+    captured[0] = tdo;
+    tap_cycle(1, 1, tdo);
+    captured[1] = tdo;
+    tap_cycle(0, 0, tdo);
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    tap_cycle(0, 1, tdo);
+    captured[2] = tdo;
+    tap_cycle(1, 1, tdo);
+    captured[3] = tdo;
+    tap_cycle(1, 0, tdo);
+    tap_cycle(0, 0, tdo);
+    if (captured != 4'b0001) fail($sformatf("instruction register captured %b through Pause-IR", captured));
+    tap_shift(0, 32'h0000_0003, 3, value);
+    if (value[2:0] != 3'b110) fail($sformatf("bypass after a paused instruction scan shifted out %b", value[2:0]));
+  endtask
+
   task automatic tap_instruction(logic [3:0] code);
     logic [31:0] captured;
     tap_shift(1, 32'(code), 4, captured);
@@ -717,7 +750,6 @@ module ipc_tb;
   endtask
 
   task automatic assert_core_reset();
-    in_core_reset = 1;
     line_checks = 0;
     rst_n = 0;
     model.core_reset();
@@ -748,7 +780,6 @@ module ipc_tb;
     release_edge = edge_count;
     ready_allowed_edge = edge_count + 256;
     model.core_reset_release();
-    in_core_reset = 0;
     line_checks = 1;
   endtask
 
@@ -792,7 +823,6 @@ module ipc_tb;
     rst_n = 0;
     presetn = 0;
     trst_n = 0;
-    in_core_reset = 1;
     repeat (4) @(posedge clk);
     line_checks = 1;
     repeat (6) @(posedge clk);
@@ -1813,6 +1843,7 @@ module ipc_tb;
     logic [31:0] value;
     bit tdo;
     world_standard(32, 16);
+    model.set_assignment(200, 1, 3, 32'h0B15_7200);
     bring_up();
     agents_on = 1;
 
@@ -1827,6 +1858,8 @@ module ipc_tb;
     tap_instruction(4'b0110);
     tap_shift(0, 32'h0000_005A, 9, value);
     if (value[8:0] != 9'h0B4) fail($sformatf("unused instruction shifted out %h, expected bypass", value[8:0]));
+    tap_reset_by_tms();
+    tap_check_pauses();
 
     // a start with writes in flight is refused
     memory_agent.freeze = 1;
@@ -1843,6 +1876,30 @@ module ipc_tb;
     memory_agent.freeze = 0;
     wait_quiet();
     agents_on = 0;
+    wait_quiet();
+
+    // nor does it run with only a fill, or only a management response, in flight
+    memory_agent.hold_fills = 1;
+    ntf_items.push_back(notification(200, NTF_TRIGGER));
+    while (model.fill_source.size() == 0) @(posedge clk);
+    bist_request(1);
+    tap_idle(20);
+    bist_status(status);
+    if (status[3] || status[0]) fail($sformatf("BIST status %h with a fill in flight", status));
+    bist_request(0);
+    tap_idle(10);
+    memory_agent.hold_fills = 0;
+    wait_quiet();
+    tm_ready_percent = 0;
+    void'(tm_send(tm_word(TM_READ, RING_HV, 3)));
+    while (!tm_rsp_valid) @(posedge clk);
+    bist_request(1);
+    tap_idle(20);
+    bist_status(status);
+    if (status[3] || status[0]) fail($sformatf("BIST status %h with a management response held", status));
+    bist_request(0);
+    tap_idle(10);
+    tm_ready_percent = 100;
     wait_quiet();
 
     // a run on a drained core, with a TAP reset while it runs

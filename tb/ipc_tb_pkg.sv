@@ -549,7 +549,6 @@ package ipc_tb_pkg;
     longint stall_total;
     int push_pull_outstanding;
     int racing_key;
-    int racing_events;
 
     // thread management port
     typedef struct {
@@ -624,7 +623,6 @@ package ipc_tb_pkg;
       last_stall = stall_total;
       push_pull_outstanding = 0;
       racing_key = -1;
-      racing_events = 0;
       tm_expected.delete();
     endfunction
 
@@ -1039,7 +1037,6 @@ package ipc_tb_pkg;
         releases.push_back(rel);
       end
       if (ev.key >= 0 && ev.key == racing_key) begin
-        racing_events++;
         return;
       end
       if (level < 2) begin
@@ -1224,9 +1221,6 @@ package ipc_tb_pkg;
                               outstanding.size(), tm_expected.size(), releases.size())};
     endfunction
 
-    function int dispatched_vp(int unit);
-      return units[unit].candidates[0].vp_valid ? int'(units[unit].candidates[0].vp) : -1;
-    endfunction
   endclass
 
   // Memory that performs requests in random order and answers 12 to 24 cycles after accepting them.
@@ -1246,7 +1240,6 @@ package ipc_tb_pkg;
     bit hold_fills;
     bit response_valid;
     request_t current;
-    int performed_count;
 
     function new(Model model, Random random);
       this.model = model;
@@ -1262,7 +1255,6 @@ package ipc_tb_pkg;
       hold_stale = 0;
       hold_fills = 0;
       response_valid = 0;
-      performed_count = 0;
     endfunction
 
     function void accept(request_t r, longint e);
@@ -1284,7 +1276,6 @@ package ipc_tb_pkg;
       foreach (pending[i]) begin
         if (!pending[i].performed && pending[i].perform_edge <= e) begin
           pending[i].performed = 1;
-          performed_count++;
           if (pending[i].write) begin
             if (!pending[i].error) begin
               model.write_word(pending[i].address, pending[i].data);
