@@ -595,7 +595,12 @@ synchronizer in its own clock domain.
   cycles. The ready outputs stay low, and APB accesses wait, until this
   initialization is done (``STATUS[0]``). Software then sets the base
   registers and the source states. The memory side's agent is reset with the
-  block, and responses still in flight are dropped by the epoch.
+  block, and responses still in flight are dropped by the epoch. The epoch is
+  one bit, so it tells only one generation of requests apart: memory must
+  answer or drop every request from before a core reset before the next core
+  reset is released. Writes that memory accepted before a reset can still land
+  after it, so software must rebuild descriptors and queues in memory only
+  once they have landed.
 * APB reset (``presetn``). ``apb_ready`` is low while it is asserted. The core
   side is not reset. An access in progress at the core finishes there, and no
   access is repeated or invented after release.
@@ -645,4 +650,8 @@ Requests that meet
        write completes may be ordered either way. Those accepted after it
        see the new state.
    * - two management requests to one ring
-     - carried out in order
+     - carried out in order. The port takes one request at a time, so a push
+       or pull that waits for the match stage holds the requests behind it,
+       and a pull and an acknowledge never meet on one ring in one cycle.
+   * - acknowledge and escalation to one hypervisor ring in one cycle
+     - both take effect, as for a presentation

@@ -147,6 +147,38 @@ bit in the backlog after the push had read it, and stay there while its VP is
 running. The backlog is indexed by level and VP, 1,024 buffers for 512 VPs
 at each of the two levels, so a user-level event can never reach an OS ring.
 
+Protocol models
+---------------
+
+The ordering of event state, queue writes, acknowledges, presentation,
+escalation, push and pull was model-checked in Murphi before the RTL of those
+units was written (``make model``, outside CI). The message model follows
+events between units at the smallest size at which requests collide, and the
+cycle model steps the intake, queue-writer and match pipelines with their SRAM
+read and write slots. Both check ownership, data, order and deadlock. What they
+cover and leave out, and their run times, are in the note *Protocol models of
+the event-ordering units* beside them. They settled these points of the
+specification:
+
+* A descriptor read waits until every write-back of that descriptor has been
+  acknowledged, because memory may perform a read ahead of an earlier write.
+* A push or pull drains the match stage first, and the backlog is indexed by
+  level and VP.
+* An invalidate that meets a fill is carried out after the install and the
+  replayed lookup.
+* The merge is clear-then-set, ``(pending & ~cleared) | set``. Set-then-clear
+  loses an escalation that meets an acknowledge of the same priority.
+* One epoch bit separates one generation of requests only. Memory must answer
+  or drop the requests from before a core reset before the next reset is
+  released, and software rebuilds descriptors and queues after a reset only
+  once the writes accepted before it have landed.
+* The thread management port takes one request at a time, and the match stage
+  releases at most one event every two cycles, which matches the backlog's
+  cadence.
+
+Each counterexample that the models found with a rule removed is a directed
+scenario of the testbench.
+
 Memories
 --------
 
