@@ -4,9 +4,7 @@ read_verilog $build/1_synth.v
 link_design ipc
 load_timing
 
-set db [ord::get_db]
 set block [ord::get_db_block]
-set tech [$db getTech]
 set dbu [$block getDefUnits]
 set site_width 0.054
 set row_height 0.270
