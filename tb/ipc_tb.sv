@@ -551,7 +551,8 @@ module ipc_tb;
   task automatic wait_source_settled(int source);
     longint start;
     start = edge_count;
-    while (edge_count - source_last_edge[source] < 300 || model.fill_source.size() != 0) begin
+    while (model.fill_source.size() != 0 || (edge_count - source_last_edge[source] < 300 &&
+           !(ports_quiet() && edge_count - source_last_edge[source] > 30))) begin
       @(posedge clk);
       if (edge_count - start > 5000) begin
         fail($sformatf("testbench: source %0d never settled", source));
