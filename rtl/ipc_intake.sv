@@ -261,7 +261,14 @@ module ipc_intake
   end
 
   assign es_word = es_rdata[update_source[12]];
-  assign es_old = es_word[{update_source[3:0], 1'b0} +: 2];
+  always_comb begin
+    es_old = es_word[1:0];
+    for (int i = 1; i < 16; i++) begin
+      if (update_source[3:0] == 4'(i)) begin
+        es_old = es_word[2*i +: 2];
+      end
+    end
+  end
 
   // State table
   always_comb begin
@@ -314,7 +321,11 @@ module ipc_intake
 
   always_comb begin
     es_merged = es_word;
-    es_merged[{update_source[3:0], 1'b0} +: 2] = es_new;
+    for (int i = 0; i < 16; i++) begin
+      if (update_source[3:0] == 4'(i)) begin
+        es_merged[2*i +: 2] = es_new;
+      end
+    end
   end
 
   // Unchanged words are not written back, which leaves the slot idle.
@@ -503,7 +514,11 @@ module ipc_intake
 
   always_comb begin
     install_word = fill_tags;
-    install_word[{install_way, 4'b0000} +: 16] = {1'b1, 10'b0, fill_source[12:8]};
+    for (int w = 0; w < 4; w++) begin
+      if (install_way == 2'(w)) begin
+        install_word[16*w +: 16] = {1'b1, 10'b0, fill_source[12:8]};
+      end
+    end
   end
 
   // ASSIGNMENT SRAM PORT
