@@ -234,7 +234,7 @@ def check(layout, chains_path, config_path, flow_dir):
             following = []
             for one in level:
                 ends = layout.nets.get(one, [])
-                if any(pin == wanted or inst == wanted for inst, pin in ends):
+                if wanted in ends or any(pin == wanted for inst, pin in ends):
                     return one
                 following += [layout.pin_net.get((inst, "Y")) for inst, pin in ends
                               if pin == "A" and layout.components.get(inst, ("",))[0].startswith(("BUF", "HB", "INV"))]
@@ -250,7 +250,7 @@ def check(layout, chains_path, config_path, flow_dir):
                 break
             flops.append(follower[0])
             net = layout.pin_net.get((follower[0], "QN"))
-        net = through_buffers(net, "PIN") if net is not None else None
+        net = through_buffers(net, ("PIN", f"scan_out[{index}]")) if net is not None else None
         ends_at_port = net is not None and ("PIN", f"scan_out[{index}]") in layout.nets.get(net, [])
         if not flops or not ends_at_port:
             misses.append(f"chains: scan_in[{index}] does not reach scan_out[{index}] through scan flops")
