@@ -182,6 +182,11 @@ module ipc_tb;
       model.check_lines(edge_count - 1, exc_hv, exc_os, exc_usr);
     end
 
+    if (line_checks && ($isunknown({ntf_ready, tm_req_ready, mem_rsp_ready, tm_rsp_valid, mem_req_valid, exc_hv, exc_os, exc_usr}) ||
+                        (tm_rsp_valid && $isunknown(tm_rsp_data)) || (mem_req_valid && $isunknown(mem_req_data)))) begin
+      fail("unknown value on a control output, or on data with its valid");
+    end
+
     if (!rst_n) begin
       if (ntf_ready || tm_req_ready || mem_rsp_ready) begin
         fail($sformatf("ready high while the core reset is asserted (ntf %0b tm %0b mem %0b)", ntf_ready, tm_req_ready,
@@ -267,6 +272,9 @@ module ipc_tb;
   always @(posedge pclk) begin
     if (!presetn && apb_ready) begin
       fail("apb_ready high while presetn is asserted");
+    end
+    if (presetn && line_checks && ($isunknown(apb_ready) || (apb_ready && $isunknown({apb_slverr, apb_rdata})))) begin
+      fail("unknown value on the APB completer outputs");
     end
   end
 

@@ -46,7 +46,7 @@ module fakeram7_128x64 (
 
   // ACCESS
   // Write leaves the read data as it was; no write mask, no read-through.
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin
