@@ -255,13 +255,21 @@ module ipc_match
       vpb_ce = 1'b1;
       vpb_we = 1'b1;
       vpb_addr = write_addr;
-      vpb_wdata[8*write_byte +: 8] = vpb_rdata[8*write_byte +: 8] | write_prio;
+      for (int b = 0; b < 4; b++) begin
+        if (write_byte == 2'(b)) begin
+          vpb_wdata[8*b +: 8] = vpb_rdata[8*b +: 8] | write_prio;
+        end
+      end
     end
     if (pp_state == PP_READ || pp_state == PP_WRITE) begin
       vpb_ce = 1'b1;
       vpb_we = pp_state == PP_WRITE;
       vpb_addr = {pp_level, pp_vp[VP_BITS-1:2]};
-      vpb_wdata[8*pp_vp[1:0] +: 8] = pp_pull ? (pp_byte_read | pp_bits) : 8'h00;
+      for (int b = 0; b < 4; b++) begin
+        if (pp_vp[1:0] == 2'(b)) begin
+          vpb_wdata[8*b +: 8] = pp_pull ? (pp_byte_read | pp_bits) : 8'h00;
+        end
+      end
     end
   end
 
