@@ -559,6 +559,7 @@ module ipc_tb;
   task automatic wait_source_settled(int source);
     longint start;
     start = edge_count;
+    while (ntf_valid && ntf_data[12:0] == 13'(source)) @(posedge clk);
     while (model.fill_source.size() != 0 || (edge_count - source_last_edge[source] < 300 &&
            !(ports_quiet() && edge_count - source_last_edge[source] > 30))) begin
       @(posedge clk);
@@ -566,6 +567,13 @@ module ipc_tb;
         fail($sformatf("testbench: source %0d never settled", source));
         break;
       end
+    end
+  endtask
+
+  // A push or pull waits for the events already forwarded to its VP, and for one still held at the port.
+  task automatic wait_vp_settled(int key);
+    while (model.inflight[key] != 0 || (ntf_valid && model.key_of_source(int'(ntf_data[12:0])) == key)) begin
+      @(posedge clk);
     end
   endtask
 
@@ -615,7 +623,8 @@ module ipc_tb;
     q = model.queues[queue];
     queue_lock[queue] = queue_lock.exists(queue) ? queue_lock[queue] + 1 : 1;
     start = edge_count;
-    while (q.expected.size() != 0 || q.writebacks != 0) begin
+    while (q.expected.size() != 0 || q.writebacks != 0 ||
+           (ntf_valid && model.queue_of_source(int'(ntf_data[12:0])) == queue)) begin
       @(posedge clk);
       if (edge_count - start > 5000) begin
         fail($sformatf("queue %0d events never written", queue));
@@ -960,9 +969,12 @@ module ipc_tb;
     logic [31:0] data;
     for (int c = 0; c < COUNTERS; c++) begin
       apb_read_reg(REG_COUNTER + 12'(4 * c), data);
-      if (data != 32'(model.counters[c])) begin
-        fail($sformatf("counter at %h is %0d, expected %0d", REG_COUNTER + 12'(4 * c), data, model.counters[c]));
+      if (data < 32'(model.counters[c]) || data > 32'(model.counters[c] + model.counter_slack[c])) begin
+        fail($sformatf("counter at %h is %0d, expected %0d (up to %0d more allowed)", REG_COUNTER + 12'(4 * c), data,
+                       model.counters[c], model.counter_slack[c]));
       end
+      model.counters[c] = data;
+      model.counter_slack[c] = 0;
     end
   endtask
 
@@ -1510,6 +1522,20 @@ module ipc_tb;
       end
     end
 
+    // filling every source's state
+    sw_es_fill(ES_OFF);
+    ntf_items.push_back(notification(23, NTF_TRIGGER));
+    wait_quiet();
+    sw_src_query(23);
+    sw_src_query(4000);
+    sw_es_fill(ES_QUEUED);
+    ntf_items.push_back(notification(23, NTF_EOI));
+    wait_quiet();
+    sw_src_query(23);
+    sw_src_query(8191);
+    sw_es_fill(ES_RESET);
+    sw_src_query(23);
+
     // registers
     wait_quiet();
     apb_expect(REG_STATUS, 32'd1);
@@ -1672,6 +1698,46 @@ module ipc_tb;
     wait_quiet();
     sw_desc_sync(10);
 
+    // queues larger than a page, wrapping at their end
+    add_queue(40, RING_HW, 20, 1, 0, 0, 0, 10);
+    add_queue(41, RING_HW, 21, 2, 0, 0, 0, 12);
+    add_queue(42, RING_HV, 22, 3, 0, 0, 0, 15);
+    model.queues[40].start_index = 1022;
+    model.queues[41].start_index = 4093;
+    model.queues[42].start_index = 32765;
+    for (int q = 40; q < 43; q++) begin
+      model.set_queue(q, model.queues[q].size, 1, model.queues[q].start_index, model.queues[q].start_generation,
+                      model.queues[q].word1);
+      model.set_assignment(16'h500 + q, 1, q, 32'h1A26_0000 + 32'(q));
+    end
+    burst = {};
+    for (int i = 0; i < 5; i++) begin
+      burst.push_back(16'h500 + 40);
+      burst.push_back(16'h500 + 41);
+      burst.push_back(16'h500 + 42);
+    end
+    fire_burst(burst);
+    wait_quiet();
+    for (int q = 40; q < 43; q++) sw_desc_sync(q);
+
+    // every completion entry in use while the write acknowledges are held
+    burst = {};
+    for (int i = 0; i < 32; i++) begin
+      model.set_assignment(16'h600 + i, 1, 20 + i % 8, 32'hC0DE_0000 + 32'(i));
+      burst.push_back(16'h600 + i);
+    end
+    fire_burst(burst);
+    wait_quiet();
+    memory_agent.freeze = 1;
+    foreach (burst[i]) ntf_items.push_back(notification(burst[i], NTF_EOI));
+    foreach (burst[i]) ntf_items.push_back(notification(burst[i], NTF_TRIGGER));
+    foreach (burst[i]) ntf_items.push_back(notification(burst[i], NTF_EOI));
+    wait_cycles(400);
+    $display("%0d queue writes outstanding at most", model.most_queue_writes);
+    memory_agent.freeze = 0;
+    wait_notifications_done();
+    wait_quiet();
+
     // responses with unknown tags, write errors and back-pressure
     hot_sources = set_sources;
     hot_sources.push_back(16'h16);
@@ -1698,12 +1764,12 @@ module ipc_tb;
       int thread;
       thread = threads[i % threads.size()];
       vp_lock[key]++;
-      while (model.inflight[key] != 0) @(posedge clk);
+      wait_vp_settled(key);
       tm_call(tm_word(TM_PUSH, level + 2, thread, vp), response);
       vp_lock[key]--;
       wait_cycles(random.range(5, 30));
       vp_lock[key]++;
-      while (model.inflight[key] != 0) @(posedge clk);
+      wait_vp_settled(key);
       tm_call(tm_word(TM_PULL, level + 2, thread), response);
       vp_lock[key]--;
       wait_cycles(random.range(5, 30));
@@ -1724,7 +1790,8 @@ module ipc_tb;
     add_queue(22, RING_USR, 200, 1, 10, 4, 1);
     add_queue(23, RING_OS, 201, 0);
     add_queue(24, RING_OS, 205, 4, 30, 2, 1);
-    for (int q = 20; q < 25; q++) add_source(32 + q - 20, q);
+    add_queue(25, RING_OS, 230, 6, 100, 5, 1);
+    for (int q = 20; q < 26; q++) add_source(32 + q - 20, q);
     for (int i = 0; i < 9; i++) begin
       add_queue(30 + i, RING_OS, 210 + i, 3, 11, 6, 1);
       add_source(64 + i, 30 + i);
@@ -1749,6 +1816,13 @@ module ipc_tb;
     tm_expect(tm_word(TM_PULL, RING_OS, 22), {1'b0, 7'b0, 9'd200, 16'h0024});
     tm_expect(tm_word(TM_PULL, RING_USR, 21), {1'b0, 7'b0, 9'd200, 16'h0002});
     tm_expect(tm_word(TM_PULL, RING_OS, 25), {1'b0, 7'b0, 9'd201, 16'h0001});
+
+    // an escalation to a thread out of range is dropped, the backlog keeps the event
+    fire(37);
+    wait_quiet();
+    tm_expect(tm_word(TM_PUSH, RING_USR, 26, 230), {1'b0, 7'b0, 9'd230, 16'h0000});
+    tm_expect(tm_word(TM_PUSH, RING_OS, 26, 230), {1'b0, 7'b0, 9'd230, 16'h0040});
+    tm_expect(tm_word(TM_PULL, RING_OS, 26), {1'b0, 7'b0, 9'd230, 16'h0040});
     agents_on = 1;
     wait_quiet();
     agents_on = 0;
@@ -1956,6 +2030,7 @@ module ipc_tb;
     logic [31:0] data;
     wait_initialization();
     apb_expect(REG_ASN_BASE_LO, 32'd0);
+    apb_expect(REG_SRC_RESULT, 32'd0);
     check_all_rings();
     world_reload();
     software_setup();
@@ -2269,8 +2344,9 @@ module ipc_tb;
                      1, random.range(0, 5));
         6: add_queue(queue, RING_USR, 330 + random.range(0, 7), random.range(0, 7), random.range(0, 63),
                      random.range(0, 7), random.chance(50), random.range(0, 5));
-        default: add_queue(queue, RING_OS, 450 + random.range(0, 15), random.range(0, 7), random.range(0, 63),
-                           random.range(0, 7), random.chance(60), random.range(0, 5));
+        default: add_queue(queue, RING_OS, 450 + random.range(0, 15), random.range(0, 7),
+                           random.chance(10) ? random.range(64, 127) : random.range(0, 63), random.range(0, 7),
+                           random.chance(60), random.range(0, 5));
       endcase
       queues.push_back(queue);
     end
@@ -2297,8 +2373,8 @@ module ipc_tb;
         5: void'(tm_send(tm_word(4'(random.range(5, 15)), ring, thread)));
         6: void'(tm_send(tm_word(TM_READ, ring, random.range(64, 127))));
         7: void'(tm_send(tm_word(TM_PUSH, random.range(0, 1), thread, random.range(0, 511))));
-        8: void'(tm_send(tm_word(TM_PULL, RING_OS, random.range(0, 31))));
-        default: void'(tm_send(tm_word(TM_PUSH, RING_USR, random.range(0, 31), random.range(0, 511))));
+        8: void'(tm_send(tm_word(TM_PULL, random.range(0, 1), thread)));
+        default: void'(tm_send(tm_word(TM_PUSH, random.range(2, 3), random.range(0, 31), random.range(0, 511))));
       endcase
     end
   endtask
@@ -2325,7 +2401,7 @@ module ipc_tb;
       level = key / VPS;
       vp = key % VPS;
       vp_lock[key]++;
-      while (model.inflight[key] != 0) @(posedge clk);
+      wait_vp_settled(key);
       thread = model.dispatch[level][vp];
       if (thread >= 0) begin
         tm_call(tm_word(TM_PULL, level + 2, thread), response);

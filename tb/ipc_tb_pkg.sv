@@ -12,6 +12,7 @@ package ipc_tb_pkg;
   localparam logic [39:0] ASN_BASE = 40'hA5_0010_0000;
   localparam logic [39:0] DESC_BASE = 40'h5A_0020_0000;
   localparam logic [27:0] QUEUE_PAGE = 28'h33_0000;      // queue q lives in page QUEUE_PAGE + q
+  localparam logic [27:0] LARGE_PAGE = 28'h44_0000;      // a queue of more than 512 entries at LARGE_PAGE + 64 q
 
   // APB OFFSETS
   localparam logic [11:0] REG_ID = 12'h000;
@@ -524,6 +525,8 @@ package ipc_tb_pkg;
     int inflight[2 * VPS];
     release_t releases[$];
     longint counters[COUNTERS];
+    longint counter_slack[COUNTERS];                     // counts the specification leaves open
+    int most_queue_writes;
     longint asn_invalidated[SOURCES];
     longint asn_filled[SOURCES];
     longint now;
@@ -610,7 +613,9 @@ package ipc_tb_pkg;
       releases.delete();
       foreach (counters[c]) begin
         counters[c] = 0;
+        counter_slack[c] = 0;
       end
+      most_queue_writes = 0;
       asn_base = '0;
       desc_base = '0;
       outstanding.delete();
@@ -676,7 +681,7 @@ package ipc_tb_pkg;
         queues[queue] = q;
       end
       q = queues[queue];
-      q.base = QUEUE_PAGE + 28'(queue);
+      q.base = size > 9 ? LARGE_PAGE + 28'(64 * queue) : QUEUE_PAGE + 28'(queue);
       q.size = size;
       q.enable = enable;
       q.word1 = word1;
@@ -810,7 +815,11 @@ package ipc_tb_pkg;
 
     function QueueState queue_of_address(logic [39:0] address);
       int queue;
-      queue = int'(address[39:12] - QUEUE_PAGE);
+      if (address[39:12] >= LARGE_PAGE) begin
+        queue = int'((address[39:12] - LARGE_PAGE) / 64);
+      end else begin
+        queue = int'(address[39:12] - QUEUE_PAGE);
+      end
       if (address[39:12] < QUEUE_PAGE || !queues.exists(queue)) begin
         return null;
       end
@@ -863,6 +872,9 @@ package ipc_tb_pkg;
           end
           if (kind_count[kind] > COMPLETION_ENTRIES) begin
             fail("more than 24 queue writes outstanding");
+          end
+          if (kind_count[kind] > most_queue_writes) begin
+            most_queue_writes = kind_count[kind];
           end
           q = queue_of_address(address);
           if (q == null) begin
@@ -1062,6 +1074,9 @@ package ipc_tb_pkg;
         if (thread < THREADS) begin
           units[3 * thread].add_delivery(1, int'(word1[26:24]), e, deadline, stall_total);
           counters[CNT_ESCALATE]++;
+        end else begin
+          counter_slack[CNT_ESCALATE]++;
+          counter_slack[CNT_DROP]++;
         end
       end
     endfunction
