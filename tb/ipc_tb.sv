@@ -1581,7 +1581,6 @@ module ipc_tb;
     int burst[$];
     longint reads_before;
     longint fill_edge;
-    logic [63:0] word0;
 
     for (int q = 20; q < 28; q++) begin
       add_queue(q, RING_HW, 17 + q - 20, q % 8);
@@ -1943,6 +1942,8 @@ module ipc_tb;
     if (value[8:0] != 9'h0B4) fail($sformatf("unused instruction shifted out %h, expected bypass", value[8:0]));
     tap_reset_by_tms();
     tap_check_pauses();
+    tap_instruction(IR_IDCODE);
+    tap_check_idcode();
 
     // a start with writes in flight is refused
     memory_agent.freeze = 1;
@@ -2027,7 +2028,6 @@ module ipc_tb;
   endtask
 
   task automatic restart_after_core_reset();
-    logic [31:0] data;
     wait_initialization();
     apb_expect(REG_ASN_BASE_LO, 32'd0);
     apb_expect(REG_SRC_RESULT, 32'd0);
@@ -2040,11 +2040,8 @@ module ipc_tb;
   task automatic test_reset_core();
     int trials;
     real step;
-    logic [31:0] data;
     bit slverr;
     bit aborted;
-    int stale_before;
-    int hold_source;
     world_standard(64, 32);
     bring_up();
     agents_on = 1;
@@ -2066,8 +2063,7 @@ module ipc_tb;
     agents_on = 0;
     @(negedge clk);
     if (!ntf_valid) begin
-      hold_source = hot_sources[3];
-      ntf_items.push_back(notification(hold_source, NTF_TRIGGER));
+      ntf_items.push_back(notification(hot_sources[3], NTF_TRIGGER));
     end
     void'(tm_send(tm_word(TM_READ, RING_OS, 3)));
     repeat (6) @(posedge clk);
@@ -2175,7 +2171,6 @@ module ipc_tb;
   endtask
 
   task automatic test_reset_apb();
-    logic [31:0] data;
     bit slverr;
     bit aborted;
     int queue;
@@ -2252,7 +2247,6 @@ module ipc_tb;
   // TAP RESET
   task automatic test_reset_tap();
     logic [15:0] status;
-    logic [31:0] value;
     bit tdo;
     world_standard(64, 32);
     bring_up();
@@ -2414,7 +2408,6 @@ module ipc_tb;
   endtask
 
   task automatic random_software(longint end_edge);
-    logic [31:0] data;
     while (edge_count < end_edge) begin
       int source;
       int queue;

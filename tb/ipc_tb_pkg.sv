@@ -1023,7 +1023,6 @@ package ipc_tb_pkg;
       int latency;
       longint deadline;
       int thread;
-      bit matched;
       word1 = ev.word1;
       level = int'(word1[10:9]);
       target = int'(word1[8:0]);
@@ -1061,7 +1060,6 @@ package ipc_tb_pkg;
         counters[CNT_PRESENT]++;
         return;
       end
-      matched = 0;
       thread = dispatch[level - 2][target];
       if (thread >= 0) begin
         units[3 * thread + level - 1].add_delivery(0, event_priority, e, deadline, stall_total);
