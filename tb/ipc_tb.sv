@@ -100,6 +100,10 @@ module ipc_tb;
   // EDGE STATE
   longint edge_count = 0;
   real    last_posedge_ns = 0.0;
+  bit     held_mem_req = 1'b0;
+  bit     held_tm_rsp = 1'b0;
+  logic [127:0] held_mem_req_data = '0;
+  logic [63:0]  held_tm_rsp_data = '0;
   bit     line_checks = 1'b0;
   longint ready_allowed_edge = 0;
   longint release_edge = 0;
@@ -186,6 +190,18 @@ module ipc_tb;
                         (tm_rsp_valid && $isunknown(tm_rsp_data)) || (mem_req_valid && $isunknown(mem_req_data)))) begin
       fail("unknown value on a control output, or on data with its valid");
     end
+
+    // a valid not taken must stay, with its data, until the transfer
+    if (rst_n && held_mem_req && (!mem_req_valid || mem_req_data != held_mem_req_data)) begin
+      fail($sformatf("memory request %h withdrawn or changed before its transfer", held_mem_req_data));
+    end
+    if (rst_n && held_tm_rsp && (!tm_rsp_valid || tm_rsp_data != held_tm_rsp_data)) begin
+      fail($sformatf("management response %h withdrawn or changed before its transfer", held_tm_rsp_data));
+    end
+    held_mem_req = rst_n && mem_req_valid && !mem_req_ready;
+    held_mem_req_data = mem_req_data;
+    held_tm_rsp = rst_n && tm_rsp_valid && !tm_rsp_ready;
+    held_tm_rsp_data = tm_rsp_data;
 
     if (!rst_n) begin
       if (ntf_ready || tm_req_ready || mem_rsp_ready) begin
