@@ -5,6 +5,7 @@ package ipc_sram_fault_pkg;
   int fault_address = 0;
   int fault_bit = 0;
   bit fault_value = 1'b0;
+  string fault_instances[$];     // more instances with the same fault
 
   // IDLE CHECK
   bit idle_window = 1'b0;        // set by the testbench while no SRAM may be enabled

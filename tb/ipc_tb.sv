@@ -1063,20 +1063,32 @@ module ipc_tb;
                     Model::make_word1(level, target, event_priority, escalate_thread, escalate_priority, escalate));
   endfunction
 
-  // All threads have an OS and a user VP; queues reach matches, direct rings and undispatched VPs.
+  // All threads have an OS and a user VP. Queues come in fours (OS match, user match, hypervisor,
+  // hardware or an undispatched VP that escalates), spread over the threads so that every thread
+  // gets two of its rings used when there are 128 queues.
   function automatic void world_standard(int sources, int queues);
+    int stride;
+    stride = 2 * (128 / queues > 1 ? 128 / queues : 1);
     for (int t = 0; t < THREADS; t++) begin
       os_vp[t] = 64 + t;
       usr_vp[t] = 256 + t;
     end
     for (int q = 0; q < queues; q++) begin
-      case (q % 8)
-        0, 4: add_queue(q, RING_OS, 64 + (q * 7) % THREADS, random.range(0, 7));
-        1, 5: add_queue(q, RING_USR, 256 + (q * 5) % THREADS, random.range(0, 7));
-        2: add_queue(q, RING_HV, (q * 3) % THREADS, random.range(0, 7));
-        3: add_queue(q, RING_HW, (q * 11) % THREADS, random.range(0, 7));
-        6: add_queue(q, RING_HV, (q * 13 + 1) % THREADS, random.range(0, 7));
-        default: add_queue(q, RING_OS, 400 + q, random.range(0, 7), (q * 13) % THREADS, random.range(0, 7), 1);
+      int even;
+      int odd;
+      even = ((q / 4) * stride) % THREADS;
+      odd = ((q / 4) * stride + 1) % THREADS;
+      case (q % 4)
+        0: add_queue(q, RING_OS, 64 + even, random.range(0, 7));
+        1: add_queue(q, RING_USR, 256 + odd, random.range(0, 7));
+        2: add_queue(q, RING_HV, odd, random.range(0, 7));
+        default: begin
+          if ((q / 4) % 4 == 3) begin
+            add_queue(q, RING_OS, 400 + q, random.range(0, 7), even, random.range(0, 7), 1);
+          end else begin
+            add_queue(q, RING_HW, even, random.range(0, 7));
+          end
+        end
       endcase
     end
     for (int s = 0; s < sources; s++) begin
@@ -1249,7 +1261,7 @@ module ipc_tb;
     longint start_accepted;
     real start_ns;
     int burst[$];
-    world_standard(64, 32);
+    world_standard(128, 128);
     bring_up();
     agents_on = 1;
     foreach (hot_sources[i]) begin
@@ -1279,7 +1291,7 @@ module ipc_tb;
     longint start_edge;
     longint start_accepted;
     real start_ns;
-    world_standard(64, 32);
+    world_standard(128, 128);
     bring_up();
     agents_on = 1;
     foreach (hot_sources[i]) begin
@@ -1940,6 +1952,8 @@ module ipc_tb;
     logic [15:0] status;
     logic [31:0] value;
     bit tdo;
+    string sram_names[10] = '{"u_asn_data0", "u_asn_data1", "u_asn_data2", "u_asn_data3", "u_asn_tag", "u_es0", "u_es1",
+                              "u_qd0", "u_qd1", "u_vpb"};
     world_standard(32, 16);
     model.set_assignment(200, 1, 3, 32'h0B15_7200);
     bring_up();
@@ -2008,19 +2022,31 @@ module ipc_tb;
     if (status[1] != 1 || status[13:4] != 0) fail($sformatf("BIST status %h, expected a pass", status));
     bist_request(0);
 
-    // the run after a planted fault flags exactly that SRAM
-    core_reset(6);
-    wait_initialization();
-    ipc_sram_fault_pkg::fault_instance = "u_qd1";
+    // runs with planted faults flag exactly those SRAMs, in the status bit order
     ipc_sram_fault_pkg::fault_address = 77;
     ipc_sram_fault_pkg::fault_bit = 13;
     ipc_sram_fault_pkg::fault_value = 1;
-    wait_cycles(20);
-    bist_request(1);
-    bist_wait_done(status, 0);
-    if (status[1] != 0 || status[13:4] != 10'b01_0000_0000) fail($sformatf("BIST status %h, expected u_qd1 to fail", status));
-    bist_request(0);
-    ipc_sram_fault_pkg::fault_instance = "";
+    for (int run = 0; run < 2; run++) begin
+      logic [9:0] expected;
+      core_reset(6);
+      wait_initialization();
+      ipc_sram_fault_pkg::fault_instances.delete();
+      expected = '0;
+      foreach (sram_names[i]) begin
+        if (i % 2 == run) begin
+          ipc_sram_fault_pkg::fault_instances.push_back(sram_names[i]);
+          expected[i] = 1'b1;
+        end
+      end
+      wait_cycles(20);
+      bist_request(1);
+      bist_wait_done(status, 0);
+      if (status[1] != 0 || status[13:4] != expected) begin
+        fail($sformatf("BIST status %h with faults planted in the SRAMs of flags %b", status, expected));
+      end
+      bist_request(0);
+    end
+    ipc_sram_fault_pkg::fault_instances.delete();
 
     // reset and normal traffic after the BIST
     core_reset(6);

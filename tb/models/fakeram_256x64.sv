@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram_256x64 macro, with random contents at power-up and one planted fault.
+// Behavioural model of the fakeram_256x64 macro, with random contents at power-up and planted faults.
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -11,28 +11,33 @@ module fakeram_256x64 (
   import ipc_sram_fault_pkg::*;
 
   logic [63:0] memory [256];
-  logic        faulty;
+  string       path;
 
   initial begin
+    path = $sformatf("%m");
     for (int address = 0; address < 256; address++) begin
       memory[address] = {2{$urandom}};
     end
   end
 
   // FAULT MATCH
-  always_comb begin
-    string path;
-    path = $sformatf("%m");
-    faulty = 1'b0;
-    if (fault_instance.len() > 0 && path.len() >= fault_instance.len()) begin
-      faulty = path.substr(path.len() - fault_instance.len(), path.len() - 1) == fault_instance;
-      for (int start = 0; start + fault_instance.len() + 2 <= path.len(); start++) begin
-        if (path.substr(start, start + fault_instance.len() + 1) == {".", fault_instance, "."}) begin
-          faulty = 1'b1;
-        end
-      end
+  // Names are only compared on a read of the faulty address, because string work every cycle is slow.
+  function automatic bit named(string name);
+    if (name.len() == 0 || path.len() < name.len()) return 1'b0;
+    if (path.substr(path.len() - name.len(), path.len() - 1) == name) return 1'b1;
+    for (int start = 0; start + name.len() + 2 <= path.len(); start++) begin
+      if (path.substr(start, start + name.len() + 1) == {".", name, "."}) return 1'b1;
     end
-  end
+    return 1'b0;
+  endfunction
+
+  function automatic bit faulty();
+    if (named(fault_instance)) return 1'b1;
+    foreach (fault_instances[i]) begin
+      if (named(fault_instances[i])) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // IDLE CHECK
   always @(posedge clk) begin
@@ -51,7 +56,7 @@ module fakeram_256x64 (
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin
       rd_out <= memory[addr_in];
-      if (faulty && int'(addr_in) == fault_address) begin
+      if (int'(addr_in) == fault_address && faulty()) begin
         rd_out[fault_bit] <= fault_value;
       end
     end
