@@ -1803,6 +1803,46 @@ module ipc_tb;
     end
   endtask
 
+  // Every OS and user ring takes all eight priorities and hands them back in order: eight VPs,
+  // each with a queue per level and priority, move across the threads eight at a time.
+  task automatic ring_sweep();
+    int sources[$];
+    logic [63:0] words[$];
+    for (int level = 0; level < 2; level++) begin
+      for (int v = 0; v < 8; v++) begin
+        for (int p = 0; p < 8; p++) begin
+          int queue;
+          queue = 300 + 64 * level + 8 * v + p;
+          add_queue(queue, level + 2, 480 + v, p);
+          model.set_assignment(16'h1000 + queue - 300, 1, queue, 32'h5EE9_0000 + 32'(queue));
+          sources.push_back(16'h1000 + queue - 300);
+        end
+      end
+    end
+    for (int group = 0; group < 8; group++) begin
+      words = {};
+      for (int v = 0; v < 8; v++) begin
+        words.push_back(tm_word(TM_PUSH, RING_OS, 8 * group + v, 480 + v));
+        words.push_back(tm_word(TM_PUSH, RING_USR, 8 * group + v, 480 + v));
+      end
+      tm_batch(words);
+      fire_burst(sources);
+      wait_quiet();
+      words = {};
+      for (int v = 0; v < 8; v++) begin
+        for (int ring = RING_OS; ring <= RING_USR; ring++) begin
+          for (int p = 0; p < 8; p++) begin
+            words.push_back(tm_word(TM_ACK, ring, 8 * group + v));
+            words.push_back(tm_word(TM_SET_PRIO, ring, 8 * group + v, 0, 8));
+          end
+          words.push_back(tm_word(TM_PULL, ring, 8 * group + v));
+        end
+      end
+      tm_batch(words);
+    end
+    wait_quiet();
+  endtask
+
   task automatic test_escalate();
     logic [63:0] response;
     logic [63:0] read;
@@ -1824,6 +1864,7 @@ module ipc_tb;
       add_source(64 + i, 30 + i);
     end
     bring_up();
+    ring_sweep();
 
     // misses go to the backlog of their own level and escalate
     fire(32);
@@ -2183,7 +2224,7 @@ module ipc_tb;
     // a core reset while a command waits for memory
     fire(hot_sources[0]);
     wait_quiet();
-    memory_agent.freeze = 1;
+    memory_agent.hold_writebacks = 1;
     fork
       begin
         logic [31:0] unused;
@@ -2192,7 +2233,7 @@ module ipc_tb;
     join_none
     wait_cycles(150);
     core_reset(8);
-    memory_agent.freeze = 0;
+    memory_agent.hold_writebacks = 0;
     while (apb_busy) @(posedge pclk);
     if (!slverr) fail("DESC_SYNC interrupted by a core reset completed without apb_slverr");
     restart_after_core_reset();
@@ -2240,6 +2281,7 @@ module ipc_tb;
     ntf_mode = NTF_OFF;
     wait_quiet();
     memory_agent.freeze = 1;
+    memory_agent.hold_writebacks = 1;
     fire(hot_sources[1]);
     queue_lock[queue] = 1;
     wait_held_write();
@@ -2255,6 +2297,7 @@ module ipc_tb;
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(REG_ASN_BASE_HI, {24'b0, ASN_BASE[39:32]});
     memory_agent.freeze = 0;
+    memory_agent.hold_writebacks = 0;
     wait_cycles(100);
     apb_expect(REG_CONFIG, 32'(THREADS));
     model.queues[queue].invalidated = edge_count;

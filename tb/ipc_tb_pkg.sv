@@ -1247,7 +1247,8 @@ package ipc_tb_pkg;
     int ready_percent;
     int error_percent;
     int spurious_percent;
-    bit freeze;                                           // hold write acknowledges
+    bit freeze;                                           // hold queue-write acknowledges
+    bit hold_writebacks;
     bit release_one;
     bit hold_stale;
     bit hold_fills;
@@ -1267,6 +1268,7 @@ package ipc_tb_pkg;
       release_one = 0;
       hold_stale = 0;
       hold_fills = 0;
+      hold_writebacks = 0;
       response_valid = 0;
     endfunction
 
@@ -1334,7 +1336,9 @@ package ipc_tb_pkg;
               ready.push_back(i);
               break;
             end
-          end else if (!(freeze && pending[i].write) && !(hold_fills && pending[i].tag[6:5] == KIND_ASN_FILL)) begin
+          end else if (!(freeze && pending[i].tag[6:5] == KIND_QUEUE_WRITE) &&
+                       !(hold_writebacks && pending[i].tag[6:5] == KIND_DESC_WRITEBACK) &&
+                       !(hold_fills && pending[i].tag[6:5] == KIND_ASN_FILL)) begin
             ready.push_back(i);
           end
         end
