@@ -1065,8 +1065,8 @@ module ipc_tb;
 
   // All threads have an OS and a user VP. Queues come in fours (OS match, user match, hypervisor,
   // hardware or an undispatched VP that escalates), spread over the threads so that every thread
-  // gets two of its rings used when there are 128 queues.
-  function automatic void world_standard(int sources, int queues);
+  // gets two of its rings used when there are 128 queues; flip swaps the even and odd threads.
+  function automatic void world_standard(int sources, int queues, bit flip = 0);
     int stride;
     stride = 2 * (128 / queues > 1 ? 128 / queues : 1);
     for (int t = 0; t < THREADS; t++) begin
@@ -1076,8 +1076,8 @@ module ipc_tb;
     for (int q = 0; q < queues; q++) begin
       int even;
       int odd;
-      even = ((q / 4) * stride) % THREADS;
-      odd = ((q / 4) * stride + 1) % THREADS;
+      even = ((q / 4) * stride + int'(flip)) % THREADS;
+      odd = ((q / 4) * stride + 1 - int'(flip)) % THREADS;
       case (q % 4)
         0: add_queue(q, RING_OS, 64 + even, random.range(0, 7));
         1: add_queue(q, RING_USR, 256 + odd, random.range(0, 7));
@@ -1291,7 +1291,7 @@ module ipc_tb;
     longint start_edge;
     longint start_accepted;
     real start_ns;
-    world_standard(128, 128);
+    world_standard(128, 128, 1);
     bring_up();
     agents_on = 1;
     foreach (hot_sources[i]) begin
