@@ -22,11 +22,16 @@ module fakeram7_256x32 (
 
   // FAULT MATCH
   // Names are only compared on a read of the faulty address, because string work every cycle is slow.
+  // A name matches a whole path component, or its end after an underscore, since netlist flattening
+  // can prefix the instance names.
   function automatic bit named(string name);
-    if (name.len() == 0 || path.len() < name.len()) return 1'b0;
-    if (path.substr(path.len() - name.len(), path.len() - 1) == name) return 1'b1;
-    for (int start = 0; start + name.len() + 2 <= path.len(); start++) begin
-      if (path.substr(start, start + name.len() + 1) == {".", name, "."}) return 1'b1;
+    if (name.len() == 0) return 1'b0;
+    for (int start = 0; start + name.len() <= path.len(); start++) begin
+      if (path.substr(start, start + name.len() - 1) == name &&
+          (start == 0 || path[start - 1] == "." || path[start - 1] == "_") &&
+          (start + name.len() == path.len() || path[start + name.len()] == ".")) begin
+        return 1'b1;
+      end
     end
     return 1'b0;
   endfunction
