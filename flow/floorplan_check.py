@@ -16,6 +16,8 @@ ASPECT = 1.6
 CHANNEL = (6.0, 8.0)            # facing macro pins
 HALO = 1.9                      # no cell this close to a macro
 BUMP_PITCH = 50.0
+BUMP_ORIGIN = (20.0, 10.0)     # first bump column and row, from the die's lower-left corner
+PAIR_DISTANCE = 6.0             # VDD and VSS straps under one bump
 CHAINS = {"clk": 14, "pclk": 1, "tck": 1}
 TOP_SIGNAL_LAYER = 7
 FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ipc")
@@ -101,17 +103,22 @@ def lef_files():
 def bump_sources(layout):
     """Feed points under each bump: three on its net's M9 strap, 6 um apart."""
     def pairs(layer, axis):
+        """VDD/VSS strap pairs, centred within 1 um of a bump column or row."""
+        origin = BUMP_ORIGIN[0 if axis == "x" else 1]
         centres = {}
         for net in ("VDD", "VSS"):
             for width, x0, y0, x1, y1 in layout.straps[net, layer]:
                 centres.setdefault(net, []).append(x0 if axis == "x" else y0)
         found = []
         for vss in sorted(centres.get("VSS", [])):
-            vdd = [value for value in centres.get("VDD", []) if abs(abs(value - vss) - 8.0) < 0.1]
-            if vdd:
-                found.append(((vss + vdd[0]) / 2, {"VSS": vss, "VDD": vdd[0]}))
-        found.sort()
-        return [pair for pair in found if abs((pair[0] - found[0][0]) % BUMP_PITCH) < 0.1 or abs((pair[0] - found[0][0]) % BUMP_PITCH - BUMP_PITCH) < 0.1]
+            vdd = [value for value in centres.get("VDD", []) if abs(abs(value - vss) - PAIR_DISTANCE) < 0.1]
+            if not vdd:
+                continue
+            centre = (vss + vdd[0]) / 2
+            offset = (centre - origin) % BUMP_PITCH
+            if min(offset, BUMP_PITCH - offset) < 1.0:
+                found.append((centre, {"VSS": vss, "VDD": vdd[0]}))
+        return sorted(found)
     columns, rows = pairs("M9", "x"), pairs("M8", "y")
     sources = {"VDD": [], "VSS": []}
     for i, (x, column) in enumerate(columns):

@@ -21,19 +21,28 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -off
 # Bumps stand on a 50 um grid, VDD and VSS alternating, from (20, 10) um of
 # the die's lower-left corner; the grid does not move with small changes of
 # the outline, so the sign-off feed points stay on it. Each bump column and
-# row gets a VDD/VSS pair of straps 8 um apart under its pad, and another pair
-# halfway between bumps.
+# row gets a VDD/VSS pair of straps 6 um apart under its pad, and three more
+# pairs stand between bumps. M8 and M9 are thin (0.4 ohm a square), so their
+# straps take the layers' widest 2 um; at 1.6 um and half as many, the drop
+# was 3.2%.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set bump_pitch 50.0
 set bump_x0 20.0
 set bump_y0 10.0
-set pair_pitch [expr {$bump_pitch / 2}]
-set strap_width 1.6
-set strap_spacing [expr {8.0 - $strap_width}]
-set m9_offset [expr {fmod($bump_x0 - [$core xMin] / double($dbu), $pair_pitch) - 4.0 - $strap_width / 2}]
-set m8_offset [expr {fmod($bump_y0 - [$core yMin] / double($dbu), $pair_pitch) - 4.0 - $strap_width / 2}]
+set pair_pitch [expr {$bump_pitch / 4}]
+set strap_width 2.0
+set pair_distance 6.0
+set strap_spacing [expr {$pair_distance - $strap_width}]
+set m9_offset [expr {fmod($bump_x0 - [$core xMin] / double($dbu), $pair_pitch) - $pair_distance / 2}]
+set m8_offset [expr {fmod($bump_y0 - [$core yMin] / double($dbu), $pair_pitch) - $pair_distance / 2}]
+if {$m9_offset < 0} {
+  set m9_offset [expr {$m9_offset + $pair_pitch}]
+}
+if {$m8_offset < 0} {
+  set m8_offset [expr {$m8_offset + $pair_pitch}]
+}
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m8_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset -extend_to_core_ring
 
