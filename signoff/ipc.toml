@@ -89,5 +89,5 @@ reason = "BIST status, synchronized into the TAP clock"
 # its rail at three points on its M9 strap under the pad (make power-sources).
 [power]
 workload = "test=workload"
-sources.VDD = [["M9", 23.2, 3.2], ["M9", 23.2, 9.2], ["M9", 23.2, 15.2], ["M9", 23.2, 103.2], ["M9", 23.2, 109.2], ["M9", 23.2, 115.2], ["M9", 73.2, 53.2], ["M9", 73.2, 59.2], ["M9", 73.2, 65.2], ["M9", 123.2, 3.2], ["M9", 123.2, 9.2], ["M9", 123.2, 15.2], ["M9", 123.2, 103.2], ["M9", 123.2, 109.2], ["M9", 123.2, 115.2], ["M9", 173.2, 53.2], ["M9", 173.2, 59.2], ["M9", 173.2, 65.2]]
-sources.VSS = [["M9", 15.2, 53.2], ["M9", 15.2, 59.2], ["M9", 15.2, 65.2], ["M9", 65.2, 3.2], ["M9", 65.2, 9.2], ["M9", 65.2, 15.2], ["M9", 65.2, 103.2], ["M9", 65.2, 109.2], ["M9", 65.2, 115.2], ["M9", 115.2, 53.2], ["M9", 115.2, 59.2], ["M9", 115.2, 65.2], ["M9", 165.2, 3.2], ["M9", 165.2, 9.2], ["M9", 165.2, 15.2], ["M9", 165.2, 103.2], ["M9", 165.2, 109.2], ["M9", 165.2, 115.2]]
+sources.VDD = [["M9", 23.0, 4.0], ["M9", 23.0, 10.0], ["M9", 23.0, 16.0], ["M9", 23.0, 104.0], ["M9", 23.0, 110.0], ["M9", 23.0, 116.0], ["M9", 73.0, 54.0], ["M9", 73.0, 60.0], ["M9", 73.0, 66.0], ["M9", 123.0, 4.0], ["M9", 123.0, 10.0], ["M9", 123.0, 16.0], ["M9", 123.0, 104.0], ["M9", 123.0, 110.0], ["M9", 123.0, 116.0], ["M9", 173.0, 54.0], ["M9", 173.0, 60.0], ["M9", 173.0, 66.0]]
+sources.VSS = [["M9", 17.0, 54.0], ["M9", 17.0, 60.0], ["M9", 17.0, 66.0], ["M9", 67.0, 4.0], ["M9", 67.0, 10.0], ["M9", 67.0, 16.0], ["M9", 67.0, 104.0], ["M9", 67.0, 110.0], ["M9", 67.0, 116.0], ["M9", 117.0, 54.0], ["M9", 117.0, 60.0], ["M9", 117.0, 66.0], ["M9", 167.0, 4.0], ["M9", 167.0, 10.0], ["M9", 167.0, 16.0], ["M9", 167.0, 104.0], ["M9", 167.0, 110.0], ["M9", 167.0, 116.0]]
