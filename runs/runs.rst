@@ -66,3 +66,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 13391
+   * - `Wider, denser M8/M9 mesh <ir_mesh.rst>`_
+     - ECO on the routed database, sign-off power and drop
+     - +62.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - not kept
