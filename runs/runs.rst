@@ -73,4 +73,4 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - +10.1
      - 0
      - 0
-     - not kept
+     - 13465
