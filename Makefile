@@ -1,5 +1,5 @@
 BUILD_DIR ?= build/ipc
-NUM_THREADS ?= 64
+NUM_THREADS ?= $(shell sed -n 's/.*NUM_THREADS_BUILT = \([0-9]*\).*/\1/p' rtl/ipc_pkg.sv)
 FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64

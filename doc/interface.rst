@@ -6,8 +6,9 @@ state for each of 8,192 sources, finds each source's queue through a cached
 assignment table, writes the event into that queue in memory and, once memory
 acknowledges the write, presents it to the hardware thread on which the target
 virtual processor (VP) is dispatched. This note gives everything that can be
-seen at the ports and registers. ``NUM_THREADS`` is 64 unless stated otherwise,
-and may be set from 48 to 96.
+seen at the ports and registers. ``NUM_THREADS`` is 69 in this build, the
+count that brings the block nearest its planned size, and may be set from 48
+to 96.
 
 Bit positions are given as ``[msb:lsb]``. Fields marked reserved are ignored on
 input and driven as zero on output.
@@ -278,8 +279,9 @@ Once the queue write is acknowledged, the event is presented:
   dispatched VP equals the target. If none matches, the bit is ORed into the
   backlog of that level and VP, and, if escalation is enabled, the escalation
   priority's bit is set in the hypervisor ring of the escalation thread
-  (counted in ``CNT_ESCALATE``; a thread number out of range drops the
-  escalation). Software should dispatch a VP on one thread at a time. If it
+  (counted in ``CNT_ESCALATE``). An escalation thread number out of range
+  drops the escalation, which is counted in ``CNT_DROP`` and not in
+  ``CNT_ESCALATE``. Software should dispatch a VP on one thread at a time. If it
   dispatches it on several, every matching ring receives the event.
 
 An event is never presented, escalated or added to a backlog before its
@@ -592,8 +594,8 @@ synchronizer in its own clock domain.
   epoch bit changes, and the block writes every word of the event-state,
   assignment-tag, descriptor and backlog SRAMs (every source off, every
   assignment and descriptor invalid, every backlog empty), which takes 256
-  cycles. The ready outputs stay low, and APB accesses wait, until this
-  initialization is done (``STATUS[0]``). Software then sets the base
+  cycles. The ready outputs stay low until this initialization is done
+  (``STATUS[0]``), and APB accesses until then complete with ``apb_slverr``. Software then sets the base
   registers and the source states. The memory side's agent is reset with the
   block, and responses still in flight are dropped by the epoch. The epoch is
   one bit, so it tells only one generation of requests apart: memory must

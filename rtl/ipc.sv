@@ -2,7 +2,7 @@
 module ipc
   import ipc_pkg::*;
 #(
-  parameter int NUM_THREADS = 64
+  parameter int NUM_THREADS = NUM_THREADS_BUILT
 ) (
   // CLOCKS AND RESETS
   input  logic                   clk,

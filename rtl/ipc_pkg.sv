@@ -2,6 +2,7 @@
 package ipc_pkg;
 
   // SIZES
+  localparam int NUM_THREADS_BUILT = 69;         // thread contexts: 48 to 96 allowed, 69 gives the planned size
   localparam int SOURCE_BITS = 13;
   localparam int QUEUE_BITS = 12;
   localparam int VP_BITS = 9;

@@ -1501,7 +1501,7 @@ module ipc_tb;
 
     // requests that must fail
     batch = {};
-    batch.push_back(tm_word(TM_ACK, RING_OS, 64));
+    batch.push_back(tm_word(TM_ACK, RING_OS, THREADS));
     batch.push_back(tm_word(TM_READ, RING_HW, 127));
     batch.push_back(tm_word(4'd5, RING_HW, 0));
     batch.push_back(tm_word(4'd9, RING_OS, 1));
@@ -2413,18 +2413,18 @@ module ipc_tb;
       int queue;
       queue = i < 96 ? i : i + 32;
       case (random.range(0, 7))
-        0, 1: add_queue(queue, RING_OS, 64 + random.range(0, 31), random.range(0, 7), random.range(0, 63),
+        0, 1: add_queue(queue, RING_OS, 64 + random.range(0, 31), random.range(0, 7), random.range(0, THREADS - 1),
                         random.range(0, 7), 1, random.range(0, 5), !random.chance(4));
         2: add_queue(queue, RING_USR, 256 + random.range(0, 31), random.range(0, 7), 0, 0, 0, random.range(0, 5));
-        3: add_queue(queue, RING_HV, random.range(0, 63), random.range(0, 7), 0, 0, 0, random.range(0, 5));
-        4: add_queue(queue, RING_HW, random.chance(10) ? random.range(64, 127) : random.range(0, 63), random.range(0, 7),
+        3: add_queue(queue, RING_HV, random.range(0, THREADS - 1), random.range(0, 7), 0, 0, 0, random.range(0, 5));
+        4: add_queue(queue, RING_HW, random.chance(10) ? random.range(THREADS, 127) : random.range(0, THREADS - 1), random.range(0, 7),
                      0, 0, 0, random.range(0, 5));
-        5: add_queue(queue, RING_OS, 130 + random.range(0, 7), random.range(0, 7), random.range(0, 63), random.range(0, 7),
+        5: add_queue(queue, RING_OS, 130 + random.range(0, 7), random.range(0, 7), random.range(0, THREADS - 1), random.range(0, 7),
                      1, random.range(0, 5));
-        6: add_queue(queue, RING_USR, 330 + random.range(0, 7), random.range(0, 7), random.range(0, 63),
+        6: add_queue(queue, RING_USR, 330 + random.range(0, 7), random.range(0, 7), random.range(0, THREADS - 1),
                      random.range(0, 7), random.chance(50), random.range(0, 5));
         default: add_queue(queue, RING_OS, 450 + random.range(0, 15), random.range(0, 7),
-                           random.chance(10) ? random.range(64, 127) : random.range(0, 63), random.range(0, 7),
+                           random.chance(10) ? random.range(THREADS, 127) : random.range(0, THREADS - 1), random.range(0, 7),
                            random.chance(60), random.range(0, 5));
       endcase
       queues.push_back(queue);
@@ -2443,14 +2443,14 @@ module ipc_tb;
       int thread;
       int ring;
       wait_cycles(random.range(5, 40));
-      thread = random.range(0, 63);
+      thread = random.range(0, THREADS - 1);
       ring = random.range(0, 3);
       case (random.range(0, 9))
         0, 1, 2: void'(tm_send(tm_word(TM_READ, ring, thread)));
         3: void'(tm_send(tm_word(TM_SET_PRIO, ring, thread, 0, random.range(0, 15))));
         4: void'(tm_send(tm_word(TM_ACK, ring, thread)));
         5: void'(tm_send(tm_word(4'(random.range(5, 15)), ring, thread)));
-        6: void'(tm_send(tm_word(TM_READ, ring, random.range(64, 127))));
+        6: void'(tm_send(tm_word(TM_READ, ring, random.range(THREADS, 127))));
         7: void'(tm_send(tm_word(TM_PUSH, random.range(0, 1), thread, random.range(0, 511))));
         8: void'(tm_send(tm_word(TM_PULL, random.range(0, 1), thread)));
         default: void'(tm_send(tm_word(TM_PUSH, random.range(2, 3), random.range(0, 31), random.range(0, 511))));

@@ -3,7 +3,7 @@ package ipc_tb_pkg;
   import ipc_pkg::*;
 
   // SIZES
-  localparam int THREADS = 64;
+  localparam int THREADS = NUM_THREADS_BUILT;
   localparam int SOURCES = 8192;
   localparam int VPS = 512;
   localparam int UNITS = 3 * THREADS;
