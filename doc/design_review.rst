@@ -34,15 +34,15 @@ First review
      - serious
      - The first skid-buffer entry of each input port is on a leaf gate off
        the ungated trunk, enabled by valid AND ready.
-     - ``test=idle`` and ``test=quarter`` (first transfer after a long idle
-       stretch on each port)
+     - ``test=idle`` (a notification and a write acknowledge each after a
+       long idle stretch) and ``test=quarter``
    * - R3
      - A registered root-gate enable delays the acknowledge by a cycle and
        breaks the 6-cycle escalation path.
      - serious
      - Root-gate enables are a plain OR of registered valid bits.
-     - ``test=ack`` (acknowledge from full idle, cycle by cycle); the latency
-       assertion
+     - ``test=idle`` and ``test=ring`` (acknowledge from full idle, line
+       checked on the next edge); the latency check in every run
    * - R4
      - Flops behind closed gates never see the synchronous reset, so the
        exception lines are unknown after reset and old pending bits survive
@@ -50,54 +50,59 @@ First review
      - serious
      - Every gate enable is ORed with the synchronized reset; ``rst_n`` is at
        least four cycles.
-     - the four-state reset check; ``test=resets``
+     - every run checks the lines from the fourth edge of reset;
+       ``test=reset_core`` reads every ring after a reset in traffic; the
+       four-state reset check
    * - R5
      - A ready flop that resets synchronously accepts one transfer after the
        reset asserts, and the sender counts a transfer that is dropped.
      - serious
      - Ready outputs are ANDed with the reset synchronizer output.
-     - ``test=resets`` (each reset in mid-traffic, sender holding valid);
-       the port assertion
+     - the port assertions (no ready at an edge in reset) in every run;
+       ``test=reset_core``, ``test=reset_apb``, ``test=reset_tap``
    * - R6
      - An acknowledge from before a core reset releases a new event that
        reuses its tag.
      - serious
      - An epoch bit in every tag, changed at each reset release; responses
        of the other epoch are dropped and counted.
-     - ``test=resets`` (core reset with writes outstanding, memory still
-       answering)
+     - ``test=reset_core`` (stale acknowledges held until new writes reuse
+       their tags, ``CNT_STALE``)
    * - R7
      - After a reset of one side alone, the toggle handshake repeats the last
        APB access or invents one.
      - serious
      - Each side loads its toggle from the other side on release;
        ``apb_slverr`` while the core is in reset.
-     - ``test=resets`` (each reset after an odd number of accesses, then an
-       access in the first cycle after release)
+     - ``test=reset_core`` and ``test=reset_apb`` (odd and even access
+       counts, then an access in the first cycle after release)
    * - R8
      - A source that sees an EOI while pending stays pending, and a forwarded
        EOI that passes the state step again stops there.
      - serious
      - The full eight-entry state table; forwarded EOIs go straight to the
        lookup.
-     - ``test=random`` (every state and operation pair); the message model
+     - ``test=ring`` (every state against every operation, read back with
+       ``SRC_QUERY``); the message model
    * - R9
      - An acknowledge after software raised the current priority lowers it
        again.
      - serious
      - The acknowledge takes effect only when the pending priority is more
        favored than the current one.
-     - ``test=ack``
+     - ``test=ring`` (acknowledge under a raised priority and on an empty
+       ring)
    * - R10
      - The exception line lagged the acknowledge by a cycle.
      - minor
      - Exception flops from the rings' next values.
-     - ``test=ack``
+     - ``test=ring`` and ``test=idle`` (line sampled on the edge after each
+       request)
    * - R11
      - Sixteen completion entries cover only about 27 cycles of latency.
      - minor
      - 24 entries, about 43 cycles.
-     - ``test=workload`` at the memory model's longest latency
+     - ``test=workload`` (half of the window at 24 cycles of memory latency)
    * - R12
      - The macro row is tight for 6 to 8 um channels.
      - minor
@@ -148,33 +153,35 @@ Second review
      - A descriptor read is not issued while a write-back of it is
        unacknowledged. The testbench memory reorders execution, not only
        responses.
-     - ``test=cache``; the message model
+     - ``test=miss`` (eviction and refill with reads passing write-backs);
+       the message and cycle models
    * - S2
      - An event misses, then a push of its VP holds the match stage and reads
        the empty backlog, and the event sets its backlog bit after the push,
        so it waits while its VP runs.
      - serious
      - Push and pull drain the match stage before they start.
-     - ``test=escalate``; the pipeline model
+     - ``test=escalate`` (a push racing a missed event at nine offsets); the
+       cycle model
    * - S3
      - SRAM contents are random at power-up, so a first trigger can use a
        random tag and descriptor and write to an arbitrary address.
      - serious
      - An initialization sweep after every core reset; ports closed until it
        ends.
-     - ``test=powerup`` with randomly initialized SRAM models
+     - every run: the SRAM models start with random contents
    * - S4
      - With TCK stopped, the TAP flops are never reset, and a BIST start flop
        that powers up set starts the BIST during boot.
      - serious
      - The BIST request is ANDed with the TAP reset synchronizer output.
-     - ``test=powerup`` with TCK stopped
+     - ``test=idle`` (BIST status after a power-up with ``tck`` stopped)
    * - S5
      - The backlog had no level, so a user-level event could be presented on
        an OS ring after a push.
      - serious
      - The backlog is indexed by level and VP.
-     - ``test=escalate``
+     - ``test=escalate`` (backlog per level); both models
    * - S6
      - A core reset shorter than a ``pclk`` period loses an APB write that is
        reported as successful; an APB reset during a core access leaves the
@@ -182,4 +189,5 @@ Second review
      - serious
      - Each side holds its reset indication until the other acknowledges it;
        interrupted accesses end with ``apb_slverr``; toggles are realigned.
-     - ``test=resets``
+     - ``test=reset_core`` (short resets swept across an APB write) and
+       ``test=reset_apb``
