@@ -1,0 +1,169 @@
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+RUNS = ["workload", "quarter", "idle"]
+LIMITS = {"idle": 0.15, "quarter": 0.40}
+PERIOD = "+period_ns=1.176"
+SCOPE = "power_harness/bench/dut"
+MIN_ANNOTATED = 0.95
+GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+
+
+def window(log):
+    text = open(log).read() if os.path.exists(log) else ""
+    start = re.findall(r"^FIGURE window_start_ns ([\d.]+)", text, re.M)
+    end = re.findall(r"^FIGURE window_end_ns ([\d.]+)", text, re.M)
+    passed = re.search(r"^BENCH PASS\s*$", text, re.M) and not re.search(r"^BENCH FAIL", text, re.M)
+    return (float(start[0]) if start else None, float(end[0]) if end else None, bool(passed), text)
+
+
+def simulate(simulator, run, work, snapshot):
+    """Runs the test twice, once to read its window and once with the activity dump over it, then the power report."""
+    first = os.path.join(work, f"{run}.window.log")
+    subprocess.run(simulator + ["--snapshot", snapshot, "--log", first, "--", f"+test={run}", PERIOD], timeout=3600)
+    start, end, passed, _ = window(first)
+    if start is None or end is None or not passed:
+        return
+    dump = os.path.join(work, f"{run}.vcd")
+    subprocess.run(simulator + ["--snapshot", snapshot, "--log", os.path.join(work, f"{run}.power.log"), "--", f"+test={run}", PERIOD,
+                                f"+dump={dump}", f"+window_start_ns={start}", f"+window_end_ns={end}"], timeout=3600)
+    environment = dict(os.environ, CHECK_SNAPSHOT=snapshot, CHECK_ACTIVITY=dump, CHECK_SCOPE=SCOPE)
+    with open(os.path.join(work, f"{run}.sta.log"), "w") as log:
+        subprocess.run(["sta", "-no_splash", "-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")],
+                       stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=3600)
+    os.remove(dump)
+
+
+def power_table(text):
+    """Rows of report_power in W: group -> (internal, switching, leakage, total)."""
+    rows = {}
+    for group in GROUPS:
+        found = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+        if not found:
+            raise ValueError(f"no {group} row in the power report")
+        try:
+            rows[group] = tuple(float(value) for value in found.groups())
+        except ValueError:
+            raise ValueError(f"the {group} row of the power report is not understood: {found[0].strip()}")
+    return rows
+
+
+def annotation(text):
+    """Pins with activity from the dump, and all pins, from report_activity_annotation."""
+    found = re.search(r"^vcd\s+(\d+)\s*$", text, re.M)
+    missing = re.search(r"^unannotated\s+(\d+)\s*$", text, re.M)
+    if not found or not missing:
+        raise ValueError("the activity annotation report is not understood")
+    return int(found[1]), int(found[1]) + int(missing[1])
+
+
+def judge(work, report):
+    problems = []
+    figures = {}
+    for run in RUNS:
+        start, end, passed, _ = window(os.path.join(work, f"{run}.window.log"))
+        if start is None or end is None:
+            problems.append(f"{run}: the testbench printed no measurement window")
+            continue
+        if end <= start:
+            problems.append(f"{run}: the window {start} to {end} ns is empty")
+            continue
+        if not passed:
+            problems.append(f"{run}: the testbench did not pass")
+            continue
+        again_start, again_end, _, text = window(os.path.join(work, f"{run}.power.log"))
+        dumped = re.search(r"^HARNESS dump from ([\d.]+) ns$", text, re.M), re.search(r"^HARNESS dump to ([\d.]+) ns$", text, re.M)
+        if (again_start, again_end) != (start, end):
+            problems.append(f"{run}: the run with the dump gave another window")
+            continue
+        if not all(dumped) or abs(float(dumped[0][1]) - start) > 1.0 or abs(float(dumped[1][1]) - end) > 1.0:
+            problems.append(f"{run}: the activity dump does not cover the window {start} to {end} ns")
+            continue
+        sta_log = os.path.join(work, f"{run}.sta.log")
+        text = open(sta_log).read() if os.path.exists(sta_log) else ""
+        try:
+            rows = power_table(text)
+            annotated, pins = annotation(text)
+        except ValueError as error:
+            problems.append(f"{run}: {error} ({sta_log})")
+            continue
+        cells = tuple(sum(rows[group][index] for group in ["Sequential", "Combinational", "Clock", "Pad"]) for index in range(4))
+        if cells[3] <= 0 or rows["Total"][3] <= 0:
+            problems.append(f"{run}: zero standard-cell power")
+            continue
+        if abs(rows["Total"][3] - cells[3] - rows["Macro"][3]) > 1e-3 * rows["Total"][3]:
+            problems.append(f"{run}: the power groups do not add up to the total")
+        if pins == 0 or annotated / pins < MIN_ANNOTATED:
+            problems.append(f"{run}: only {annotated} of {pins} pins have activity from the dump")
+        figures[run] = {"window": (start, end), "cells": cells, "clock": rows["Clock"][3], "macro": rows["Macro"][3],
+                        "annotated": (annotated, pins)}
+
+    ratios = {}
+    if "workload" in figures:
+        for run, limit in LIMITS.items():
+            if run in figures:
+                ratios[run] = figures[run]["cells"][3] / figures["workload"]["cells"][3]
+                if ratios[run] > limit:
+                    problems.append(f"{run}: {ratios[run]:.1%} of full-load standard-cell power, limit {limit:.0%}")
+    if len(figures) < len(RUNS):
+        problems.append("not every run gave its power")
+
+    # REPORT
+    lines = ["Standard-cell power of the final netlist with its parasitics at the typical corner (TT), with the functional",
+             "constraints and the activity of each testbench run over the window it prints. Macro power rests on the",
+             "typical-only SRAM views and is an estimate. Fill, decap and tap cells have no Liberty view and carry no",
+             "power here.", "",
+             f"{'run':<10}{'window ns':>20}{'internal':>10}{'switching':>11}{'leakage':>9}{'cells':>9}{'clock':>9}{'macros*':>9}{'pins':>8}",
+             f"{'':<10}{'':>20}{'mW':>10}{'mW':>11}{'mW':>9}{'mW':>9}{'mW':>9}{'mW':>9}{'annot.':>8}"]
+    for run, data in figures.items():
+        internal, switching, leakage, total = (value * 1e3 for value in data["cells"])
+        lines.append(f"{run:<10}{data['window'][0]:>10.1f}-{data['window'][1]:<9.1f}{internal:>10.3f}{switching:>11.3f}{leakage:>9.3f}"
+                     f"{total:>9.3f}{data['clock'] * 1e3:>9.3f}{data['macro'] * 1e3:>9.3f}{data['annotated'][0] / data['annotated'][1]:>8.1%}")
+    lines += ["", "The cells column adds the sequential, combinational and clock groups, and the clock column is the clock",
+              "network's part of it. The macros column holds the ten SRAMs, an estimate that stays out of the ratios.", ""]
+    for run, ratio in ratios.items():
+        lines.append(f"{run} / workload standard-cell power: {ratio:.1%} (limit {LIMITS[run]:.0%})")
+    lines += ["", "Problems" if problems else "No problems"] + [f"  {problem}" for problem in problems]
+    with open(report, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    verdict = "PASS" if not problems else "FAIL"
+    figure = ", ".join(f"{run} {ratio:.1%} (limit {LIMITS[run]:.0%})" for run, ratio in ratios.items()) or "no ratio"
+    if "workload" in figures:
+        figure += f", full load {figures['workload']['cells'][3] * 1e3:.2f} mW of standard cells"
+    print(f"CHECK power {verdict} {figure}{'' if not problems else f'; {len(problems)} problems'}")
+    return verdict == "PASS"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulator", default="tools/gate_sim.sh", help="runs checks/power_harness.sv on the final netlist")
+    parser.add_argument("--snapshot", default="build/checks/snapshot")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--judge-only", action="store_true", help="read the logs already in --work")
+    args = parser.parse_args()
+
+    if not args.judge_only:
+        os.makedirs(args.work, exist_ok=True)
+        for run in RUNS:
+            for suffix in ["window.log", "power.log", "sta.log", "vcd"]:
+                path = os.path.join(args.work, f"{run}.{suffix}")
+                if os.path.exists(path):
+                    os.remove(path)
+        with concurrent.futures.ThreadPoolExecutor(len(RUNS)) as pool:
+            for done in [pool.submit(simulate, args.simulator.split(), run, args.work, args.snapshot) for run in RUNS]:
+                done.result()
+    sys.exit(0 if judge(args.work, args.report) else 1)
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except Exception as error:
+        print(f"CHECK power FAIL could not run: {type(error).__name__}: {error}")
+        sys.exit(1)

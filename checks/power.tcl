@@ -1,0 +1,26 @@
+set platform $env(FLOW_HOME)/platforms/asap7
+set snapshot $env(CHECK_SNAPSHOT)
+
+# TYPICAL LIBRARIES
+foreach vt {LVT RVT SLVT} {
+  foreach family {AO INVBUF OA SEQ SIMPLE} {
+    foreach path [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib*] {
+      read_liberty $path
+    }
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# FINAL NETLIST
+read_verilog $snapshot/7_final.v
+link_design ipc
+read_sdc $snapshot/src/constraints/ipc_func.sdc
+set_propagated_clock [all_clocks]
+read_spef $snapshot/7_final.spef
+
+# ACTIVITY
+read_vcd -scope $env(CHECK_SCOPE) $env(CHECK_ACTIVITY)
+report_activity_annotation
+report_power -digits 6

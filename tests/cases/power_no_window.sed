@@ -1,0 +1,2 @@
+# The idle run loses the lines that bound its measurement window.
+/^FIGURE window_/d
