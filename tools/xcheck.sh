@@ -1,0 +1,60 @@
+#!/bin/bash
+set -u
+snapshot=build/checks/snapshot
+work=build/checks/xprop
+report=build/checks/xprop.txt
+while [ $# -gt 0 ]; do
+  case $1 in
+    --snapshot) snapshot=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
+    --report) report=$2; shift 2 ;;
+    *) echo "xcheck: unknown option $1"; exit 2 ;;
+  esac
+done
+mkdir -p "$work"
+netlist=$snapshot/7_final.v
+src=$snapshot/src
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+families="AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020"
+memories="$src/tb/ipc_sram_fault_pkg.sv $src/tb/models/fakeram_256x64.sv $src/tb/models/fakeram7_256x32.sv $src/tb/models/fakeram7_128x64.sv"
+
+# CELL MODELS
+# The kit ships models of its RVT cells only. The LVT and SLVT cells have the
+# same function, so run-time copies with the names changed stand in for them.
+cells=""
+for family in $families; do
+  cells="$cells $kit/asap7sc7p5t_$family.v"
+  for vt in L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$kit/asap7sc7p5t_$family.v" > "$work/${family}_$vt.v"
+    cells="$cells $work/${family}_$vt.v"
+  done
+done
+grep -oE "^ *(DECAP|FILLER|TAPCELL)\w*" "$netlist" | sort -u | sed 's/^ *\(.*\)/module \1;\nendmodule/' > "$work/physical.v"
+
+# RTL
+declare -A status
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + path for path in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$src")
+poppy sim --top xcheck_harness --timescale 1ns/1ps -nospecify $memories "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v" $rtl_files \
+  checks/xcheck_harness.sv > "$work/rtl.log" 2>&1
+status[rtl]=$?
+
+# FINAL NETLIST
+poppy sim --top xcheck_harness --timescale 1ns/1ps -nospecify $memories $cells "$work/physical.v" "$netlist" \
+  checks/xcheck_harness.sv > "$work/netlist.log" 2>&1
+status[netlist]=$?
+
+# VERDICT
+verdict=PASS
+summary=""
+echo "Four-state start from unknown state, resets held and released, inputs with unknown data" > "$report"
+for run in rtl netlist; do
+  { echo; echo "$run (exit ${status[$run]}, $work/$run.log)"; grep '^XCHECK' "$work/$run.log" | sed 's/^XCHECK /  /'; } >> "$report"
+  if [ "${status[$run]}" -ne 0 ] || ! grep -q '^XCHECK PASS' "$work/$run.log"; then
+    verdict=FAIL
+    summary="$summary, $run $(grep -c '^XCHECK unknown' "$work/$run.log") control outputs unknown (exit ${status[$run]})"
+  else
+    summary="$summary, $run 11 control outputs known"
+  fi
+done
+echo "CHECK xprop $verdict${summary#,}"
+[ $verdict = PASS ]
