@@ -74,3 +74,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 13465
+   * - `Whole sign-off run <signoff_whole.rst>`_
+     - sign-off, every check
+     - +57.1 (sign-off)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0
+     - 8087 (sign-off's, without fill and taps)
