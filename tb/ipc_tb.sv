@@ -2257,6 +2257,7 @@ module ipc_tb;
     bit slverr;
     bit aborted;
     int queue;
+    int synced[2];
     world_standard(64, 32);
     bring_up();
     agents_on = 1;
@@ -2305,6 +2306,51 @@ module ipc_tb;
       fail("DESC_SYNC cut off by presetn did not finish at the core");
     end
     queue_lock[queue] = 0;
+    ntf_mode = NTF_RANDOM;
+
+    // a command cut by presetn, then a second one that must wait for its own write-back
+    ntf_mode = NTF_OFF;
+    wait_quiet();
+    synced[0] = model.queue_of_source(hot_sources[2]);
+    synced[1] = model.queue_of_source(hot_sources[3]);
+    fire(hot_sources[2]);
+    fire(hot_sources[3]);
+    wait_quiet();
+    foreach (synced[i]) queue_lock[synced[i]] = 1;
+    memory_agent.hold_writebacks = 1;
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1, REG_DESC_SYNC, 32'(synced[0]), unused, slverr, aborted);
+      end
+    join_none
+    while (model.queues[synced[0]].writebacks == 0) @(posedge clk);
+    presetn_pulse();
+    if (!aborted) fail("DESC_SYNC survived presetn");
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1, REG_DESC_SYNC, 32'(synced[1]), unused, slverr, aborted);
+      end
+    join_none
+    wait_cycles(100);
+    memory_agent.writebacks_let_through = 1;
+    wait_cycles(300);
+    if (!apb_busy) fail("DESC_SYNC completed while the write-back of its queue was held");
+    memory_agent.hold_writebacks = 0;
+    while (apb_busy) @(posedge pclk);
+    if (slverr || aborted) fail("DESC_SYNC queued behind a command cut by presetn failed");
+    apb_expect(REG_ID, ID_VALUE);
+    foreach (synced[i]) begin
+      QueueState q;
+      q = model.queues[synced[i]];
+      q.invalidated = edge_count;
+      if (q.writebacks != 0 || model.read_word(model.desc_address(synced[i])) != q.word0_at(q.issued)) begin
+        fail($sformatf("queue %0d descriptor in memory is %h after DESC_SYNC, expected %h", synced[i],
+                       model.read_word(model.desc_address(synced[i])), q.word0_at(q.issued)));
+      end
+      queue_lock[synced[i]] = 0;
+    end
     ntf_mode = NTF_RANDOM;
 
     // right after the setup phase, before the core has seen the access

@@ -1249,6 +1249,7 @@ package ipc_tb_pkg;
     int spurious_percent;
     bit freeze;                                           // hold queue-write acknowledges
     bit hold_writebacks;
+    int writebacks_let_through;                           // acknowledges that pass hold_writebacks
     bit release_one;
     bit hold_stale;
     bit hold_fills;
@@ -1269,6 +1270,7 @@ package ipc_tb_pkg;
       hold_stale = 0;
       hold_fills = 0;
       hold_writebacks = 0;
+      writebacks_let_through = 0;
       response_valid = 0;
     endfunction
 
@@ -1337,7 +1339,7 @@ package ipc_tb_pkg;
               break;
             end
           end else if (!(freeze && pending[i].tag[6:5] == KIND_QUEUE_WRITE) &&
-                       !(hold_writebacks && pending[i].tag[6:5] == KIND_DESC_WRITEBACK) &&
+                       !(hold_writebacks && writebacks_let_through == 0 && pending[i].tag[6:5] == KIND_DESC_WRITEBACK) &&
                        !(hold_fills && pending[i].tag[6:5] == KIND_ASN_FILL)) begin
             ready.push_back(i);
           end
@@ -1351,6 +1353,9 @@ package ipc_tb_pkg;
       pending.delete(pick);
       if (current.write) begin
         release_one = 0;
+      end
+      if (hold_writebacks && current.tag[6:5] == KIND_DESC_WRITEBACK) begin
+        writebacks_let_through--;
       end
       data = build(current);
       response_valid = 1;
