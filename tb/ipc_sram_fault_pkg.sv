@@ -7,6 +7,12 @@ package ipc_sram_fault_pkg;
   bit fault_value = 1'b0;
   string fault_instances[$];     // more instances with the same fault
 
+  // POWER-UP CONTENTS
+  localparam int FILL_RANDOM = 0;
+  localparam int FILL_ONES = 1;
+  localparam int FILL_ZEROS = 2;
+  int powerup_fill = FILL_RANDOM;  // chosen by the testbench at time zero
+
   // IDLE CHECK
   bit idle_window = 1'b0;        // set by the testbench while no SRAM may be enabled
   int idle_violations = 0;

@@ -871,6 +871,12 @@ module ipc_tb;
     wait_initialization();
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(REG_CONFIG, 32'(THREADS));
+
+    // the initialization leaves every source off
+    sw_src_query(16'h0005);
+    sw_src_query(16'h0FF2);
+    sw_src_query(16'h1009);
+    sw_src_query(16'h1FFE);
   endtask
 
   // SOFTWARE SET-UP
@@ -1625,6 +1631,8 @@ module ipc_tb;
       set_sources.push_back(16'h10 + 256 * k);
       add_source(16'h10 + 256 * k, 20 + k % 4);
     end
+    set_sources.push_back(16'h1F2A);
+    add_source(16'h1F2A, 22);
     add_source(16'h11, 20, 0);
     add_source(16'h12, 11);
     add_source(16'h13, 12);
@@ -2651,6 +2659,15 @@ module ipc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+
+    // Runs differ in the SRAM contents at power-up, so that a word that the initialization misses
+    // is seen whichever value it should have had.
+    case (test_name)
+      "ring", "miss", "escalate", "reset_apb": ipc_sram_fault_pkg::powerup_fill = ipc_sram_fault_pkg::FILL_ONES;
+      "idle", "reset_tap": ipc_sram_fault_pkg::powerup_fill = ipc_sram_fault_pkg::FILL_ZEROS;
+      "random": ipc_sram_fault_pkg::powerup_fill = seed % 2 == 1 ? ipc_sram_fault_pkg::FILL_ONES : ipc_sram_fault_pkg::FILL_ZEROS;
+      default: ipc_sram_fault_pkg::powerup_fill = ipc_sram_fault_pkg::FILL_RANDOM;
+    endcase
     random = new(longint'(seed));
     model = new();
     memory_random = new(longint'(seed) + 77);

@@ -489,6 +489,7 @@ package ipc_tb_pkg;
     event_t      expected[$];
     longint      invalidated;                             // sync or reset
     longint      filled;                                  // last read of word 0
+    longint      filled_word1;                            // last read of word 1
     int          writebacks;
 
     function int index_at(longint position);
@@ -597,6 +598,7 @@ package ipc_tb_pkg;
       foreach (queues[q]) begin
         queues[q].invalidated = now;
         queues[q].filled = -1;
+        queues[q].filled_word1 = -1;
         queues[q].expected.delete();
         queues[q].forwarded = queues[q].issued;
         queues[q].writebacks = 0;
@@ -677,6 +679,7 @@ package ipc_tb_pkg;
         q.issued = 0;
         q.invalidated = now;
         q.filled = -1;
+        q.filled_word1 = -1;
         q.writebacks = 0;
         queues[queue] = q;
       end
@@ -894,8 +897,9 @@ package ipc_tb_pkg;
             fail($sformatf("event of source %0d written without its assignment being read since reset or invalidation",
                            ev.source));
           end
-          if (ev.accept_edge > q.invalidated && q.filled <= q.invalidated) begin
-            fail($sformatf("event for queue %0d written without its descriptor being read since reset or sync", q.number));
+          if (ev.accept_edge > q.invalidated && (q.filled <= q.invalidated || q.filled_word1 <= q.invalidated)) begin
+            fail($sformatf("event for queue %0d written without both descriptor words being read since reset or sync",
+                           q.number));
           end
           q.issued++;
           writes_checked++;
@@ -935,6 +939,8 @@ package ipc_tb_pkg;
             end
             if (index == 0) begin
               queues[queue].filled = e;
+            end else begin
+              queues[queue].filled_word1 = e;
             end
           end else begin
             QueueState q;

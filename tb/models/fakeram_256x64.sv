@@ -1,4 +1,4 @@
-// Behavioural model of the fakeram_256x64 macro, with random contents at power-up and planted faults.
+// Behavioural model of the fakeram_256x64 macro, with chosen or random contents at power-up and planted faults.
 module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -13,10 +13,16 @@ module fakeram_256x64 (
   logic [63:0] memory [256];
   string       path;
 
+  // The contents are set just after time zero, once the testbench has chosen them.
   initial begin
     path = $sformatf("%m");
+    #0.1;
     for (int address = 0; address < 256; address++) begin
-      memory[address] = {2{$urandom}};
+      case (powerup_fill)
+        FILL_ONES: memory[address] = '1;
+        FILL_ZEROS: memory[address] = '0;
+        default: memory[address] = {2{$urandom}};
+      endcase
     end
   end
 
