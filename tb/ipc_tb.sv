@@ -1812,7 +1812,8 @@ module ipc_tb;
   endtask
 
   // Every OS and user ring takes all eight priorities and hands them back in order: eight VPs,
-  // each with a queue per level and priority, move across the threads eight at a time.
+  // each with a queue per level and priority, move across the threads eight at a time. The last
+  // group wraps round to the first threads.
   task automatic ring_sweep();
     int sources[$];
     logic [63:0] words[$];
@@ -1827,11 +1828,11 @@ module ipc_tb;
         end
       end
     end
-    for (int group = 0; group < 8; group++) begin
+    for (int group = 0; group < (THREADS + 7) / 8; group++) begin
       words = {};
       for (int v = 0; v < 8; v++) begin
-        words.push_back(tm_word(TM_PUSH, RING_OS, 8 * group + v, 480 + v));
-        words.push_back(tm_word(TM_PUSH, RING_USR, 8 * group + v, 480 + v));
+        words.push_back(tm_word(TM_PUSH, RING_OS, (8 * group + v) % THREADS, 480 + v));
+        words.push_back(tm_word(TM_PUSH, RING_USR, (8 * group + v) % THREADS, 480 + v));
       end
       tm_batch(words);
       fire_burst(sources);
@@ -1840,10 +1841,10 @@ module ipc_tb;
       for (int v = 0; v < 8; v++) begin
         for (int ring = RING_OS; ring <= RING_USR; ring++) begin
           for (int p = 0; p < 8; p++) begin
-            words.push_back(tm_word(TM_ACK, ring, 8 * group + v));
-            words.push_back(tm_word(TM_SET_PRIO, ring, 8 * group + v, 0, 8));
+            words.push_back(tm_word(TM_ACK, ring, (8 * group + v) % THREADS));
+            words.push_back(tm_word(TM_SET_PRIO, ring, (8 * group + v) % THREADS, 0, 8));
           end
-          words.push_back(tm_word(TM_PULL, ring, 8 * group + v));
+          words.push_back(tm_word(TM_PULL, ring, (8 * group + v) % THREADS));
         end
       end
       tm_batch(words);
