@@ -24,8 +24,10 @@ def main():
     status = 0
     if not args.judge_only:
         os.makedirs(os.path.dirname(args.log), exist_ok=True)
-        status = subprocess.run(args.simulator.split() + ["--snapshot", args.snapshot, "--log", args.log, "--", "+test=idle",
+        partial = args.log + ".partial"
+        status = subprocess.run(args.simulator.split() + ["--snapshot", args.snapshot, "--log", partial, "--", "+test=idle",
                                                           f"+period_ns={PERIOD_NS}"], timeout=1800).returncode
+        os.replace(partial, args.log)
     text = open(args.log).read() if os.path.exists(args.log) else ""
     enables = re.findall(r"^ERROR (.+?)\s+enabled in an idle cycle at (\d+)", text, re.M)
     start = re.search(r"^FIGURE window_start_ns ([\d.]+)", text, re.M)

@@ -2,6 +2,7 @@ import argparse
 import concurrent.futures
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -148,16 +149,17 @@ def main():
     parser.add_argument("--judge-only", action="store_true", help="read the logs already in --work")
     args = parser.parse_args()
 
+    # The runs fill a folder of their own, which replaces the last one when they
+    # are done, so that a copy of the last good run is never half written.
     if not args.judge_only:
-        os.makedirs(args.work, exist_ok=True)
-        for run in RUNS:
-            for suffix in ["window.log", "power.log", "sta.log", "vcd"]:
-                path = os.path.join(args.work, f"{run}.{suffix}")
-                if os.path.exists(path):
-                    os.remove(path)
+        partial = args.work.rstrip("/") + ".partial"
+        shutil.rmtree(partial, ignore_errors=True)
+        os.makedirs(partial)
         with concurrent.futures.ThreadPoolExecutor(len(RUNS)) as pool:
-            for done in [pool.submit(simulate, args.simulator.split(), run, args.work, args.snapshot) for run in RUNS]:
+            for done in [pool.submit(simulate, args.simulator.split(), run, partial, args.snapshot) for run in RUNS]:
                 done.result()
+        shutil.rmtree(args.work, ignore_errors=True)
+        os.rename(partial, args.work)
     sys.exit(0 if judge(args.work, args.report) else 1)
 
 
