@@ -81,7 +81,7 @@ def judge(work, report):
         if (again_start, again_end) != (start, end):
             problems.append(f"{run}: the run with the dump gave another window")
             continue
-        if not all(dumped) or abs(float(dumped[0][1]) - start) > 1.0 or abs(float(dumped[1][1]) - end) > 1.0:
+        if not all(dumped) or abs(float(dumped[0][1]) - start) > 0.1 or abs(float(dumped[1][1]) - end) > 0.1:
             problems.append(f"{run}: the activity dump does not cover the window {start} to {end} ns")
             continue
         sta_log = os.path.join(work, f"{run}.sta.log")

@@ -2,6 +2,9 @@
 `timescale 1ns/1ps
 module xcheck_harness;
 
+  import ipc_pkg::*;
+
+  localparam int  THREADS = NUM_THREADS_BUILT;
   localparam real CLK_NS = 1.176;
   localparam real PCLK_NS = 10.0;
   localparam real TCK_NS = 20.0;
@@ -25,9 +28,9 @@ module xcheck_harness;
   logic         tm_req_ready;
   logic         tm_rsp_valid;
   logic [63:0]  tm_rsp_data;
-  logic [63:0]  exc_hv;
-  logic [63:0]  exc_os;
-  logic [63:0]  exc_usr;
+  logic [THREADS-1:0] exc_hv;
+  logic [THREADS-1:0] exc_os;
+  logic [THREADS-1:0] exc_usr;
   logic         ntf_ready;
   logic         mem_req_valid;
   logic [127:0] mem_req_data;
