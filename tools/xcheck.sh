@@ -39,7 +39,7 @@ poppy sim --top xcheck_harness --timescale 1ns/1ps -nospecify $memories "$kit/as
 status[rtl]=$?
 
 # FINAL NETLIST
-poppy sim --top xcheck_harness --timescale 1ns/1ps -nospecify $memories $cells "$work/physical.v" "$netlist" \
+poppy sim --top xcheck_harness --timescale 1ns/1ps -nospecify "$src/rtl/ipc_pkg.sv" $memories $cells "$work/physical.v" "$netlist" \
   checks/xcheck_harness.sv > "$work/netlist.log" 2>&1
 status[netlist]=$?
 
