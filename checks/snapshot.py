@@ -66,8 +66,8 @@ def main():
     # SOURCES OF THE BUILD
     # The testbench, the RTL and the constraints must be those the netlist was
     # built from, while the work tree may already be ahead of the build. The
-    # tree whose synthesis stamp equals the build's is taken: the work tree, else
-    # the last commit.
+    # tree whose synthesis stamp equals the build's is taken: the last commit,
+    # else the work tree.
     built_stamp = open(os.path.join(args.out, "1_synth.sum")).read().split()[0]
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     source = os.path.join(args.out, "src")
@@ -75,9 +75,9 @@ def main():
     with tempfile.TemporaryDirectory() as committed:
         archive = subprocess.run(["git", "archive", "HEAD"] + SOURCES + ["tools/synth.tcl"], capture_output=True)
         subprocess.run(["tar", "-x", "-C", committed], input=archive.stdout)
-        candidates = [(".", "the work tree"), (committed, f"commit {head}")]
+        candidates = [(committed, f"commit {head}"), (".", "the work tree")]
         chosen = next(((tree, name) for tree, name in candidates if synthesis_stamp(tree) == built_stamp), None)
-        tree, name = chosen or candidates[0]
+        tree, name = chosen or candidates[-1]
         os.makedirs(source)
         for path in SOURCES:
             copy = shutil.copytree if os.path.isdir(os.path.join(tree, path)) else shutil.copyfile
