@@ -2066,6 +2066,18 @@ module ipc_tb;
     tm_ready_percent = 100;
     wait_quiet();
 
+    // nor while notifications to a queued source keep the intake busy
+    sw_src_state(200, ES_QUEUED);
+    repeat (600) ntf_items.push_back(notification(200, NTF_TRIGGER));
+    bist_request(1);
+    tap_idle(20);
+    bist_status(status);
+    if (!status[2] || status[3]) fail($sformatf("BIST status %h with notifications streaming, expected refused", status));
+    bist_request(0);
+    tap_idle(10);
+    wait_notifications_done();
+    wait_quiet();
+
     // a run on a drained core, with a TAP reset while it runs
     bist_request(1);
     bist_wait_done(status, 1);
