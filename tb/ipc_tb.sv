@@ -551,18 +551,20 @@ module ipc_tb;
     end
   endtask
 
-  task automatic apb_read_reg(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+  // The write data of a read is don't-care, and a caller may drive it with junk.
+  task automatic apb_read_reg(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0,
+                              input logic [31:0] junk = '0);
     bit slverr;
     bit aborted;
-    apb_access(0, address, '0, data, slverr, aborted);
+    apb_access(0, address, junk, data, slverr, aborted);
     if (slverr != expect_error) begin
       fail($sformatf("APB read %h: slverr %0b, expected %0b", address, slverr, expect_error));
     end
   endtask
 
-  task automatic apb_expect(logic [11:0] address, logic [31:0] expected);
+  task automatic apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] junk = '0);
     logic [31:0] data;
-    apb_read_reg(address, data);
+    apb_read_reg(address, data, 0, junk);
     if (data != expected) begin
       fail($sformatf("APB read %h = %h, expected %h", address, data, expected));
     end
@@ -1382,6 +1384,7 @@ module ipc_tb;
     logic [31:0] data;
     logic [63:0] batch[$];
     int ticket;
+    int tickets[$];
     longint ack_edge;
     longint request_edge;
     int direct_latency;
@@ -1505,6 +1508,16 @@ module ipc_tb;
       tm_expect(tm_word(TM_SET_PRIO, RING_HW, 8, 0, 8), 33'd0, 33'h0);
     end
 
+    // responses held by back-pressure keep their data until they are taken
+    tm_ready_percent = 0;
+    tickets = {};
+    for (int ring = 0; ring < 4; ring++) begin
+      tickets.push_back(tm_send(tm_word(TM_READ, ring, 5)));
+    end
+    wait_cycles(40);
+    tm_ready_percent = 100;
+    foreach (tickets[i]) tm_wait(tickets[i], response);
+
     // requests that must fail
     batch = {};
     batch.push_back(tm_word(TM_ACK, RING_OS, THREADS));
@@ -1595,9 +1608,12 @@ module ipc_tb;
       apb_read_reg(unlisted[i], data, 1);
       apb_write_reg(unlisted[i], 32'hFFFF_FFFF, 1);
     end
+    // reads of the command registers carry out nothing, whatever their write data
     foreach (commands[i]) begin
-      apb_expect(commands[i], 32'd0);
+      apb_expect(commands[i], 32'd0, 32'hFFFF_FFFF);
     end
+    sw_src_query(23);
+    sw_src_query(8191);
     fire(16);
     wait_quiet();
     apb_write_reg(REG_COUNTER + 12'(4 * CNT_PRESENT), 32'hFFFF_FFFF);
