@@ -11,8 +11,8 @@ import netlist
 
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05         # "about 1.6:1"
-UTILIZATION = 0.54              # cells and macros over the core at the floorplan
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION = 0.54              # synthesized cells and macros over the core
+UTILIZATION_TOLERANCE = 0.01
 ROOT_GATE = re.compile(r"^(u_\w+)\.u_root_gate\.u_icg$")
 
 
@@ -58,6 +58,14 @@ def def_figures(path, sizes, physical):
         "utilization": (area["cell"] + area["macro"]) / core_area,
         "with_taps": (area["cell"] + area["macro"] + area["tap"]) / core_area,
     }
+
+
+def synthesized_area(path, sizes):
+    cells = re.findall(r"^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(", open(path).read(), re.M)
+    known = [cell for cell in cells if cell in sizes]
+    if not known:
+        raise ValueError(f"{path}: no cell of the kit")
+    return sum(sizes[cell] for cell in known)
 
 
 def root_gate_flops(path):
@@ -116,8 +124,12 @@ def main():
         width, height = stages["7_final"]["die"]
         if abs(width / height - ASPECT) > ASPECT * ASPECT_TOLERANCE:
             problems.append(f"outline {width:.2f} x {height:.2f} um is {width / height:.2f}:1, not about {ASPECT}:1")
+    # The outline is sized on the synthesized netlist, before the scan flops
+    # replace the plain ones, so the starting utilization is taken from it.
+    start = None
     if "2_floorplan" in stages:
-        start = stages["2_floorplan"]["utilization"]
+        core = stages["2_floorplan"]["core"]
+        start = synthesized_area(os.path.join(args.snapshot, "1_synth.v"), sizes) / (core[0] * core[1])
         if abs(start - UTILIZATION) > UTILIZATION_TOLERANCE:
             problems.append(f"starting utilization {start:.1%}, not {UTILIZATION:.0%}")
 
@@ -162,8 +174,10 @@ def main():
         die, core = figures["die"], figures["core"]
         lines.append(f"{stage:<13}{die[0]:>8.2f}x{die[1]:<7.2f}{core[0]:>8.2f}x{core[1]:<7.2f}{die[0] / die[1]:>7.2f}"
                      f"{figures['cells']:>8}{figures['utilization']:>7.1%}{figures['with_taps']:>7.1%}")
+    if start is not None:
+        lines += ["", f"Starting utilization (synthesized cells and macros over the core): {start:.1%}"]
     lines += ["", f"Limits: outline {ASPECT}:1 within {ASPECT_TOLERANCE:.0%}, starting utilization {UTILIZATION:.0%} "
-              f"within {UTILIZATION_TOLERANCE * 100:.0f} points.", "",
+              f"within {UTILIZATION_TOLERANCE * 100:.0f} point.", "",
               "Clock insertion (late rising arrival at the flop clock pins, ps) below each root gate, then over all",
               "of them together, then for the flops that no root gate clocks. The one falling-edge flop (TDO) is",
               "listed by the rising edge at its pin. No limit is held here: sign-off judges the skew at the ports.", "",
@@ -186,8 +200,8 @@ def main():
 
     verdict = "PASS" if not problems else "FAIL"
     final = stages.get("7_final")
-    figure = (f"outline {final['die'][0] / final['die'][1]:.2f}:1, utilization {stages.get('2_floorplan', final)['utilization']:.1%} "
-              f"at floorplan and {final['utilization']:.1%} final" if final else "no final DEF")
+    figure = (f"outline {final['die'][0] / final['die'][1]:.2f}:1, utilization {start or 0:.1%} at the start and "
+              f"{final['utilization']:.1%} final" if final else "no final DEF")
     worst = max(summary.items(), key=lambda item: item[1]) if summary else None
     if worst:
         figure += f", worst root-gate skew {worst[1]:.0f} ps ({worst[0][0]} at {worst[0][1]})"

@@ -10,7 +10,8 @@ import sys
 import tempfile
 import time
 
-FILES = ["7_final.v", "7_final.def", "7_final.spef", "7_final.sdc", "2_floorplan.def", "4_place.def", "scan_chains.txt", "1_synth.sum"]
+FILES = ["7_final.v", "7_final.def", "7_final.spef", "7_final.sdc", "1_synth.v", "2_floorplan.def", "4_place.def", "scan_chains.txt",
+         "1_synth.sum"]
 SOURCES = ["rtl", "tb", "constraints", "design.json"]
 MACROS = "fakeram_256x64 fakeram7_256x32 fakeram7_128x64"
 
@@ -45,7 +46,7 @@ def main():
         sys.exit(f"snapshot: {args.build} has no {', '.join(missing)}")
 
     # A stage that is being redone leaves a later view older than an earlier one.
-    early = [os.path.getmtime(os.path.join(args.build, name)) for name in ["2_floorplan.def", "4_place.def"]]
+    early = [os.path.getmtime(os.path.join(args.build, name)) for name in ["1_synth.v", "2_floorplan.def", "4_place.def"]]
     final = min(os.path.getmtime(os.path.join(args.build, name)) for name in FILES if name.startswith("7_final"))
     if early != sorted(early) or early[-1] > final:
         sys.exit(f"snapshot: {args.build} is being rebuilt (a placed view is newer than the final one); run again when the flow is done")
