@@ -17,29 +17,29 @@ $(CHECK_SNAPSHOT)/sums.txt: FORCE
 
 $(CHECK_CELL_MODELS): $(CHECK_SNAPSHOT)/sums.txt checks/sim_models.py
 	@mkdir -p $(dir $@)
-	$(CHECK_PYTHON) checks/sim_models.py --netlist $(CHECK_SNAPSHOT)/7_final.v --own $(CHECK_SNAPSHOT)/src/tb/models/ICGx2_ASAP7_75t_R.sv --out $@
+	@$(CHECK_PYTHON) checks/sim_models.py --netlist $(CHECK_SNAPSHOT)/7_final.v --own $(CHECK_SNAPSHOT)/src/tb/models/ICGx2_ASAP7_75t_R.sv --out $@
 
 # CHECKS
 check-power: $(CHECK_CELL_MODELS)
-	$(CHECK_PYTHON) checks/power.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/power --report $(CHECKS)/power.txt
+	@$(CHECK_PYTHON) checks/power.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/power --report $(CHECKS)/power.txt
 
 check-idle-sram: $(CHECK_CELL_MODELS)
-	$(CHECK_PYTHON) checks/idle_sram.py --snapshot $(CHECK_SNAPSHOT) --log $(CHECKS)/idle_sram/idle.log --report $(CHECKS)/idle_sram.txt
+	@$(CHECK_PYTHON) checks/idle_sram.py --snapshot $(CHECK_SNAPSHOT) --log $(CHECKS)/idle_sram/idle.log --report $(CHECKS)/idle_sram.txt
 
 check-gating: $(CHECK_SNAPSHOT)/sums.txt
-	$(CHECK_PYTHON) checks/gating.py --netlist $(CHECK_SNAPSHOT)/7_final.v --report $(CHECKS)/gating.txt
+	@$(CHECK_PYTHON) checks/gating.py --netlist $(CHECK_SNAPSHOT)/7_final.v --report $(CHECKS)/gating.txt
 
 check-vt: $(CHECK_SNAPSHOT)/sums.txt
-	$(CHECK_PYTHON) checks/vt.py --netlist $(CHECK_SNAPSHOT)/7_final.v --report $(CHECKS)/vt.txt
+	@$(CHECK_PYTHON) checks/vt.py --netlist $(CHECK_SNAPSHOT)/7_final.v --report $(CHECKS)/vt.txt
 
 check-scan: $(CHECK_CELL_MODELS)
-	$(CHECK_PYTHON) checks/scan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/scan --report $(CHECKS)/scan.txt
+	@$(CHECK_PYTHON) checks/scan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/scan --report $(CHECKS)/scan.txt
 
 check-xprop: $(CHECK_SNAPSHOT)/sums.txt
-	tools/xcheck.sh --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/xprop --report $(CHECKS)/xprop.txt
+	@tools/xcheck.sh --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/xprop --report $(CHECKS)/xprop.txt
 
 check-floorplan-figures: $(CHECK_SNAPSHOT)/sums.txt
-	$(CHECK_PYTHON) checks/floorplan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/floorplan --report $(CHECKS)/floorplan.txt
+	@$(CHECK_PYTHON) checks/floorplan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/floorplan --report $(CHECKS)/floorplan.txt
 
 # BAD INPUTS
 # Each case damages a copy of one input and must be refused by its check. The
