@@ -82,3 +82,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8087 (sign-off's, without fill and taps)
+   * - `Whole sign-off run, 69 threads <signoff_whole.rst>`_
+     - sign-off, every check
+     - +27.7 (flow), +35.1 (sign-off)
+     - 0
+     - +10.4 (flow), +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8514 (sign-off's, without fill and taps)

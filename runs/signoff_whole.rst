@@ -49,3 +49,44 @@ Open items
   ``tm_req_data[39:25]``, ``tm_req_data[15:4]``) wait for ``[[allow]]`` entries
   with the RTL's reasons. The interface note makes reserved fields ignored on
   input and zero on output, which covers all but ``apb_enable``.
+
+At 69 thread contexts
+---------------------
+
+With ``NUM_THREADS`` at 69 (51,862 synthesized cells) the flow ran again from
+synthesis and the whole run gave 25 passes, with structure the only open
+check. The gate-level runs and the mutants, which had failed on an APB read
+race in the RTL and bench, passed after the testbench and RTL changes of the
+same day; their rows left the pending list. ``runs/signoff.csv`` now holds
+this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 64 threads
+     - 69 threads
+   * - Synthesized cells
+     - 48,525
+     - 51,862
+   * - Core
+     - 21,755 um2
+     - 22,498 um2
+   * - Setup slack (SS)
+     - +57 ps
+     - +35 ps
+   * - Hold slack (FF)
+     - +9.6 ps
+     - +9.7 ps
+   * - Static drop, VDD and VSS
+     - 2.09%, 1.80%
+     - 2.06%, 1.74%
+   * - Power of the workload
+     - 31.1 mW
+     - 30.5 mW
+   * - Clock latency, skew, port skew
+     -
+     - 257 ps, 25 ps, 12.6 ps
+   * - Utilization
+     - 61.8%
+     - 61.8%
