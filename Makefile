@@ -91,7 +91,7 @@ early: $(B)/4_place.odb
 CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case
 
 signoff-function:
-	signoff run signoff/ipc.toml --only lock,design,bench
+	signoff run signoff/ipc.toml --only lock,design,bench,mutants
 
 ci:
 	@passed=0; failed=0; \
