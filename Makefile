@@ -101,8 +101,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
+# The whole sign-off, then the project's own checks of the targets that it
+# does not measure.
 signoff: views floorplan-check
 	signoff run signoff/ipc.toml
+	$(MAKE) --no-print-directory checks check-bad-cases
+
+include checks/checks.mk
 
 clean-flow:
 	rm -rf $(B)
