@@ -63,8 +63,9 @@ gds: $(B)/ipc.gds
 views: $(B)/ipc.gds $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib
 	@ls $(B)/ipc.gds $(B)/views/ipc.lef $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(B)/7_final.sdc
 
-picture: $(B)/4_place.odb
-	PICTURE_DEF=$(B)/$(or $(PICTURE_STAGE),7_final).def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+PICTURE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+picture: $(B)/7_final.odb
+	$(KLAYOUT_PYTHON) flow/picture.py $(B)/$(or $(PICTURE_STAGE),7_final).def doc/layout.png $(PICTURE_LEFS)
 
 # CHECKS
 floorplan-check: $(B)/4_place.odb

@@ -1,0 +1,95 @@
+"""Draw the placed block with every cell coloured by its unit.
+
+Usage: picture.py DEF PNG [LEF ...]
+"""
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# UNITS AND COLOURS
+UNITS = [
+    ("rings", r"u_ring_array", 0x4a90d9),
+    ("match", r"u_match", 0xe07b39),
+    ("management port", r"u_tm_port", 0xd94a8c),
+    ("intake", r"u_intake", 0x3fae5a),
+    ("queue writer", r"u_queue_writer", 0x9b59b6),
+    ("memory port", r"u_mem_port", 0xc9b200),
+    ("APB, TAP, BIST", r"u_apb_regs|u_tap|u_mbist|reset_sync", 0x8c8c8c),
+]
+OTHER = ("logic without a unit name, buffers and clock tree", 0xcfcfcf)
+MACRO = ("SRAM", 0x303030)
+
+def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
+
+# CELL SIZES
+sizes = {}
+for path in lef_paths:
+    macro = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            macro = words[1]
+        elif macro and len(words) >= 4 and words[0] == "SIZE":
+            sizes[macro] = (float(words[1]), float(words[3]))
+if not sizes:
+    sys.exit("picture: no cell sizes read from the LEF files")
+
+# PLACEMENT
+text = open(def_path).read()
+units_per_um = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(v) / units_per_um for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components)
+if not placed:
+    sys.exit("picture: no placed components in " + def_path)
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("ipc")
+layers = {}
+for name, _, colour in UNITS + [(OTHER[0], None, OTHER[1]), (MACRO[0], None, MACRO[1])]:
+    layers[name] = (layout.layer(len(layers) + 1, 0), colour)
+
+drawn = 0
+for instance, master, x, y, orient in placed:
+    if master not in sizes or re.match(r"(FILLER|DECAP|TAPCELL)", master):
+        continue
+    width, height = sizes[master]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    if master.startswith("fakeram"):
+        unit = MACRO[0]
+    else:
+        unit = next((name for name, pattern, _ in UNITS if re.search(pattern, instance)), OTHER[0])
+    left, bottom = int(x) / units_per_um, int(y) / units_per_um
+    top.shapes(layers[unit][0]).insert(db.DBox(left, bottom, left + width, bottom + height))
+    drawn += 1
+boundary = layout.layer(100, 0)
+top.shapes(boundary).insert(db.DBox(*die))
+
+# RENDER
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.show_layout(layout, False)
+view.clear_layers()
+for name, (index, colour) in layers.items():
+    properties = lay.LayerPropertiesNode()
+    properties.source_layer_index = index
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.name = name
+    view.insert_layer(view.end_layers(), properties)
+properties = lay.LayerPropertiesNode()
+properties.source_layer_index = boundary
+properties.frame_color = 0x000000
+properties.dither_pattern = 1
+view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_fit()
+width_px = 1200
+view.save_image(png_path, width_px, int(width_px * (die[3] - die[1]) / (die[2] - die[0])))
+print(f"picture: {drawn} cells and macros drawn to {png_path}")
