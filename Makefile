@@ -12,7 +12,7 @@ export BUILD_DIR PLATFORM_DIR MACROS
 
 B := $(BUILD_DIR)
 
-.PHONY: all synth floorplan power place clock route final gds views picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
+.PHONY: model all synth floorplan power place clock route final gds views picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
 all: gds
 
 # CONTENT STAMPS
@@ -92,7 +92,11 @@ early: $(B)/4_place.odb
 CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case
 
 signoff-function:
-	signoff run signoff/ipc.toml --only lock,design,bench,mutants
+	signoff run signoff/ipc.toml --only lock,design,bench,coverage,mutants
+
+# Protocol models, run outside CI.
+model:
+	$(MAKE) -C model
 
 ci:
 	@passed=0; failed=0; \
