@@ -377,3 +377,31 @@ standard-cell power, quarter load at most 40%, at least 90% of flops must be
 behind clock gates, and at most 25% of cells may be SLVT. These are measured
 by the project's own scripts on the final netlist with its parasitics, at
 sign-off's power corner.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``90a54a2`` with ``NUM_THREADS`` at 69. The
+first synthesis at 64 threads gave 48,525 cells. At about 630 cells a
+thread, 69 threads come nearest the planned 52,000 (51,862 cells in
+sign-off's count, 70 threads would give about 52,380).
+
+The outline that 54% starting utilization gives at 1.6:1 is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 191.97 x 120.69 um, 23,169 um2
+   * - core
+     - 189.81 x 118.53 um, 22,498 um2, 1.60:1
+   * - macros
+     - 5,287 um2 in one row along the south edge
+   * - utilization
+     - 54.0% of the core at the floorplan (synthesized cells and macros),
+       61.8% after scan, clock tree, hold repair and taps
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and is made as an ECO on the frozen layout.
