@@ -90,3 +90,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8514 (sign-off's, without fill and taps)
+   * - `Sign-off of the frozen design <signoff_final.rst>`_
+     - sign-off PASS and the project's checks
+     - +35.1 (sign-off)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8514 (sign-off's, without fill and taps)
