@@ -73,7 +73,9 @@ Unchecked
   writer's gate enable, and ``read_word`` in its fill sequence) change nothing
   at the ports after a proper reset, by the testbench's analysis. A second
   draw (``--seed 2``) caught 23 of 30, under the bar of 26. Its survivors are
-  listed in ``tb/README.rst`` with why each is hard to see at the ports.
+  listed in the *Testbench* note, Mutation results, with why each is hard to
+  see at the ports.
 - The four-state check sends no traffic. The epoch flop of the memory port
   has no reset by design, and in a four-state netlist run with traffic it
-  makes ``mem_req_valid`` and ``ntf_ready`` unknown (``tools/README.rst``).
+  makes ``mem_req_valid`` and ``ntf_ready`` unknown (*Tools*, Four-state
+  check).
