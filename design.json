@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/ipc_tb_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {
