@@ -93,3 +93,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_notify_cycles"  # cycles per accepted notification at full load, on cache hits
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at RTL freeze: 191.97 x 120.69 um, 1.6:1 at 54% starting utilization
+min = 23100.0
+max = 23240.0
