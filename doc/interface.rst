@@ -281,8 +281,24 @@ Once the queue write is acknowledged, the event is presented:
   priority's bit is set in the hypervisor ring of the escalation thread
   (counted in ``CNT_ESCALATE``). An escalation thread number out of range
   drops the escalation, which is counted in ``CNT_DROP`` and not in
-  ``CNT_ESCALATE``. Software should dispatch a VP on one thread at a time. If it
-  dispatches it on several, every matching ring receives the event.
+  ``CNT_ESCALATE``.
+
+Software should dispatch a VP on one thread at a time. Dispatching it on a
+second ring of the same level is not an error, and the block then behaves as
+follows:
+
+* every event for the VP sets its bit in each ring of that level that holds
+  the VP, and is counted once in ``CNT_PRESENT``;
+* the push on the second ring moves whatever the VP's backlog for that level
+  holds, and clears it, as any push does;
+* a pull from one of the rings moves that ring's pending buffer into the
+  backlog and leaves the other ring dispatched. Later events for the VP go to
+  the ring that still holds it, and the bits in the backlog stay there until
+  the next push of the VP at that level, or are joined by those of the next
+  pull.
+
+This is the only case in which a backlog can hold bits while its VP is
+dispatched at that level.
 
 An event is never presented, escalated or added to a backlog before its
 queue write has been acknowledged. Without contention, the exception line
@@ -444,8 +460,12 @@ APB registers
 -------------
 
 APB accesses are served by the core-domain register file through a
-handshake, so every access has wait states (typically four to six ``pclk``
-cycles). Offsets not listed, and writes to read-only registers, complete with
+handshake, so every access has wait states. With ``clk`` and ``pclk`` at their
+nominal periods, an access to a register has exactly three wait states. A
+write to a command register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``,
+``ES_FILL``, ``DESC_SYNC``) waits in addition until the command has been
+carried out at the core, which for ``DESC_SYNC`` includes the write-back's
+acknowledge from memory. Offsets not listed, and writes to read-only registers, complete with
 ``apb_slverr`` and change nothing. Reads of command registers return 0.
 
 .. list-table::
@@ -633,8 +653,9 @@ Requests that meet
    * - push or pull against a presentation to that VP
      - the event is either presented before the push or pull starts, and the
        push or pull then moves it, or it is presented after it ends. It is
-       never lost and never left in the backlog while its VP is dispatched at
-       that level.
+       never lost and, unless the VP is dispatched on two rings of that level
+       (see Presentation), never left in the backlog while its VP is
+       dispatched at that level.
    * - back-to-back notifications to one source, or to sources in one
        event-state word
      - processed in arrival order, each seeing the state that the one before
