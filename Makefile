@@ -81,6 +81,14 @@ check-bad-case:
 	    && grep -q 'tm_req_valid is on the south edge' $(B)/reports/floorplan_bad.txt \
 	    && grep -q 'mixes the clocks clk, pclk' $(B)/reports/floorplan_bad.txt \
 	    && echo "floorplan check: the bad case is refused, as it must be"
+	@rm -rf $(B)/reports/floorplan_moved && mkdir -p $(B)/reports/floorplan_moved && cp flow/ipc/*.tcl $(B)/reports/floorplan_moved/
+	@sed -i -f tests/cases/floorplan_moved.sed $(B)/reports/floorplan_moved/floorplan.tcl
+	@sed -f tests/cases/floorplan_moved.sed $(B)/4_place.def > $(B)/reports/floorplan_moved.def
+	@$(PYTHON) flow/floorplan_check.py --def $(B)/reports/floorplan_moved.def --flow $(B)/reports/floorplan_moved > $(B)/reports/floorplan_moved.txt; \
+	  status=$$?; grep -E '^(outline|PASS|FAIL)' $(B)/reports/floorplan_moved.txt; \
+	  test $$status -eq 1 && grep -q "the die is (0.00 0.00 193.86 121.77), not the frozen" $(B)/reports/floorplan_moved.txt \
+	    && grep -q "floorplan script's die_box {0 0 193.86 121.77} is not the frozen" $(B)/reports/floorplan_moved.txt \
+	    && echo "floorplan check: the moved outline is refused, as it must be"
 
 power-sources: $(B)/3_power.odb
 	$(PYTHON) flow/floorplan_check.py --def $(B)/3_power.def --print-sources

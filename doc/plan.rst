@@ -403,5 +403,8 @@ The outline that 54% starting utilization gives at 1.6:1 is fixed with it:
      - 54.0% of the core at the floorplan (synthesized cells and macros),
        61.8% after scan, clock tree, hold repair and taps
 
-From here on an RTL change needs a reason from a report, a review or a
-failing test, and is made as an ECO on the frozen layout.
+The floorplan script states these die and core boxes as numbers, so a later
+change of the netlist no longer moves the outline, the bump grid's offset to
+the core or the macro row. The placed-layout floorplan check refuses any other
+outline. From here on an RTL change needs a reason from a report, a review or
+a failing test, and is made as an ECO on the frozen layout.

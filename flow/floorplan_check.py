@@ -10,9 +10,11 @@ import re
 import sys
 import tomllib
 
+DIE = (0.0, 0.0, 191.97, 120.69)       # frozen with the RTL
+CORE = (1.08, 1.08, 190.89, 119.61)
+OUTLINE_TOLERANCE = 0.005
 UTILIZATION = 0.54
 UTILIZATION_GROWTH = 0.10       # scan flops, taps and repair added after the outline was sized
-ASPECT = 1.6
 CHANNEL = (6.0, 8.0)            # facing macro pins
 HALO = 1.9                      # no cell this close to a macro
 BUMP_PITCH = 50.0
@@ -136,15 +138,21 @@ def check(layout, chains_path, config_path, flow_dir):
     core_width, core_height = core[2] - core[0], core[3] - core[1]
 
     # OUTLINE AND UTILIZATION
+    def differs(box, frozen):
+        return len(box) != 4 or any(abs(a - b) > OUTLINE_TOLERANCE for a, b in zip(box, frozen))
+    def text(box):
+        return "(" + " ".join(f"{v:.2f}" for v in box) + ")"
     settings = open(os.path.join(flow_dir, "floorplan.tcl")).read()
-    utilization = float(re.search(r"set utilization ([\d.]+)", settings)[1])
-    aspect = float(re.search(r"set aspect ([\d.]+)", settings)[1])
-    if abs(utilization - UTILIZATION) > 1e-6:
-        misses.append(f"outline: the flow sizes the core for {utilization:.0%} utilization, not {UTILIZATION:.0%}")
-    if abs(aspect - ASPECT) > 1e-6:
-        misses.append(f"outline: the flow shapes the core {aspect}:1, not {ASPECT}:1")
-    if abs(core_width / core_height - ASPECT) > 0.05:
-        misses.append(f"outline: the core is {core_width:.1f} x {core_height:.1f} um, {core_width / core_height:.2f}:1")
+    for name, frozen in (("die_box", DIE), ("core_box", CORE)):
+        stated = re.search(rf"^set {name} {{([^}}]*)}}", settings, re.M)
+        if not stated:
+            misses.append(f"outline: the floorplan script states no {name}")
+        elif differs([float(v) for v in stated[1].split()], frozen):
+            misses.append(f"outline: the floorplan script's {name} {{{stated[1]}}} is not the frozen {text(frozen)}")
+    if differs(layout.die, DIE):
+        misses.append(f"outline: the die is {text(layout.die)}, not the frozen {text(DIE)}")
+    if differs(core, CORE):
+        misses.append(f"outline: the core is {text(core)}, not the frozen {text(CORE)}")
     used = sum(layout.sizes[m][0] * layout.sizes[m][1] for m, *_ in layout.components.values() if m in layout.sizes)
     placed = used / (core_width * core_height)
     if not UTILIZATION - 0.02 <= placed <= UTILIZATION + UTILIZATION_GROWTH:

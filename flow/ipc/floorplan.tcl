@@ -6,12 +6,24 @@ load_timing
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set site_width 0.054
-set row_height 0.270
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at 54% and is 1.6 times
-# as wide as it is tall.
+# Frozen with the RTL; the plan derives it from the first full netlist (54% of
+# the core for cells and macros, 1.6:1, a margin of four rows).
+set die_box {0 0 191.97 120.69}
+set core_box {1.08 1.08 190.89 119.61}
+initialize_floorplan -site asap7sc7p5t -die_area $die_box -core_area $core_box
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -23,26 +35,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.54
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set margin [expr {4 * $row_height}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
-source $platform/openRoad/make_tracks.tcl
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-
-set core [$block getCoreArea]
-set core_x0 [expr {[$core xMin] / double($dbu)}]
-set core_y0 [expr {[$core yMin] / double($dbu)}]
-set core_x1 [expr {[$core xMax] / double($dbu)}]
-set core_y1 [expr {[$core yMax] / double($dbu)}]
-set die [$block getDieArea]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2 and macros %.0f um2 fill %.1f%% of it" \
+  $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 # MACRO ROW
 # Every SRAM has its pins on the left edge (M4). Pairs face each other across a
