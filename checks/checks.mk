@@ -86,6 +86,10 @@ check-bad-cases: $(CHECK_CELL_MODELS)
 	$(call bad_snapshot,xprop_lost_reset,7_final.v)
 	@cp -r $(CHECK_SNAPSHOT)/src $(CHECK_BAD)/xprop_lost_reset/src && patch -s -p1 -d $(CHECK_BAD)/xprop_lost_reset/src < tests/cases/xprop_lost_reset.patch
 	$(call bad_case,xprop_lost_reset,tools/xcheck.sh --snapshot $(CHECK_BAD)/xprop_lost_reset --work $(CHECK_BAD)/xprop_lost_reset/work --report $(CHECK_BAD)/xprop_lost_reset.txt,unknown exc_hv)
+	$(call bad_snapshot,xprop_epoch_unset,7_final.v src)
+	@sed -f tests/cases/xprop_epoch_unset.sed checks/xcheck_harness.sv > $(CHECK_BAD)/xprop_epoch_unset/xcheck_harness.sv
+	$(call bad_case,xprop_epoch_unset,tools/xcheck.sh --snapshot $(CHECK_BAD)/xprop_epoch_unset --harness $(CHECK_BAD)/xprop_epoch_unset/xcheck_harness.sv \
+	  --work $(CHECK_BAD)/xprop_epoch_unset/work --report $(CHECK_BAD)/xprop_epoch_unset.txt,unknown mem_req_valid)
 	$(call bad_snapshot,floorplan_square,1_synth.v 2_floorplan.def 4_place.def 7_final.v)
 	@sed -f tests/cases/floorplan_square.sed $(CHECK_SNAPSHOT)/7_final.def > $(CHECK_BAD)/floorplan_square/7_final.def
 	$(call bad_case,floorplan_square,$(CHECK_PYTHON) checks/floorplan.py --snapshot $(CHECK_BAD)/floorplan_square --skip-clock \

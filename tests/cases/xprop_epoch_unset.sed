@@ -1,0 +1,2 @@
+/^ *force dut\./d
+/^ *release dut\./d
