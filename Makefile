@@ -12,7 +12,7 @@ export BUILD_DIR PLATFORM_DIR MACROS
 
 B := $(BUILD_DIR)
 
-.PHONY: model all synth floorplan power place clock route final gds views picture ci signoff-function signoff early floorplan-check check-bad-case power-sources clean-flow
+.PHONY: model all synth floorplan power place clock route final gds views picture ci signoff-function signoff worst-paths early floorplan-check check-bad-case power-sources clean-flow
 all: gds
 
 # CONTENT STAMPS
@@ -118,7 +118,14 @@ ci:
 # does not measure.
 signoff: views floorplan-check
 	signoff run signoff/ipc.toml
-	$(MAKE) --no-print-directory checks check-bad-cases
+	$(MAKE) --no-print-directory worst-paths checks check-bad-cases
+
+# The worst paths and port margins of the last whole sign-off, for its run record.
+SIGNOFF_OUT ?= build/signoff/ipc
+worst-paths:
+	@mkdir -p $(B)/reports
+	$(PYTHON) flow/worst_paths.py --out $(SIGNOFF_OUT) > $(B)/reports/worst_paths.rst
+	@echo "worst paths: $(B)/reports/worst_paths.rst"
 
 include checks/checks.mk
 
