@@ -116,8 +116,10 @@ ci:
 
 # The whole sign-off, then the project's own checks of the targets that it
 # does not measure.
+# SIGNOFF_FLAGS=--release applies the release bars, --record writes the figures.
+SIGNOFF_FLAGS ?=
 signoff: views floorplan-check
-	signoff run signoff/ipc.toml
+	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory worst-paths checks check-bad-cases
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
