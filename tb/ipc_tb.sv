@@ -1037,6 +1037,7 @@ module ipc_tb;
     $display("checked %0d queue writes, %0d write-backs, %0d presentations, %0d escalations, %0d drops, %0d stale responses",
              model.writes_checked, model.writebacks_checked, model.counters[CNT_PRESENT], model.counters[CNT_ESCALATE],
              model.counters[CNT_DROP], model.counters[CNT_STALE]);
+    $display("%0d pushes of a VP already dispatched on another ring of its level", model.second_rings);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1884,6 +1885,10 @@ module ipc_tb;
     add_queue(24, RING_OS, 205, 4, 30, 2, 1);
     add_queue(25, RING_OS, 230, 6, 100, 5, 1);
     for (int q = 20; q < 26; q++) add_source(32 + q - 20, q);
+    add_queue(26, RING_OS, 220, 1, 12, 2, 1);
+    add_queue(27, RING_OS, 220, 4, 12, 2, 1);
+    add_queue(28, RING_OS, 220, 6, 12, 2, 1);
+    for (int q = 26; q < 29; q++) add_source(38 + q - 26, q);
     for (int i = 0; i < 9; i++) begin
       add_queue(30 + i, RING_OS, 210 + i, 3, 11, 6, 1);
       add_source(64 + i, 30 + i);
@@ -1920,6 +1925,33 @@ module ipc_tb;
     wait_quiet();
     agents_on = 0;
     wait_quiet();
+
+    // one VP on two OS rings: both take each event, which counts once, and a pull leaves the other ring
+    fire(38);
+    wait_quiet();
+    tm_expect(tm_word(TM_ACK, RING_HV, 12), 33'd2);
+    tm_expect(tm_word(TM_SET_PRIO, RING_HV, 12, 0, 8), 33'd2);
+    tm_expect(tm_word(TM_PUSH, RING_OS, 50, 220), {1'b0, 7'b0, 9'd220, 16'h0002});
+    tm_expect(tm_word(TM_PUSH, RING_OS, 51, 220), {1'b0, 7'b0, 9'd220, 16'h0000});
+    fire(39);
+    wait_quiet();
+    check_counters();
+    tm_expect(tm_word(TM_READ, RING_OS, 50), {1'b0, 6'b0, 1'b1, 9'd220, 4'b0, 4'd8, 8'h12});
+    tm_expect(tm_word(TM_READ, RING_OS, 51), {1'b0, 6'b0, 1'b1, 9'd220, 4'b0, 4'd8, 8'h10});
+    tm_expect(tm_word(TM_PULL, RING_OS, 50), {1'b0, 7'b0, 9'd220, 16'h0012});
+    fire(40);
+    wait_quiet();
+    check_counters();
+    tm_expect(tm_word(TM_READ, RING_OS, 50), {1'b0, 6'b0, 1'b0, 9'd0, 4'b0, 4'd8, 8'h00});
+    tm_expect(tm_word(TM_READ, RING_OS, 51), {1'b0, 6'b0, 1'b1, 9'd220, 4'b0, 4'd8, 8'h50});
+
+    // the backlog left by that pull goes to the next push, and the last two pulls join theirs
+    tm_expect(tm_word(TM_PUSH, RING_OS, 52, 220), {1'b0, 7'b0, 9'd220, 16'h0012});
+    tm_expect(tm_word(TM_PULL, RING_OS, 51), {1'b0, 7'b0, 9'd220, 16'h0050});
+    tm_expect(tm_word(TM_PULL, RING_OS, 52), {1'b0, 7'b0, 9'd220, 16'h0012});
+    tm_expect(tm_word(TM_PUSH, RING_OS, 50, 220), {1'b0, 7'b0, 9'd220, 16'h0052});
+    tm_expect(tm_word(TM_PULL, RING_OS, 50), {1'b0, 7'b0, 9'd220, 16'h0052});
+    check_counters();
 
     // a push racing an event that has already missed
     for (int offset = -2; offset <= 6; offset++) begin
@@ -2564,12 +2596,15 @@ module ipc_tb;
       vp = key % VPS;
       vp_lock[key]++;
       wait_vp_settled(key);
-      thread = model.dispatch[level][vp];
-      if (thread >= 0) begin
-        tm_call(tm_word(TM_PULL, level + 2, thread), response);
-      end else begin
+      thread = -1;
+      if (model.dispatch[level][vp].size() != 0) begin
+        thread = model.dispatch[level][vp][random.range(0, model.dispatch[level][vp].size() - 1)];
+      end
+      if (thread < 0 || (model.dispatch[level][vp].size() == 1 && random.chance(30))) begin
         unit = free_ring(level);
         if (unit >= 0) tm_call(tm_word(TM_PUSH, level + 2, unit / 3, vp), response);
+      end else begin
+        tm_call(tm_word(TM_PULL, level + 2, thread), response);
       end
       vp_lock[key]--;
     end

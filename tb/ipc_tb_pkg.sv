@@ -521,7 +521,8 @@ package ipc_tb_pkg;
     logic [1:0] state[SOURCES];
     logic [63:0] memory[logic [36:0]];
     QueueState queues[int];
-    int dispatch[2][VPS];
+    int dispatch[2][VPS][$];                              // threads whose ring of the level holds the VP
+    longint second_rings;                                 // pushes of a VP already dispatched at that level
     logic [7:0] backlog[2][VPS];
     int inflight[2 * VPS];
     release_t releases[$];
@@ -580,6 +581,7 @@ package ipc_tb_pkg;
       response_count = 0;
       writes_checked = 0;
       writebacks_checked = 0;
+      second_rings = 0;
       core_reset();
     endfunction
 
@@ -605,7 +607,7 @@ package ipc_tb_pkg;
       end
       for (int l = 0; l < 2; l++) begin
         for (int v = 0; v < VPS; v++) begin
-          dispatch[l][v] = -1;
+          dispatch[l][v].delete();
           backlog[l][v] = '0;
         end
       end
@@ -1035,7 +1037,7 @@ package ipc_tb_pkg;
       event_priority = int'(word1[14:12]);
       if (level < 2) begin
         latency = DIRECT_LATENCY;
-      end else if (dispatch[level - 2][target] >= 0) begin
+      end else if (dispatch[level - 2][target].size() != 0) begin
         latency = MATCH_LATENCY;
       end else begin
         latency = ESCALATE_LATENCY;
@@ -1066,9 +1068,11 @@ package ipc_tb_pkg;
         counters[CNT_PRESENT]++;
         return;
       end
-      thread = dispatch[level - 2][target];
-      if (thread >= 0) begin
-        units[3 * thread + level - 1].add_delivery(0, event_priority, e, deadline, stall_total);
+      if (dispatch[level - 2][target].size() != 0) begin
+        foreach (dispatch[level - 2][target][i]) begin
+          thread = dispatch[level - 2][target][i];
+          units[3 * thread + level - 1].add_delivery(0, event_priority, e, deadline, stall_total);
+        end
         counters[CNT_PRESENT]++;
         return;
       end
@@ -1201,10 +1205,18 @@ package ipc_tb_pkg;
         int level;
         level = int'(x.request[57:56]) - 2;
         if (operation == TM_PUSH) begin
-          dispatch[level][x.request[24:16]] = x.unit / 3;
+          if (dispatch[level][x.request[24:16]].size() != 0) begin
+            second_rings++;
+          end
+          dispatch[level][x.request[24:16]].push_back(x.unit / 3);
           backlog[level][x.request[24:16]] = '0;
         end else begin
-          dispatch[level][data[24:16]] = -1;
+          foreach (dispatch[level][data[24:16]][i]) begin
+            if (dispatch[level][data[24:16]][i] == x.unit / 3) begin
+              dispatch[level][data[24:16]].delete(i);
+              break;
+            end
+          end
           backlog[level][data[24:16]] |= data[7:0];
         end
       end
