@@ -92,6 +92,7 @@ module ipc_tb;
   // RUN SETTINGS
   string      test_name = "workload";
   bit         trace = 1'b0;
+  bit         no_waivers = 1'b0;
   int         seed = 1;
   Model       model;
   Random      random;
@@ -160,8 +161,14 @@ module ipc_tb;
   int     agent_delay_high = 12;
 
   // APB DRIVER
+  localparam int APB_WAIT_STATES = 3;
   bit     apb_busy = 1'b0;
   longint apb_accesses = 0;
+  longint apb_wait_checks = 0;
+  longint core_resets = 0;
+  bit     core_settled = 1'b0;                            // initialization seen done since the last core reset
+  bit     apb_after_reset = 1'b0;                         // no access started since presetn was released
+  longint apb_waived = 0;
 
   // MEMORY RESPONSE DRIVER
   bit mem_rsp_taken = 1'b0;
@@ -284,6 +291,8 @@ module ipc_tb;
       fail("ready still high just after the core reset asserted");
     end
   end
+
+  always @(posedge presetn) apb_after_reset = 1;
 
   always @(posedge pclk) begin
     if (!presetn && apb_ready) begin
@@ -498,15 +507,26 @@ module ipc_tb;
   endfunction
 
   // APB
+  function automatic bit is_command(logic [11:0] address);
+    return address inside {REG_SRC_STATE, REG_SRC_QUERY, REG_ASN_INVAL, REG_DESC_SYNC, REG_ES_FILL};
+  endfunction
+
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
                             output bit slverr, output bit aborted);
     int waited;
+    longint resets_before;
+    bit settled_before;
+    bit first_after_reset;
     while (apb_busy) @(posedge pclk);
     apb_busy = 1;
     aborted = 0;
     rdata = '0;
     slverr = 0;
     @(negedge pclk);
+    resets_before = core_resets;
+    settled_before = core_settled;
+    first_after_reset = apb_after_reset;
+    apb_after_reset = 0;
     apb_sel = 1;
     apb_enable = 0;
     apb_write = write;
@@ -533,8 +553,27 @@ module ipc_tb;
       end
     end
     apb_accesses++;
-    if (trace) $display("trace %0d APB %s %h data %h rdata %h slverr %0b aborted %0b", edge_count, write ? "write" : "read",
-                        address, wdata, rdata, slverr, aborted);
+    if (trace) $display("trace %0d APB %s %h data %h rdata %h slverr %0b aborted %0b wait states %0d", edge_count,
+                        write ? "write" : "read", address, wdata, rdata, slverr, aborted, waited);
+
+    // wait states
+    // An access cut by either reset, or made before the initialization is seen done, has no fixed count.
+    // The first access after a presetn release waits for the reset handshake with the core, which the
+    // interface specification does not allow for, so it is waived to at least three unless +no_waivers.
+    if (!aborted && core_resets != resets_before) begin
+      if (!slverr) fail($sformatf("APB access to %h cut by a core reset completed without apb_slverr", address));
+    end else if (!aborted && settled_before && first_after_reset && !no_waivers && !(write && is_command(address)) &&
+                 waited != APB_WAIT_STATES) begin
+      apb_waived++;
+      note($sformatf("waived: first APB access after presetn (%h) completed after %0d wait states", address, waited));
+      if (waited < APB_WAIT_STATES) fail($sformatf("APB access to %h completed after %0d wait states", address, waited));
+    end else if (!aborted && settled_before) begin
+      apb_wait_checks++;
+      if (write && is_command(address) ? waited < APB_WAIT_STATES : waited != APB_WAIT_STATES) begin
+        fail($sformatf("APB %s of %h completed after %0d wait states, expected %s%0d", write ? "write" : "read", address,
+                       waited, write && is_command(address) ? "at least " : "", APB_WAIT_STATES));
+      end
+    end
     @(negedge pclk);
     apb_sel = 0;
     apb_enable = 0;
@@ -788,6 +827,8 @@ module ipc_tb;
   task automatic assert_core_reset();
     line_checks = 0;
     rst_n = 0;
+    core_resets++;
+    core_settled = 0;
     model.core_reset();
     memory_agent.core_reset();
     tm_tickets.delete();
@@ -840,6 +881,7 @@ module ipc_tb;
         if (data[0] !== 1'b1) begin
           fail($sformatf("STATUS read %h without error before the initialization finished", data));
         end else begin
+          core_settled = 1;
           break;
         end
       end
@@ -857,6 +899,7 @@ module ipc_tb;
   task automatic power_up();
     #0.2;
     rst_n = 0;
+    core_resets++;
     presetn = 0;
     trst_n = 0;
     repeat (4) @(posedge clk);
@@ -1037,6 +1080,8 @@ module ipc_tb;
     $display("checked %0d queue writes, %0d write-backs, %0d presentations, %0d escalations, %0d drops, %0d stale responses",
              model.writes_checked, model.writebacks_checked, model.counters[CNT_PRESENT], model.counters[CNT_ESCALATE],
              model.counters[CNT_DROP], model.counters[CNT_STALE]);
+    $display("checked the wait states of %0d of %0d APB accesses (%0d waived)", apb_wait_checks + apb_waived, apb_accesses,
+             apb_waived);
     $display("%0d pushes of a VP already dispatched on another ring of its level", model.second_rings);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2723,6 +2768,7 @@ module ipc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    no_waivers = $test$plusargs("no_waivers");
 
     // Runs differ in the SRAM contents at power-up, so that a word that the initialization misses
     // is seen whichever value it should have had.
