@@ -303,6 +303,33 @@ module ipc_tb;
     end
   end
 
+  // TDO TIMING
+  // The flop behind tap_tdo updates after the testbench has noted the falling edge in the same time step.
+  // The asynchronous assertion of trst_n forces tap_tdo low at once, which the port table does not allow
+  // for, so that fall is waived unless +no_waivers.
+  realtime last_tck_fall = -1.0;
+  realtime last_trst_fall = -1.0;
+  bit      tdo_checks = 1'b0;
+  longint  tdo_changes = 0;
+  longint  tdo_waived = 0;
+
+  always @(negedge tck) last_tck_fall = $realtime;
+
+  always @(negedge trst_n) last_trst_fall = $realtime;
+
+  always @(tap_tdo) begin
+    if (tdo_checks) begin
+      tdo_changes++;
+      if ($realtime != last_tck_fall && $realtime == last_trst_fall && tap_tdo === 1'b0 && !no_waivers) begin
+        tdo_waived++;
+        note("waived: tap_tdo fell with trst_n, away from a falling edge of tck");
+      end else if ($realtime != last_tck_fall) begin
+        fail($sformatf("tap_tdo changed to %b away from a falling edge of tck (last one at %0.3f ns)", tap_tdo,
+                       last_tck_fall));
+      end
+    end
+  end
+
   // FALLING-EDGE DRIVERS
   always @(negedge clk) begin
     logic [127:0] response;
@@ -913,6 +940,7 @@ module ipc_tb;
     presetn = 1;
     #7.7;
     trst_n = 1;
+    tdo_checks = 1;
     wait_initialization();
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(REG_CONFIG, 32'(THREADS));
@@ -1080,8 +1108,8 @@ module ipc_tb;
     $display("checked %0d queue writes, %0d write-backs, %0d presentations, %0d escalations, %0d drops, %0d stale responses",
              model.writes_checked, model.writebacks_checked, model.counters[CNT_PRESENT], model.counters[CNT_ESCALATE],
              model.counters[CNT_DROP], model.counters[CNT_STALE]);
-    $display("checked the wait states of %0d of %0d APB accesses (%0d waived)", apb_wait_checks + apb_waived, apb_accesses,
-             apb_waived);
+    $display("checked the wait states of %0d of %0d APB accesses (%0d waived) and the edge of %0d tap_tdo changes (%0d waived)",
+             apb_wait_checks + apb_waived, apb_accesses, apb_waived, tdo_changes, tdo_waived);
     $display("%0d pushes of a VP already dispatched on another ring of its level", model.second_rings);
     if (errors == 0) begin
       $display("BENCH PASS");
