@@ -113,6 +113,8 @@ module ipc_tb;
   longint last_tm_req_edge = -1;
   longint last_ntf_edge = -1;
   bit     quiet_watch = 1'b0;
+  int     reset_edges = 0;                                // rising clk edges since the core reset asserted
+  bit     response_cleared = 1'b0;                        // tm_rsp_data holds zero until the next response
   logic [THREADS-1:0] idle_hv = '0;
   logic [THREADS-1:0] idle_os = '0;
   logic [THREADS-1:0] idle_usr = '0;
@@ -221,6 +223,26 @@ module ipc_tb;
     end else if (edge_count < ready_allowed_edge && (ntf_ready || tm_req_ready || mem_rsp_ready)) begin
       fail($sformatf("ready high %0d cycles after the core reset release, before the initialization can have finished",
                      edge_count - release_edge));
+    end
+
+    // every clock gate opens in reset, so the first edge clears the rings and the response register
+    if (!rst_n) begin
+      if (reset_edges >= 1 && (exc_hv != '0 || exc_os != '0 || exc_usr != '0)) begin
+        fail($sformatf("exception lines hv %h os %h usr %h still high after the first edge of the core reset", exc_hv,
+                       exc_os, exc_usr));
+      end
+      if (reset_edges == 1) begin
+        response_cleared = 1;
+      end
+      reset_edges++;
+    end else begin
+      reset_edges = 0;
+    end
+    if (tm_rsp_valid) begin
+      response_cleared = 0;
+    end else if (response_cleared && tm_rsp_data != '0) begin
+      fail($sformatf("tm_rsp_data %h after the core reset, before any response", tm_rsp_data));
+      response_cleared = 0;
     end
 
     if (quiet_watch) begin
