@@ -103,7 +103,8 @@ Ports
      - out
      - 1
      - ``tck``
-     - changes on the falling edge
+     - changes on the falling edge, and falls at once when ``trst_n`` is
+       asserted
    * - ``scan_en``, ``test_mode``, ``scan_in[15:0]``
      - in
      -
@@ -461,8 +462,10 @@ APB registers
 
 APB accesses are served by the core-domain register file through a
 handshake, so every access has wait states. With ``clk`` and ``pclk`` at their
-nominal periods, an access to a register has exactly three wait states. A
-write to a command register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``,
+nominal periods, an access to a register has exactly three wait states. The
+first access after ``presetn`` is released also waits for the APB reset
+synchronizer and the reset handshake with the core, so it has three to six
+wait states. A write to a command register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``,
 ``ES_FILL``, ``DESC_SYNC``) waits in addition until the command has been
 carried out at the core, which for ``DESC_SYNC`` includes the write-back's
 acknowledge from memory. Offsets not listed, and writes to read-only registers, complete with

@@ -92,7 +92,6 @@ module ipc_tb;
   // RUN SETTINGS
   string      test_name = "workload";
   bit         trace = 1'b0;
-  bit         no_waivers = 1'b0;
   int         seed = 1;
   Model       model;
   Random      random;
@@ -170,7 +169,8 @@ module ipc_tb;
   longint core_resets = 0;
   bit     core_settled = 1'b0;                            // initialization seen done since the last core reset
   bit     apb_after_reset = 1'b0;                         // no access started since presetn was released
-  longint apb_waived = 0;
+  localparam int APB_WAIT_STATES_FIRST = 6;                 // first access after a presetn release
+  longint apb_first_checks = 0;
 
   // MEMORY RESPONSE DRIVER
   bit mem_rsp_taken = 1'b0;
@@ -327,13 +327,12 @@ module ipc_tb;
 
   // TDO TIMING
   // The flop behind tap_tdo updates after the testbench has noted the falling edge in the same time step.
-  // The asynchronous assertion of trst_n forces tap_tdo low at once, which the port table does not allow
-  // for, so that fall is waived unless +no_waivers.
+  // The assertion of trst_n forces tap_tdo low at once.
   realtime last_tck_fall = -1.0;
   realtime last_trst_fall = -1.0;
   bit      tdo_checks = 1'b0;
   longint  tdo_changes = 0;
-  longint  tdo_waived = 0;
+  longint  tdo_resets = 0;
 
   always @(negedge tck) last_tck_fall = $realtime;
 
@@ -342,9 +341,8 @@ module ipc_tb;
   always @(tap_tdo) begin
     if (tdo_checks) begin
       tdo_changes++;
-      if ($realtime != last_tck_fall && $realtime == last_trst_fall && tap_tdo === 1'b0 && !no_waivers) begin
-        tdo_waived++;
-        note("waived: tap_tdo fell with trst_n, away from a falling edge of tck");
+      if ($realtime != last_tck_fall && $realtime == last_trst_fall && tap_tdo === 1'b0) begin
+        tdo_resets++;
       end else if ($realtime != last_tck_fall) begin
         fail($sformatf("tap_tdo changed to %b away from a falling edge of tck (last one at %0.3f ns)", tap_tdo,
                        last_tck_fall));
@@ -607,15 +605,15 @@ module ipc_tb;
 
     // wait states
     // An access cut by either reset, or made before the initialization is seen done, has no fixed count.
-    // The first access after a presetn release waits for the reset handshake with the core, which the
-    // interface specification does not allow for, so it is waived to at least three unless +no_waivers.
+    // The first access after a presetn release also waits for the reset synchronizer and handshake.
     if (!aborted && core_resets != resets_before) begin
       if (!slverr) fail($sformatf("APB access to %h cut by a core reset completed without apb_slverr", address));
-    end else if (!aborted && settled_before && first_after_reset && !no_waivers && !(write && is_command(address)) &&
-                 waited != APB_WAIT_STATES) begin
-      apb_waived++;
-      note($sformatf("waived: first APB access after presetn (%h) completed after %0d wait states", address, waited));
-      if (waited < APB_WAIT_STATES) fail($sformatf("APB access to %h completed after %0d wait states", address, waited));
+    end else if (!aborted && settled_before && first_after_reset && !(write && is_command(address))) begin
+      apb_first_checks++;
+      if (waited < APB_WAIT_STATES || waited > APB_WAIT_STATES_FIRST) begin
+        fail($sformatf("first APB access after presetn (%h) completed after %0d wait states, expected %0d to %0d",
+                       address, waited, APB_WAIT_STATES, APB_WAIT_STATES_FIRST));
+      end
     end else if (!aborted && settled_before) begin
       apb_wait_checks++;
       if (write && is_command(address) ? waited < APB_WAIT_STATES : waited != APB_WAIT_STATES) begin
@@ -1130,8 +1128,8 @@ module ipc_tb;
     $display("checked %0d queue writes, %0d write-backs, %0d presentations, %0d escalations, %0d drops, %0d stale responses",
              model.writes_checked, model.writebacks_checked, model.counters[CNT_PRESENT], model.counters[CNT_ESCALATE],
              model.counters[CNT_DROP], model.counters[CNT_STALE]);
-    $display("checked the wait states of %0d of %0d APB accesses (%0d waived) and the edge of %0d tap_tdo changes (%0d waived)",
-             apb_wait_checks + apb_waived, apb_accesses, apb_waived, tdo_changes, tdo_waived);
+    $display("checked the wait states of %0d of %0d APB accesses (%0d first after presetn) and the edge of %0d tap_tdo changes (%0d with trst_n)",
+             apb_wait_checks + apb_first_checks, apb_accesses, apb_first_checks, tdo_changes, tdo_resets);
     $display("%0d pushes of a VP already dispatched on another ring of its level", model.second_rings);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2818,7 +2816,6 @@ module ipc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
-    no_waivers = $test$plusargs("no_waivers");
 
     // Runs differ in the SRAM contents at power-up, so that a word that the initialization misses
     // is seen whichever value it should have had.
