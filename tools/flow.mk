@@ -41,7 +41,15 @@ equivalence: $(B)/4_place.odb
 	sed -e 's|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'\''$(lib)'\'',)|; s|,]|]|; s|@WALL@|$(EQCHECK_WALL)|; s|@THREADS@|$(FLOW_THREADS)|' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > $(EQ_DIR)/eqcheck.log 2>&1; status=$$?; tail -15 $(EQ_DIR)/eqcheck.log; exit $$status
 
-# HAND-OFF TIMING VIEWS, one session a corner
-$(B)/views/ipc_%.lib: $(B)/7_final.odb flow/ipc/views.tcl
-	@mkdir -p $(B)/views
-	VIEW_CORNER=$* $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/views.tcl > $(B)/logs/views_$*.log 2>&1 || { tail -30 $(B)/logs/views_$*.log; exit 1; }
+# HAND-OFF VIEWS
+# One session a corner: with both loaded, the FF model took the SS
+# clock-to-output. The abstract comes from the SS session.
+VIEW_SCRIPTS := flow/ipc/views.tcl flow/ipc/abstract.tcl $(FLOW_COMMON)
+define view_session
+	@mkdir -p $(B)/views/check $(B)/logs
+	VIEW_CORNER=$(1) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
+endef
+$(B)/views/ipc_ss.lib $(B)/views/ipc.lef &: $(B)/7_final.odb $(VIEW_SCRIPTS)
+	$(call view_session,ss)
+$(B)/views/ipc_ff.lib: $(B)/7_final.odb $(VIEW_SCRIPTS)
+	$(call view_session,ff)
