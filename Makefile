@@ -59,9 +59,46 @@ $(B)/ipc.gds: $(B)/7_final.odb flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py $(B)/7_final.def $@
 gds: $(B)/ipc.gds
 
-# Hand-off: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC.
-views: $(B)/ipc.gds $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib
-	@ls $(B)/ipc.gds $(B)/views/ipc.lef $(B)/views/ipc_ss.lib $(B)/views/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(B)/7_final.sdc
+# HAND-OFF VIEWS
+# GDS, abstract, timing models at SS and FF, netlist, parasitics, and the
+# constraints of each mode written out without the sign-off helper.
+VIEWS := $(B)/views
+VIEW_MODES := func shift mbist
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode).sdc)
+VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS)
+STA ?= sta
+
+.PHONY: views-bad-case
+views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt
+	@cat $(VIEWS)/check/mode_sdc.txt
+	@ls -l $(VIEW_FILES)
+
+# Each mode's constraints are written from a timing run of the routed layout
+# at SS with the helper, and read back in a run of their own.
+$(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/7_final.odb flow/ipc/mode_sdc.tcl flow/ipc/routed_timing.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS)/check $(B)/logs
+	VIEW_MODE=$* $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
+
+$(VIEWS)/check/%_own.slacks: $(VIEWS)/ipc_%.sdc flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl
+	VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
+
+$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_own.slacks) flow/mode_sdc_compare.py
+	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_MODES) > $@.new; \
+	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
+
+# The bad case raises one port delay of the functional constraints and names a
+# port that does not exist; the comparison must name both.
+VIEWS_BAD := $(VIEWS)/bad
+views-bad-case: $(VIEWS)/check/mode_sdc.txt
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/check $(VIEWS_BAD)/logs
+	@sed -f tests/cases/mode_sdc_damaged.sed $(VIEWS)/ipc_func.sdc > $(VIEWS_BAD)/ipc_func.sdc
+	@cp $(VIEWS)/check/func_helper.slacks $(VIEWS_BAD)/check/
+	@VIEW_SDC=$(VIEWS_BAD)/ipc_func.sdc VIEW_SLACKS=$(VIEWS_BAD)/check/func_own.slacks $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(VIEWS_BAD)/logs/views_sdc_check_func.log 2>&1
+	@if $(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS_BAD) --logs $(VIEWS_BAD)/logs func > $(VIEWS_BAD)/mode_sdc.txt; then \
+	  cat $(VIEWS_BAD)/mode_sdc.txt; echo "views bad case: passed, but must fail"; exit 1; fi; \
+	  cat $(VIEWS_BAD)/mode_sdc.txt; \
+	  grep -q 'tm_input max slack' $(VIEWS_BAD)/mode_sdc.txt && grep -q 'no_such_port' $(VIEWS_BAD)/mode_sdc.txt \
+	    && echo "views bad case: refused, as it must be"
 
 PICTURE_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 picture: $(B)/7_final.odb
