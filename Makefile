@@ -68,9 +68,10 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode).sdc)
 VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS)
 STA ?= sta
 
-.PHONY: views-bad-case
-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt
+.PHONY: integration-tables views-bad-case
+views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
+	@echo "port timing and pins: $(VIEWS)/views_report.rst"
 	@ls -l $(VIEW_FILES)
 
 # Each mode's constraints are written from a timing run of the routed layout
@@ -85,6 +86,16 @@ $(VIEWS)/check/%_own.slacks: $(VIEWS)/ipc_%.sdc flow/ipc/mode_sdc_check.tcl flow
 $(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_own.slacks) flow/mode_sdc_compare.py
 	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_MODES) > $@.new; \
 	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
+
+VIEWS_REPORT = $(PYTHON) flow/views_report.py --slow $(VIEWS)/ipc_ss.lib --fast $(VIEWS)/ipc_ff.lib --lef $(VIEWS)/ipc.lef \
+  --mode-sdc constraints/ipc_func.sdc --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
+  --build "the layout of commit $$(git rev-parse --short HEAD) (layout input sum $$(cut -c1-12 $(B)/7_final.sum))"
+$(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/ipc_func.sdc flow/views_report.py
+	$(VIEWS_REPORT) > $@
+
+# Tables of the integration notes, from the last views.
+integration-tables: $(VIEWS)/views_report.rst
+	$(VIEWS_REPORT) --doc doc/integration.rst > /dev/null
 
 # The bad case raises one port delay of the functional constraints and names a
 # port that does not exist; the comparison must name both.
