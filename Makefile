@@ -61,14 +61,16 @@ gds: $(B)/ipc.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models at SS and FF, netlist, parasitics, and the
-# constraints of each mode written out without the sign-off helper.
+# constraints of each mode written out without the sign-off helper. The
+# abstract and the models are released into views/ by release-views.
 VIEWS := $(B)/views
 VIEW_MODES := func shift mbist
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode).sdc)
 VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS)
+RELEASED_VIEWS := ipc.lef ipc_ss.lib ipc_ff.lib
 STA ?= sta
 
-.PHONY: integration-tables views-bad-case
+.PHONY: release-views integration-tables views-bad-case
 views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
 	@echo "port timing and pins: $(VIEWS)/views_report.rst"
@@ -96,6 +98,9 @@ $(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.
 # Tables of the integration notes, from the last views.
 integration-tables: $(VIEWS)/views_report.rst
 	$(VIEWS_REPORT) --doc doc/integration.rst > /dev/null
+
+release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
+	cp $^ views/
 
 # The bad case raises one port delay of the functional constraints and names a
 # port that does not exist; the comparison must name both.

@@ -139,3 +139,18 @@ names = [
   "tm_req_data[7]", "tm_req_data[6]", "tm_req_data[5]", "tm_req_data[4]"
 ]
 reason = "reserved bits of the notification, memory response and management request formats, ignored on input; apb_enable carries nothing for this completer, which starts each access in the setup phase and answers several pclk cycles later, always in the access phase (an assertion holds apb_enable high whenever ready is)"
+
+# HAND-OFF VIEWS
+# The released abstract and timing models, copied from the build by make
+# release-views.
+[[rebuilt]]
+committed = "views/ipc.lef"
+built = "build/ipc/views/ipc.lef"
+
+[[rebuilt]]
+committed = "views/ipc_ss.lib"
+built = "build/ipc/views/ipc_ss.lib"
+
+[[rebuilt]]
+committed = "views/ipc_ff.lib"
+built = "build/ipc/views/ipc_ff.lib"
