@@ -73,7 +73,7 @@ STA ?= sta
 .PHONY: release-views integration-tables views-bad-case
 views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
-	@echo "port timing and pins: $(VIEWS)/views_report.rst"
+	@echo "tables of the integration notes: $(VIEWS)/views_report.rst"
 	@ls -l $(VIEW_FILES)
 
 # Each mode's constraints are written from a timing run of the routed layout
@@ -91,8 +91,9 @@ $(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)
 
 VIEWS_REPORT = $(PYTHON) flow/views_report.py --slow $(VIEWS)/ipc_ss.lib --fast $(VIEWS)/ipc_ff.lib --lef $(VIEWS)/ipc.lef \
   --mode-sdc constraints/ipc_func.sdc --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
+  --slacks $(VIEWS)/check --modes $(VIEW_MODES) \
   --build "the layout of commit $$(git rev-parse --short HEAD) (layout input sum $$(cut -c1-12 $(B)/7_final.sum))"
-$(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/ipc_func.sdc flow/views_report.py
+$(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/check/mode_sdc.txt flow/views_report.py
 	$(VIEWS_REPORT) > $@
 
 # Tables of the integration notes, from the last views.

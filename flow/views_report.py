@@ -1,4 +1,5 @@
-"""Prints the port timing and the pins of the hand-off views as reStructuredText tables.
+"""Prints the slacks of the mode constraints, the port timing and the pins of the hand-off views
+as reStructuredText tables.
 
 With --doc, the printed tables also replace their earlier copies in that document.
 """
@@ -25,6 +26,7 @@ PERIODS = {"clk": "clk_period", "pclk": "pclk_period", "tck": "tck_period"}
 TRANSITION_PS = 20.0
 LOAD_FF = 10.0
 
+MODES_BEGIN = ".. Printed by flow/views_report.py: mode constraints"
 TIMING_BEGIN = ".. Printed by flow/views_report.py: port timing"
 PINS_BEGIN = ".. Printed by flow/views_report.py: pins"
 END = ".. End of the printed table"
@@ -337,6 +339,25 @@ def pin_table(lef_path):
     return f"{outline}\n\n{pins_rst}\n\n{supply_rst}"
 
 
+def mode_table(folder, modes):
+    rows = []
+    for mode in modes:
+        found = {}
+        for side in ("helper", "own"):
+            for line in open(f"{folder}/{mode}_{side}.slacks"):
+                group, delay, slack = line.split()
+                found[(side, group, delay)] = None if slack == "none" else float(slack)
+        gaps = [abs(found[("helper", group, delay)] - found[("own", group, delay)])
+                for (side, group, delay) in found if side == "helper" and found[("helper", group, delay)] is not None
+                and found.get(("own", group, delay)) is not None]
+        groups = len({group for side, group, delay in found if group != "all"})
+        rows.append([f"``{mode}``", f"{found[('helper', 'all', 'max')]:.3f}", f"{found[('own', 'all', 'max')]:.3f}",
+                     f"{found[('helper', 'all', 'min')]:.3f}", f"{found[('own', 'all', 'min')]:.3f}", str(groups),
+                     f"{max(gaps):.3f}"])
+    return list_table(["Mode", "Setup with the helper (ps)", "Setup without (ps)", "Hold with the helper (ps)",
+                       "Hold without (ps)", "Port groups", "Largest difference (ps)"], rows)
+
+
 def splice(document, begin, text):
     content = open(document).read()
     pattern = re.compile(re.escape(begin) + r"\n.*?\n" + re.escape(END), re.S)
@@ -354,17 +375,23 @@ def main():
     parser.add_argument("--mode-sdc", required=True, help="functional constraints with the budgets")
     parser.add_argument("--shared-sdc", required=True, help="constraints with the clock uncertainty")
     parser.add_argument("--arrivals", required=True, help="mean clock arrivals at SS")
+    parser.add_argument("--slacks", required=True, help="folder of the slacks of each mode")
+    parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--build", required=True, help="words that name the build")
     parser.add_argument("--doc")
     args = parser.parse_args()
 
     source = f"Printed by make views from {args.build}."
-    timing = f"{source}\n\n" + timing_tables(args.slow, args.fast, args.mode_sdc, args.shared_sdc, args.arrivals)
-    pins_text = f"{source}\n\n" + pin_table(args.lef)
-    print(f"{TIMING_BEGIN}\n\n{timing}\n\n{END}\n\n{PINS_BEGIN}\n\n{pins_text}\n\n{END}")
+    sections = [
+        (MODES_BEGIN, f"{source}\n\n" + mode_table(args.slacks, args.modes)),
+        (TIMING_BEGIN, f"{source}\n\n" + timing_tables(args.slow, args.fast, args.mode_sdc, args.shared_sdc,
+                                                        args.arrivals)),
+        (PINS_BEGIN, f"{source}\n\n" + pin_table(args.lef)),
+    ]
+    print("\n\n".join(f"{begin}\n\n{text}\n\n{END}" for begin, text in sections))
     if args.doc:
-        splice(args.doc, TIMING_BEGIN, timing)
-        splice(args.doc, PINS_BEGIN, pins_text)
+        for begin, text in sections:
+            splice(args.doc, begin, text)
 
 
 if __name__ == "__main__":
