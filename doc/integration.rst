@@ -1,59 +1,548 @@
 Integration notes
 =================
 
-The block ``ipc`` is handed to the processor top as a hard macro with the
-views below. All of them are rebuilt from the repository by ``make views``.
+The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
+120.69 um, signed off at its own level (run record *Sign-off of the frozen
+design*). These notes give what the top needs to place, route, time and test
+it, and what we did not check here.
+
+Views
+-----
+
+``make views`` writes every view from the routed layout, and ``make signoff``
+calls it. The abstract and both timing models are released into ``views/``
+by ``make release-views``, and sign-off's ``rebuilt`` check holds the released
+copies equal to the build.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File under ``build/ipc``
+     - Released
    * - layout
      - ``ipc.gds``
+     -
    * - abstract
      - ``views/ipc.lef``
-   * - timing, slow and fast corners
-     - ``views/ipc_ss.lib``, ``views/ipc_ff.lib`` (each written in a session of
-       its own, so the fast view has fast clock-to-output)
+     - ``views/ipc.lef``
+   * - timing model at SS and at FF
+     - ``views/ipc_ss.lib``, ``views/ipc_ff.lib``
+     - ``views/ipc_ss.lib``, ``views/ipc_ff.lib``
    * - netlist
      - ``7_final.v``
+     -
    * - parasitics
      - ``7_final.spef``
-   * - constraints
-     - ``7_final.sdc`` and the mode files in ``constraints/``
+     -
+   * - constraints of the ``func``, ``shift`` and ``mbist`` modes
+     - ``views/ipc_func.sdc``, ``views/ipc_shift.sdc``, ``views/ipc_mbist.sdc``
+     -
+
+Each timing model is written in a router session of its own with one corner
+loaded. With both corners loaded, the FF model takes the SS clock-to-output
+and hides hold misses at the top. The models are timed from the functional
+constraints without their port drivers, because the top's own cells drive the
+pins. Rebuilt from the same layout, the abstract and both models come out
+byte for byte the same.
+
+The mode constraints are the sign-off constraints written out for the top.
+They need no helper script. Their port delays are numbers, each counted from
+the clock arrival at SS that a comment above it gives, and every exception
+keeps its reason. Read by the static timer on the routed design at SS, each
+file gives the same worst setup and hold slack as the sign-off constraints,
+and the same worst slack on the paths from or to every group of ports.
+``make views`` fails if any of them differs by more than 0.01 ps, or if the
+file gives a message as it is read, and ``make views-bad-case`` shows it
+refusing a damaged copy.
+
+.. Printed by flow/views_report.py: mode constraints
+
+Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup with the helper (ps)
+     - Setup without (ps)
+     - Hold with the helper (ps)
+     - Hold without (ps)
+     - Port groups
+     - Largest difference (ps)
+   * - ``func``
+     - 27.665
+     - 27.665
+     - 28.312
+     - 28.312
+     - 17
+     - 0.001
+   * - ``shift``
+     - 4505.795
+     - 4505.795
+     - 36.593
+     - 36.593
+     - 17
+     - 0.001
+   * - ``mbist``
+     - 27.665
+     - 27.665
+     - 28.312
+     - 28.312
+     - 17
+     - 0.001
+
+.. End of the printed table
+
+These slacks come from the static timer with the parasitics of the routed
+layout, and lie a few ps under sign-off's own figures (+35.1 ps setup), which
+extracts its own. The numbers of these files hold at SS only, since the
+clocks arrive earlier at FF.
+
+Port timing
+-----------
+
+The port budgets of the specification count from the mean clock arrival at
+the block's registers. The top therefore balances its port registers against
+that mean, not against the clock pin. The table gives, for the worst pin of
+each group, the setup or clock-to-output of the SS model and of the FF model
+at 20 ps transitions and a 10 fF load. The margin is what is left at SS of
+the period after the budget, the 35 ps of setup uncertainty and the block's
+own part counted from the mean arrival.
+
+.. Printed by flow/views_report.py: port timing
+
+Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Worst pin
+     - SS (ps)
+     - FF (ps)
+     - Budget (ps)
+     - Margin at SS from the mean arrival (ps)
+   * - thread management
+     - input, setup
+     - ``tm_rsp_ready``
+     - 57.5
+     - 32.2
+     - 765
+     - 61.7
+   * - thread management
+     - output, clock to output
+     - ``tm_req_ready``
+     - 494.6
+     - 279.1
+     - 765
+     - 138.2
+   * - exception lines
+     - output, clock to output
+     - ``exc_hv[1]``
+     - 542.8
+     - 292.7
+     - 650
+     - 205.0
+   * - notification
+     - input, setup
+     - ``ntf_valid``
+     - 149.5
+     - 62.9
+     - 470
+     - 264.7
+   * - notification
+     - output, clock to output
+     - ``ntf_ready``
+     - 605.1
+     - 324.7
+     - 470
+     - 322.7
+   * - memory
+     - input, setup
+     - ``mem_rsp_valid``
+     - 177.1
+     - 93.2
+     - 530
+     - 177.1
+   * - memory
+     - output, clock to output
+     - ``mem_rsp_ready``
+     - 573.5
+     - 322.5
+     - 530
+     - 294.2
+   * - APB
+     - input, setup
+     - ``apb_sel``
+     - 245.7
+     - 110.8
+     - 5000
+     - 4610.1
+   * - APB
+     - output, clock to output
+     - ``apb_ready``
+     - 367.3
+     - 191.2
+     - 5000
+     - 4706.9
+   * - TAP
+     - input, setup
+     - ``tap_tms``
+     - 176.1
+     - 74.2
+     - 10000
+     - 9665.0
+   * - TAP
+     - output, clock to output
+     - ``tap_tdo`` (falling ``tck``)
+     - 334.7
+     - 170.2
+     - 5000
+     - 4754.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - Tree path at SS (ps)
+     - Tree path at FF (ps)
+   * - ``clk``
+     - 256.8
+     - 233.2 to 294.1
+     - 138.3 to 164.0
+   * - ``pclk``
+     - 109.2
+     - 100.3 to 117.8
+     - 56.9 to 66.6
+   * - ``tck``
+     - 123.9
+     - 119.8 to 128.3
+     - 69.5 to 75.8
+
+.. End of the printed table
+
+A model's arcs count from the clock pin and include the block's clock tree.
+The static timer takes the model's clock tree path off them while the top's
+clock is ideal (``ntf_ready`` then reads 329 ps after the clock pin, and 608
+ps once the clock is propagated), so the top times the block with propagated
+clocks.
+
+The models hold nominal delays. Sign-off's 5% OCV derate is left for the
+top to apply, and so is the drive of the clock pin. Sign-off also counts each
+budget from the late or early arrival of one reference register near the mean
+(280.7 and 232.9 ps for ``clk``), not from the mean itself. Its port slacks
+therefore differ from these margins: with the sign-off constraints the
+static timer gives 37.5 ps on the management inputs, where the table has
+61.7 ps.
+
+The FF clock-to-output is about half of the SS one on every output group,
+and the FF clock tree paths are as short against the SS ones, so the FF
+model carries the fast corner's delays and not the slow corner's.
+
+``make integration-tables`` rewrites the tables of these notes from the last
+``make views``.
 
 Outline and pins
 ----------------
 
-The die is 191.97 x 120.69 um. Signals use M1 to M7. The supply mesh ends on
-M8 and M9 and is fed by VDD and VSS bumps on a 50 um checkerboard over the
-block. The pin sides follow the plan: the thread management port and the
-exception lines on the north edge (exception pins in thread order from west
-to east), the notification and memory ports on the south edge, and APB, the
-test access port, scan, clocks and resets on the west edge.
+Every signal pin of the abstract stands on the die edge. M8 and M9 carry
+only the supply mesh, and every one of its straps is a pin of ``VDD`` or
+``VSS``, so the top's bumps and grid can land on any of them. Spans count
+from the lower left corner of the die, along x on the north and south edges
+and along y on the west edge.
+
+.. Printed by flow/views_report.py: pins
+
+Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+
+The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Side
+     - Layers
+     - Span along the edge (um)
+   * - ``exc_*``
+     - 207
+     - north
+     - M5
+     - 1.54 to 190.44
+   * - ``tm_*``
+     - 132
+     - north
+     - M7
+     - 64.58 to 127.39
+   * - ``ntf_*``
+     - 66
+     - south
+     - M5, M7
+     - 98.59 to 111.58
+   * - ``mem_*``
+     - 260
+     - south
+     - M5, M7
+     - 111.79 to 163.62
+   * - ``apb_*``
+     - 81
+     - west
+     - M4, M6
+     - 74.50 to 119.33
+   * - ``pclk``
+     - 1
+     - west
+     - M4
+     - 73.92 to 73.94
+   * - ``presetn``
+     - 1
+     - west
+     - M6
+     - 73.34 to 73.38
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - 72.77 to 72.79
+   * - ``rst_n``
+     - 1
+     - west
+     - M6
+     - 72.26 to 72.29
+   * - ``tck``
+     - 1
+     - west
+     - M4
+     - 71.66 to 71.69
+   * - ``trst_n``
+     - 1
+     - west
+     - M6
+     - 71.10 to 71.14
+   * - ``tap_*``
+     - 3
+     - west
+     - M4, M6
+     - 69.41 to 70.58
+   * - ``test_mode``
+     - 1
+     - west
+     - M6
+     - 68.86 to 68.90
+   * - ``scan_*``
+     - 33
+     - west
+     - M4, M6
+     - 50.35 to 68.33
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Straps
+     - Direction
+     - Width (um)
+     - Centres (um)
+   * - ``VDD``
+     - M8
+     - 9
+     - horizontal
+     - 2.00
+     - 13.00 to 113.00
+   * - ``VDD``
+     - M9
+     - 15
+     - vertical
+     - 2.00
+     - 10.50 to 185.50
+   * - ``VSS``
+     - M8
+     - 10
+     - horizontal
+     - 2.00
+     - 7.00 to 119.50
+   * - ``VSS``
+     - M9
+     - 15
+     - vertical
+     - 2.00
+     - 4.50 to 179.50
+
+.. End of the printed table
+
+The top must leave these keep-outs:
+
+* No wire of the top may cross the block on M1 to M7.
+* On M8 and M9 the top may draw only supply wires over the block, each on
+  the block's straps of its own net. The abstract does not block the gaps
+  between the straps, so the top's own rules must keep them clear.
+* The south edge needs routing room for the 326 notification and memory
+  pins, which stand 0.2 um apart over 65 um on M5 and M7.
+
+Bumps
+-----
+
+The supply enters through VDD and VSS bumps on a 50 um checkerboard. In the
+block's own coordinates the bumps stand at x = 20, 70, 120 and 170 um and
+y = 10, 60 and 110 um, with VDD where (x - 20) / 50 + (y - 10) / 50 is even:
+
+.. list-table::
+   :header-rows: 1
+
+   * - y (um)
+     - x = 20
+     - x = 70
+     - x = 120
+     - x = 170
+   * - 110
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 60
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 10
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+Under each bump a pair of M9 straps runs 6 um apart, VDD 3 um east of the
+bump centre and VSS 3 um west. Sign-off fed each rail at three points on its
+strap under every bump of that net, 6 um apart along it, and found a static
+drop of 2.06% on VDD and 1.74% on VSS at the workload's power (limit 2.4%).
+That figure holds only when the top's bumps land on these sites with pads
+that cover the three points. The top must place the block so that its own
+bump grid falls on these sites with VDD and VSS the same way round.
 
 Clocks and resets
 -----------------
 
 * ``clk`` 1.176 ns, ``pclk`` 10 ns and ``tck`` 20 ns are asynchronous to each
   other. The top must not relate them.
-* Port budgets count from the mean clock arrival at the block's registers, so
-  the top balances its own port registers against the block's clock latency
-  (257 ps at SS in the final layout), not against the clock pin.
-* ``rst_n`` must be held low for at least four ``clk`` cycles.
-* Memory must answer or drop every request from before a core reset before the
-  next core reset is released, because the tag's epoch is one bit.
-* ``trst_n`` must be asserted at power-up. Without ``tck`` edges the TAP stays
-  in reset and can never start the BIST.
+* Each reset asserts asynchronously and is released through a two-flop
+  synchronizer in its own domain. All other flops reset synchronously, so the
+  domain's clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Hold low for
+     - While low
+     - After release
+   * - ``rst_n``
+     - at least four ``clk`` cycles
+     - every core flop is reset, the ready outputs fall at once, and a memory
+       request or management response not yet taken is withdrawn
+     - the epoch bit changes, the block writes every word of the event-state,
+       tag, descriptor and backlog SRAMs (256 cycles), and the ready outputs
+       stay low and APB accesses end with ``apb_slverr`` until ``STATUS[0]``
+       is set
+   * - ``presetn``
+     - at least two ``pclk`` cycles
+     - ``apb_ready`` is low, and the core side is not reset
+     - no access is repeated or invented
+   * - ``trst_n``
+     - asserted at power-up, with ``tck`` running or stopped
+     - ``tap_tdo`` is low and any BIST request is withdrawn, while a BIST run
+       in the core goes on
+     - the TAP flops are reset on the first two ``tck`` edges, which leave
+       it in Test-Logic-Reset with ``IDCODE`` selected
+
+The domains may be reset in any order, and each alone. Memory must answer or
+drop every request from before a core reset before the next core reset is
+released, because the tag's epoch is one bit. ``trst_n`` must be asserted at
+power-up. Without ``tck`` edges the TAP stays in reset and can never start the
+BIST.
+
+Test access port and BIST
+-------------------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary scan. TDI and TMS are sampled on the rising edge of ``tck``, and TDO
+changes on the falling edge. Data registers shift least significant bit
+first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x11C7_0001, whose manufacturer field is left for chip
+       integration to assign
+   * - ``BIST_CTRL``
+     - 1000
+     - 1 bit: 1 requests a BIST run, 0 withdraws the request
+   * - ``BIST_STATUS``
+     - 1001
+     - 16 bits: ``[0]`` done, ``[1]`` pass, ``[2]`` refused, ``[3]`` running,
+       ``[13:4]`` one fail flag for each SRAM
+   * - ``BYPASS``
+     - 1111 and every other code
+     - 1 bit
+
+A BIST run goes as follows:
+
+1. Reset the TAP with ``trst_n`` and ``tck`` running, or with five ``tck``
+   cycles at TMS high. The core must be out of reset, initialized and idle.
+2. Load ``BIST_CTRL`` and update it with 1.
+3. Load ``BIST_STATUS`` and read it until bit 0 is set. A request that meets
+   any notification, management request, fill, queue write or presentation in
+   progress is refused (bit 2) and does not run.
+4. Update ``BIST_CTRL`` with 0, and reset the core before it is used again,
+   because March C- overwrites every SRAM.
+
+The run takes about 2,600 ``clk`` cycles. A pass reads ``0x0003`` (done and
+pass, no fail flag). A failing SRAM sets its flag and clears pass. The flags
+from bit 4 up are ``u_asn_data0`` to ``u_asn_data3``, ``u_asn_tag``,
+``u_es0``, ``u_es1``, ``u_qd0``, ``u_qd1`` and ``u_vpb``. The testbench
+plants a stuck-at-1 at address 77, bit 13, and reads these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault planted in
+     - ``BIST_STATUS``
+   * - none
+     - ``0x0003``
+   * - ``u_asn_data0``, ``u_asn_data2``, ``u_asn_tag``, ``u_es1``, ``u_qd1``
+     - ``0x1551``
+   * - ``u_asn_data1``, ``u_asn_data3``, ``u_es0``, ``u_qd0``, ``u_vpb``
+     - ``0x2AA1``
+
+The testbench's ``bist`` run checks these readouts, with a TAP reset during
+the passing run. Sign-off ran the testbench on the final netlist as well.
 
 Scan
 ----
 
-Sixteen chains are stitched by placement: chains 0 to 13 on ``clk``, chain 14
-on ``pclk`` and chain 15 on ``tck``. ``scan_en`` is the clock gates' test
-enable, and ``test_mode`` routes the reset pins straight to their domains.
-``build/ipc/scan_chains.txt`` lists every chain in shift order.
+Sixteen chains hold the 9,134 scan flops. Chains 0 to 13 shift on ``clk``
+with 640 to 643 flops each, chain 14 on ``pclk`` with 89 and chain 15 on
+``tck`` with 74, so no chain mixes clocks. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``, and ``build/ipc/scan_chains.txt`` lists
+every chain in shift order. Every chain is marked there as inverting.
+
+* ``scan_en`` selects the scan input of every flop and is the test enable of
+  every clock gate, so all gates pass the clock while it is high.
+* ``test_mode`` connects each reset pin straight to its domain, past its
+  synchronizer, so the tester controls the resets.
+* Both are 0 in functional use. The ``shift`` constraints time every clock at
+  10 ns with both at 1.
+
+``make check-scan`` shifts every chain in a gate-level run of the final
+netlist. No test patterns were generated at this level.
 
 Figures that rest on estimates
 ------------------------------
@@ -64,10 +553,40 @@ them, or on the SRAM power that the specification states (1.5 mW for each
 are estimates:
 
 * every timing slack on a path into or out of a macro (10% derate applied),
+  and the minimum period that the timing models state, which is the period
+  less the worst setup slack over every path,
 * the workload power and the static IR drop, which count each macro with the
-  power of its typical view plus the stated power,
+  power of its typical view and the stated power added on top,
 * the SRAM power that the project's power check reports beside the
   standard-cell power (from the typical views).
 
+The drop is therefore pessimistic by the typical views' share. Of the
+workload's 30.5 mW, 28.6 mW was in the macros, and the stated power makes
+11.5 mW of that, so 17.1 mW of the power behind the drop figure comes from
+the typical views on top of the stated power. The port timing above does not
+rest on the SRAM views, because every port group begins or ends at a flop.
 The idle and quarter-load ratios are of standard-cell power only and do not
 rest on the SRAM figures.
+
+Left to the top
+---------------
+
+These were not checked at this level:
+
+* Flat timing with the top's own port registers and clock tree. Sign-off
+  times the block against its budgets from the mean arrival. Hold inside the
+  block is +9.7 ps at FF, and flat timing has read hold inside a block 4 to
+  6 ps worse than the block alone.
+* The static drop with the top's grid and bumps. The block's 2.06% adds to
+  the top's own drop, and the 3% at 1.25 times full load is shared between
+  the levels.
+* The mode constraints at FF. Their numbers are the SS arrivals, so a hold
+  check at FF with them is not the one that sign-off made.
+* Paths of the timing models under exceptions with ``-to`` or ``-through``,
+  which the model writer leaves out. The reset inputs, for one, appear as
+  setup arcs to their clocks, which is tighter than their bound.
+* The abstract against the GDS. The router reads the abstract, and the
+  released copy equals the build, but no check compares its pins and
+  obstructions with the layout.
+* The SRAMs' layout. The kit ships no GDS for them, so they stay abstract in
+  ``ipc.gds``.
