@@ -61,7 +61,7 @@ gds: $(B)/ipc.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models at SS and FF, netlist, parasitics, and the
-# constraints of each mode written out without the sign-off helper. The
+# constraints of each mode written out without sign-off's arrival procedures. The
 # abstract and the models are released into views/ by release-views.
 VIEWS := $(B)/views
 VIEW_MODES := func shift mbist
@@ -77,15 +77,15 @@ views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@ls -l $(VIEW_FILES)
 
 # Each mode's constraints are written from a timing run of the routed layout
-# at SS with the helper, and read back in a run of their own.
+# at SS as sign-off reads them, and read back in a run of their own.
 $(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/7_final.odb flow/ipc/mode_sdc.tcl flow/ipc/routed_timing.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)/check $(B)/logs
 	VIEW_MODE=$* $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
 
-$(VIEWS)/check/%_own.slacks: $(VIEWS)/ipc_%.sdc flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl
+$(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl
 	VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
 
-$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_own.slacks) flow/mode_sdc_compare.py
+$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_written.slacks) flow/mode_sdc_compare.py
 	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_MODES) > $@.new; \
 	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
 
@@ -109,8 +109,8 @@ VIEWS_BAD := $(VIEWS)/bad
 views-bad-case: $(VIEWS)/check/mode_sdc.txt
 	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)/check $(VIEWS_BAD)/logs
 	@sed -f tests/cases/mode_sdc_damaged.sed $(VIEWS)/ipc_func.sdc > $(VIEWS_BAD)/ipc_func.sdc
-	@cp $(VIEWS)/check/func_helper.slacks $(VIEWS_BAD)/check/
-	@VIEW_SDC=$(VIEWS_BAD)/ipc_func.sdc VIEW_SLACKS=$(VIEWS_BAD)/check/func_own.slacks $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(VIEWS_BAD)/logs/views_sdc_check_func.log 2>&1
+	@cp $(VIEWS)/check/func_signoff.slacks $(VIEWS_BAD)/check/
+	@VIEW_SDC=$(VIEWS_BAD)/ipc_func.sdc VIEW_SLACKS=$(VIEWS_BAD)/check/func_written.slacks $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(VIEWS_BAD)/logs/views_sdc_check_func.log 2>&1
 	@if $(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS_BAD) --logs $(VIEWS_BAD)/logs func > $(VIEWS_BAD)/mode_sdc.txt; then \
 	  cat $(VIEWS_BAD)/mode_sdc.txt; echo "views bad case: passed, but must fail"; exit 1; fi; \
 	  cat $(VIEWS_BAD)/mode_sdc.txt; \

@@ -47,7 +47,7 @@ pins. Rebuilt from the same layout, the abstract and both models come out
 byte for byte the same.
 
 The mode constraints are the sign-off constraints written out for the top.
-They need no helper script. Their port delays are numbers, each counted from
+They need none of sign-off's own procedures. Their port delays are numbers, each counted from
 the clock arrival at SS that a comment above it gives, and every exception
 keeps its reason. Read by the static timer on the routed design at SS, each
 file gives the same worst setup and hold slack as the sign-off constraints,
@@ -58,16 +58,16 @@ refusing a damaged copy.
 
 .. Printed by flow/views_report.py: mode constraints
 
-Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit 9a27a49 (layout input sum 57b6270c9256).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - Setup with the helper (ps)
-     - Setup without (ps)
-     - Hold with the helper (ps)
-     - Hold without (ps)
+     - Setup, sign-off constraints (ps)
+     - Setup, written (ps)
+     - Hold, sign-off constraints (ps)
+     - Hold, written (ps)
      - Port groups
      - Largest difference (ps)
    * - ``func``
@@ -112,7 +112,7 @@ own part counted from the mean arrival.
 
 .. Printed by flow/views_report.py: port timing
 
-Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit 9a27a49 (layout input sum 57b6270c9256).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ and along y on the west edge.
 
 .. Printed by flow/views_report.py: pins
 
-Printed by make views from the layout of commit e4aadad (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit 9a27a49 (layout input sum 57b6270c9256).
 
 The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die.
 

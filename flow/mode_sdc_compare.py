@@ -1,8 +1,8 @@
-"""Compares the slacks of each mode under its constraints with the helper and without it.
+"""Compares the slacks of each mode under its constraints as sign-off reads them and as written out.
 
-For each mode the views folder holds ipc_MODE.sdc and, under check/, MODE_helper.slacks
-and MODE_own.slacks; the logs folder holds views_sdc_check_MODE.log, the static timer's
-log of the run that read ipc_MODE.sdc.
+For each mode the views folder holds the written ipc_MODE.sdc and, under check/,
+MODE_signoff.slacks and MODE_written.slacks; the logs folder holds views_sdc_check_MODE.log,
+the static timer's log of the run that read ipc_MODE.sdc.
 """
 import argparse
 import re
@@ -33,7 +33,7 @@ def read_messages(log):
     return [line for line in section.group(1).splitlines() if re.search(r"warning|error", line, re.I)]
 
 
-def helper_words(sdc):
+def signoff_words(sdc):
     return [line for line in open(sdc) if not line.startswith("#")
             and re.search(r"at_mean_arrival|mean_clock_arrival|\bsource\b|\$|-reference_pin", line)]
 
@@ -46,22 +46,22 @@ def main():
     args = parser.parse_args()
 
     failures = []
-    print(f"{'mode':8} {'setup, helper':>14} {'setup, own':>11} {'hold, helper':>13} {'hold, own':>10} {'groups':>7}")
+    print(f"{'mode':8} {'setup, sign-off':>16} {'setup, written':>15} {'hold, sign-off':>15} {'hold, written':>14} {'groups':>7}")
     for mode in args.modes:
-        helper = slacks(f"{args.views}/check/{mode}_helper.slacks")
-        own = slacks(f"{args.views}/check/{mode}_own.slacks")
+        signoff = slacks(f"{args.views}/check/{mode}_signoff.slacks")
+        written = slacks(f"{args.views}/check/{mode}_written.slacks")
         sdc = f"{args.views}/ipc_{mode}.sdc"
         log = f"{args.logs}/views_sdc_check_{mode}.log"
-        if helper.keys() != own.keys():
-            failures.append(f"{mode}: the port groups differ: {sorted(set(helper) ^ set(own))}")
-        for key in sorted(helper.keys() & own.keys()):
-            before, after = helper[key], own[key]
+        if signoff.keys() != written.keys():
+            failures.append(f"{mode}: the port groups differ: {sorted(set(signoff) ^ set(written))}")
+        for key in sorted(signoff.keys() & written.keys()):
+            before, after = signoff[key], written[key]
             if (before is None) != (after is None) or (before is not None and abs(before - after) > TOLERANCE_PS):
-                failures.append(f"{mode}: {key[0]} {key[1]} slack {before} with the helper, {after} without")
+                failures.append(f"{mode}: {key[0]} {key[1]} slack {before} as sign-off reads the mode, {after} as written")
         failures.extend(f"{mode}: {message}" for message in read_messages(log))
-        failures.extend(f"{mode}: still needs the helper: {line.strip()}" for line in helper_words(sdc))
-        print(f"{mode:8} {helper[('all', 'max')]:14.3f} {own[('all', 'max')]:11.3f} "
-              f"{helper[('all', 'min')]:13.3f} {own[('all', 'min')]:10.3f} {len(helper) // 2:7d}")
+        failures.extend(f"{mode}: still needs sign-off's procedures: {line.strip()}" for line in signoff_words(sdc))
+        print(f"{mode:8} {signoff[('all', 'max')]:16.3f} {written[('all', 'max')]:15.3f} "
+              f"{signoff[('all', 'min')]:15.3f} {written[('all', 'min')]:14.3f} {len(signoff) // 2:7d}")
 
     for failure in failures:
         print(failure)

@@ -343,19 +343,20 @@ def mode_table(folder, modes):
     rows = []
     for mode in modes:
         found = {}
-        for side in ("helper", "own"):
+        for side in ("signoff", "written"):
             for line in open(f"{folder}/{mode}_{side}.slacks"):
                 group, delay, slack = line.split()
                 found[(side, group, delay)] = None if slack == "none" else float(slack)
-        gaps = [abs(found[("helper", group, delay)] - found[("own", group, delay)])
-                for (side, group, delay) in found if side == "helper" and found[("helper", group, delay)] is not None
-                and found.get(("own", group, delay)) is not None]
+        gaps = [abs(found[("signoff", group, delay)] - found[("written", group, delay)])
+                for (side, group, delay) in found if side == "signoff" and found[("signoff", group, delay)] is not None
+                and found.get(("written", group, delay)) is not None]
         groups = len({group for side, group, delay in found if group != "all"})
-        rows.append([f"``{mode}``", f"{found[('helper', 'all', 'max')]:.3f}", f"{found[('own', 'all', 'max')]:.3f}",
-                     f"{found[('helper', 'all', 'min')]:.3f}", f"{found[('own', 'all', 'min')]:.3f}", str(groups),
+        rows.append([f"``{mode}``", f"{found[('signoff', 'all', 'max')]:.3f}", f"{found[('written', 'all', 'max')]:.3f}",
+                     f"{found[('signoff', 'all', 'min')]:.3f}", f"{found[('written', 'all', 'min')]:.3f}", str(groups),
                      f"{max(gaps):.3f}"])
-    return list_table(["Mode", "Setup with the helper (ps)", "Setup without (ps)", "Hold with the helper (ps)",
-                       "Hold without (ps)", "Port groups", "Largest difference (ps)"], rows)
+    return list_table(["Mode", "Setup, sign-off constraints (ps)", "Setup, written (ps)",
+                       "Hold, sign-off constraints (ps)", "Hold, written (ps)", "Port groups",
+                       "Largest difference (ps)"], rows)
 
 
 def splice(document, begin, text):

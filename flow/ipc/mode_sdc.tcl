@@ -4,13 +4,13 @@ set source_sdc constraints/ipc_$mode.sdc
 set target_sdc $build/views/ipc_$mode.sdc
 file mkdir $build/views/check
 
-# MODE CONSTRAINTS WITH THE HELPER
+# MODE CONSTRAINTS, AS SIGN-OFF READS THEM
 read_constraints $source_sdc
-report_slacks $build/views/check/${mode}_helper.slacks
+report_slacks $build/views/check/${mode}_signoff.slacks
 
 # REFERENCE ARRIVALS
-# The helper gives each port delay a reference register, the one nearest the
-# clock's mean arrival. Its early and late arrival at SS replace it.
+# at_mean_arrival gives each port delay a reference register, the one nearest
+# the clock's mean arrival. Its early and late arrival at SS replace it.
 set arrivals {}
 foreach key [array names ::clock_arrival::chosen] {
   set pin $::clock_arrival::chosen($key)
@@ -29,8 +29,8 @@ dict for {clock arrival} $arrivals {
 close $channel
 
 # SOURCE LINES
-# Files sourced beside the mode's file are read in their place. The helper is
-# left out; any other source is refused.
+# Files sourced beside the mode's file are read in their place. Sign-off's
+# arrival procedures are left out, and any other source is refused.
 proc sdc_lines {path} {
   set channel [open $path]
   set lines {}
@@ -54,8 +54,8 @@ proc sdc_lines {path} {
 # variable goes with it. A port delay on a mean-arrival variable counts from
 # the reference register's clock, late under -max and early under -min, as
 # the static timer takes a reference pin: the arrival is added to an input
-# delay and taken from an output delay. The clocks are propagated, which the
-# helper did once the tree was built.
+# delay and taken from an output delay. The clocks are propagated, which
+# at_mean_arrival did once the tree was built.
 set values [interp create -safe]
 $values eval {proc at_mean_arrival {clock} {list -clock $clock}}
 set mean_clocks {}
@@ -160,7 +160,7 @@ lappend out {*}$comments
 # Blank lines are collapsed.
 set text [regsub -all {\n{3,}} [string trim [join $out \n]] "\n\n"]
 set channel [open $target_sdc w]
-puts $channel "# Written by make views from $source_sdc and the routed layout, without the sign-off helper. Times in ps."
+puts $channel "# Written by make views from $source_sdc and the routed layout, for use without sign-off's arrival procedures. Times in ps."
 puts $channel ""
 puts $channel $text
 close $channel
