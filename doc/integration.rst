@@ -43,13 +43,13 @@ Each timing model is written in a router session of its own with one corner
 loaded. With both corners loaded, the FF model takes the SS clock-to-output
 and hides hold misses at the top. The models are timed from the functional
 constraints without their port drivers, because the top's own cells drive the
-pins. Rebuilt from the same layout, the abstract and both models come out
-byte for byte the same.
+pins. Rebuilt from the same layout, the abstract, both models and the mode
+constraints come out byte for byte the same.
 
-The mode constraints are the sign-off constraints written out for the top.
-They need none of sign-off's own procedures. Their port delays are numbers, each counted from
-the clock arrival at SS that a comment above it gives, and every exception
-keeps its reason. Read by the static timer on the routed design at SS, each
+The mode constraints are the sign-off constraints written out for the top,
+and need none of sign-off's own procedures. Their port delays are numbers,
+each counted from the clock arrival at SS that a comment above it gives, and
+every exception keeps its reason. Read by the static timer on the routed design at SS, each
 file gives the same worst setup and hold slack as the sign-off constraints,
 and the same worst slack on the paths from or to every group of ports.
 ``make views`` fails if any of them differs by more than 0.01 ps, or if the
@@ -522,8 +522,9 @@ plants a stuck-at-1 at address 77, bit 13, and reads these results:
    * - ``u_asn_data1``, ``u_asn_data3``, ``u_es0``, ``u_qd0``, ``u_vpb``
      - ``0x2AA1``
 
-The testbench's ``bist`` run checks these readouts, with a TAP reset during
-the passing run. Sign-off ran the testbench on the final netlist as well.
+The testbench's ``bist`` run checks the pass bit and the fail flags of these
+three runs, with a TAP reset during the passing one. Sign-off ran the
+testbench on the final netlist as well.
 
 Scan
 ----
@@ -564,7 +565,9 @@ The drop is therefore pessimistic by the typical views' share. Of the
 workload's 30.5 mW, 28.6 mW was in the macros, and the stated power makes
 11.5 mW of that, so 17.1 mW of the power behind the drop figure comes from
 the typical views on top of the stated power. The port timing above does not
-rest on the SRAM views, because every port group begins or ends at a flop.
+rest on the SRAM views, because every port with a budget under 800 ps has a
+flop next to its pin (*Interrupt presentation controller: design plan*, Port
+budgets).
 The idle and quarter-load ratios are of standard-cell power only and do not
 rest on the SRAM figures.
 
@@ -575,8 +578,8 @@ These were not checked at this level:
 
 * Flat timing with the top's own port registers and clock tree. Sign-off
   times the block against its budgets from the mean arrival. Hold inside the
-  block is +9.7 ps at FF, and flat timing has read hold inside a block 4 to
-  6 ps worse than the block alone.
+  block is +9.7 ps at FF, which leaves little for what flat timing can add
+  inside it.
 * The static drop with the top's grid and bumps. The block's 2.06% adds to
   the top's own drop, and the 3% at 1.25 times full load is shared between
   the levels.
