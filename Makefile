@@ -54,8 +54,15 @@ clock: $(B)/5_clock.odb
 route: $(B)/6_route.odb
 final: $(B)/7_final.odb
 
-# GDS
-$(B)/ipc.gds: $(B)/7_final.odb flow/gds.py
+# GDS AND VIEWS
+# One stamp for everything written from the routed layout, so that a checkout's
+# dates do not redo them.
+VIEW_INPUTS := $(B)/7_final.odb $(B)/7_final.def flow/gds.py flow/ipc/views.tcl flow/ipc/abstract.tcl flow/ipc/mode_sdc.tcl \
+  flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl flow/mode_sdc_compare.py flow/views_report.py $(FLOW_COMMON)
+$(B)/views.sum: FORCE | $(B)/7_final.odb
+	$(call content_sum,$@,$(VIEW_INPUTS),)
+
+$(B)/ipc.gds: $(B)/views.sum
 	$(KLAYOUT_PYTHON) flow/gds.py $(B)/7_final.def $@
 gds: $(B)/ipc.gds
 
@@ -78,14 +85,14 @@ views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 
 # Each mode's constraints are written from a timing run of the routed layout
 # at SS as sign-off reads them, and read back in a run of their own.
-$(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/7_final.odb flow/ipc/mode_sdc.tcl flow/ipc/routed_timing.tcl $(SDC_FILES)
+$(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/views.sum
 	@mkdir -p $(VIEWS)/check $(B)/logs
 	VIEW_MODE=$* $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
 
-$(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl
+$(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc
 	VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
 
-$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_written.slacks) flow/mode_sdc_compare.py
+$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_written.slacks)
 	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_MODES) > $@.new; \
 	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
 
@@ -93,7 +100,7 @@ VIEWS_REPORT = $(PYTHON) flow/views_report.py --slow $(VIEWS)/ipc_ss.lib --fast 
   --mode-sdc constraints/ipc_func.sdc --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
   --slacks $(VIEWS)/check --modes $(VIEW_MODES) \
   --build "the layout of commit $$(git rev-parse --short HEAD) (layout input sum $$(cut -c1-12 $(B)/7_final.sum))"
-$(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/check/mode_sdc.txt flow/views_report.py
+$(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/check/mode_sdc.txt
 	$(VIEWS_REPORT) > $@
 
 # Tables of the integration notes, from the last views.
@@ -174,7 +181,7 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: views floorplan-check
 	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory worst-paths checks check-bad-cases
+	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
 SIGNOFF_OUT ?= build/signoff/ipc
