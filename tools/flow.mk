@@ -44,12 +44,11 @@ equivalence: $(B)/4_place.odb
 # HAND-OFF VIEWS
 # One session a corner: with both loaded, the FF model took the SS
 # clock-to-output. The abstract comes from the SS session.
-VIEW_SCRIPTS := flow/ipc/views.tcl flow/ipc/abstract.tcl $(FLOW_COMMON)
 define view_session
 	@mkdir -p $(B)/views/check $(B)/logs
 	VIEW_CORNER=$(1) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
 endef
-$(B)/views/ipc_ss.lib $(B)/views/ipc.lef &: $(B)/7_final.odb $(VIEW_SCRIPTS)
+$(B)/views/ipc_ss.lib $(B)/views/ipc.lef &: $(B)/views.sum
 	$(call view_session,ss)
-$(B)/views/ipc_ff.lib: $(B)/7_final.odb $(VIEW_SCRIPTS)
+$(B)/views/ipc_ff.lib: $(B)/views.sum
 	$(call view_session,ff)
