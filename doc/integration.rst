@@ -58,7 +58,7 @@ refusing a damaged copy.
 
 .. Printed by flow/views_report.py: mode constraints
 
-Printed by make views from the layout of commit 6a89335 (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ own part counted from the mean arrival.
 
 .. Printed by flow/views_report.py: port timing
 
-Printed by make views from the layout of commit 6a89335 (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +256,7 @@ and along y on the west edge.
 
 .. Printed by flow/views_report.py: pins
 
-Printed by make views from the layout of commit 6a89335 (layout input sum 57b6270c9256).
+Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
 
 The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die.
 
