@@ -63,7 +63,8 @@ def path(block, start, end, group, slack):
     capture_latency = capture[-1][2] - (float(period[1]) if period else 0.0) if capture else None
     return {"start": start, "end": end, "group": group, "slack": slack, "cells": len(cells),
             "buffers": sum(1 for cell in cells if BUFFER.match(cell)), "macro_out": "u_macro" in start,
-            "launch": launch_latency, "capture": capture_latency, "through": [pin for pin, *_ in data if pin]}
+            "launch": launch_latency, "capture": capture_latency, "registered": bool(launch),
+            "through": [pin for pin, *_ in data if pin]}
 
 
 def limit(found, check):
@@ -73,7 +74,8 @@ def limit(found, check):
     if found["group"] == "path delay":
         return "reset to a registered-free output (max delay)"
     if port_in:
-        return f"input budget ({start.split('[')[0]})"
+        early = found["capture"] is not None and found["capture"] - found["launch"] < -0.05
+        return f"input budget ({start.split('[')[0]})" + (", into an early clock" if early else "")
     if port_out:
         return f"output budget ({end.split('[')[0]})"
     if found["macro_out"]:
@@ -113,9 +115,9 @@ def main():
                 if not os.path.exists(report):
                     raise Unreadable(f"{report} is missing")
                 worst = sorted(paths(report), key=lambda p: p["slack"])[:PATHS]
-                rows = [["start", "end", "slack (ps)", "cells (buffers)", "skew (ps)", "limited by"]]
+                rows = [["start", "end", "slack (ps)", "cells (buffers)", "capture clock against the launch or reference register (ps)", "limited by"]]
                 for found in worst:
-                    skew = "" if found["capture"] is None else f"{1000 * (found['capture'] - found['launch']):+.0f}"
+                    skew = "" if found["capture"] is None or not found["registered"] else f"{1000 * (found['capture'] - found['launch']):+.0f}"
                     rows.append([f"``{short(found['start'])}``", f"``{short(found['end'])}``", f"{1000 * found['slack']:+.1f}",
                                  f"{found['cells']} ({found['buffers']})", skew, limit(found, check)])
                 lines += table(f"{check.capitalize()}, {mode}, {corner}", rows)
