@@ -98,3 +98,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8514 (sign-off's, without fill and taps)
+   * - `Sign-off from a clean checkout <signoff_clean.rst>`_
+     - release sign-off PASS and the project's checks, frozen outline
+     - +27.7 (flow), +35.1 (sign-off)
+     - 0
+     - +10.4 (flow), +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8514 (sign-off's, without fill and taps)
