@@ -2,8 +2,8 @@ Integration notes
 =================
 
 The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
-120.69 um, signed off at its own level (run record *Sign-off of the frozen
-design*). These notes give what the top needs to place, route, time and test
+120.69 um, signed off at its own level and released as version 1.0 (run
+record *Sign-off from a clean checkout*). These notes give what the top needs to place, route, time and test
 it, and what we did not check here.
 
 Views
