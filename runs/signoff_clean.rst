@@ -557,7 +557,9 @@ Unchecked
   delay on them: the figure includes sign-off's 8 ps of hold uncertainty, and
   both ends of each hop share the tree down to their unit's root gate.
 - A second draw of mutants (``--seed 2``) catches 25 of 30, under the bar of
-  26. It was run before this run, with the testbench as of ``896f43a``, and
-  not in this run.
+  26, and 19 of 20 in control logic. It ran after this run, on the testbench
+  of ``dd6dbd6`` (``signoff run signoff/ipc.toml --only mutants --seed 2``, 9
+  minutes at eight cores), and left the six survivors that the *Testbench*
+  note lists under Mutation results, with why no port shows them.
   Its survivors are listed in the *Testbench* note, Mutation results.
 - The SRAM timing and power rest on typical-only views and the stated power.
