@@ -73,7 +73,9 @@ gds: $(B)/ipc.gds
 VIEWS := $(B)/views
 VIEW_MODES := func shift mbist
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode).sdc)
-VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS)
+VIEW_SDCS_FF := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode)_ff.sdc)
+VIEW_CHECKS := $(VIEW_MODES) $(addsuffix _ff,$(VIEW_MODES))
+VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS) $(VIEW_SDCS_FF)
 RELEASED_VIEWS := ipc.lef ipc_ss.lib ipc_ff.lib
 STA ?= sta
 
@@ -84,21 +86,26 @@ views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@ls -l $(VIEW_FILES)
 
 # Each mode's constraints are written from a timing run of the routed layout
-# at SS as sign-off reads them, and read back in a run of their own.
+# at SS, and again at FF, as sign-off reads them, and read back in a run of
+# their own at the same corner.
 $(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/views.sum
 	@mkdir -p $(VIEWS)/check $(B)/logs
 	VIEW_MODE=$* $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
 
-$(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc
-	VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
+$(VIEW_SDCS_FF): $(VIEWS)/ipc_%_ff.sdc: $(B)/views.sum
+	@mkdir -p $(VIEWS)/check $(B)/logs
+	VIEW_MODE=$* VIEW_CORNER=ff $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*_ff.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*_ff.log; exit 1; }
 
-$(VIEWS)/check/mode_sdc.txt: $(foreach mode,$(VIEW_MODES),$(VIEWS)/check/$(mode)_written.slacks)
-	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_MODES) > $@.new; \
+$(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc
+	VIEW_CORNER=$(if $(filter %_ff,$*),ff,ss) VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
+
+$(VIEWS)/check/mode_sdc.txt: $(foreach check,$(VIEW_CHECKS),$(VIEWS)/check/$(check)_written.slacks)
+	@$(PYTHON) flow/mode_sdc_compare.py --views $(VIEWS) --logs $(B)/logs $(VIEW_CHECKS) > $@.new; \
 	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
 
 VIEWS_REPORT = $(PYTHON) flow/views_report.py --slow $(VIEWS)/ipc_ss.lib --fast $(VIEWS)/ipc_ff.lib --lef $(VIEWS)/ipc.lef \
   --mode-sdc constraints/ipc_func.sdc --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
-  --slacks $(VIEWS)/check --modes $(VIEW_MODES) \
+  --slacks $(VIEWS)/check --modes $(VIEW_CHECKS) \
   --build "the layout of commit $$(git rev-parse --short HEAD) (layout input sum $$(cut -c1-12 $(B)/7_final.sum))"
 $(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/check/mode_sdc.txt
 	$(VIEWS_REPORT) > $@

@@ -351,10 +351,11 @@ def mode_table(folder, modes):
                 for (side, group, delay) in found if side == "signoff" and found[("signoff", group, delay)] is not None
                 and found.get(("written", group, delay)) is not None]
         groups = len({group for side, group, delay in found if group != "all"})
-        rows.append([f"``{mode}``", f"{found[('signoff', 'all', 'max')]:.3f}", f"{found[('written', 'all', 'max')]:.3f}",
+        name, corner = (mode[:-3], "FF") if mode.endswith("_ff") else (mode, "SS")
+        rows.append([f"``{name}``", corner, f"{found[('signoff', 'all', 'max')]:.3f}", f"{found[('written', 'all', 'max')]:.3f}",
                      f"{found[('signoff', 'all', 'min')]:.3f}", f"{found[('written', 'all', 'min')]:.3f}", str(groups),
                      f"{max(gaps):.3f}"])
-    return list_table(["Mode", "Setup, sign-off constraints (ps)", "Setup, written (ps)",
+    return list_table(["Mode", "Corner", "Setup, sign-off constraints (ps)", "Setup, written (ps)",
                        "Hold, sign-off constraints (ps)", "Hold, written (ps)", "Port groups",
                        "Largest difference (ps)"], rows)
 

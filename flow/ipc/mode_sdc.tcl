@@ -1,16 +1,17 @@
 source [file dirname [info script]]/routed_timing.tcl
 set mode $::env(VIEW_MODE)
+set tag [expr {$view_corner eq "SS" ? $mode : "${mode}_ff"}]
 set source_sdc constraints/ipc_$mode.sdc
-set target_sdc $build/views/ipc_$mode.sdc
+set target_sdc $build/views/ipc_$tag.sdc
 file mkdir $build/views/check
 
 # MODE CONSTRAINTS, AS SIGN-OFF READS THEM
 read_constraints $source_sdc
-report_slacks $build/views/check/${mode}_signoff.slacks
+report_slacks $build/views/check/${tag}_signoff.slacks
 
 # REFERENCE ARRIVALS
 # at_mean_arrival gives each port delay a reference register, the one nearest
-# the clock's mean arrival. Its early and late arrival at SS replace it.
+# the clock's mean arrival. Its early and late arrival at this corner replace it.
 set arrivals {}
 foreach key [array names ::clock_arrival::chosen] {
   set pin $::clock_arrival::chosen($key)
@@ -22,7 +23,7 @@ foreach key [array names ::clock_arrival::chosen] {
   }
   dict set arrivals $clock [dict create pin $name early $early late $late mean [mean_clock_arrival $clock]]
 }
-set channel [open $build/views/check/${mode}_arrivals.txt w]
+set channel [open $build/views/check/${tag}_arrivals.txt w]
 dict for {clock arrival} $arrivals {
   puts $channel [list $clock {*}$arrival]
 }
@@ -65,10 +66,10 @@ set comments {}
 set noted {}
 
 proc arrival_note {clock} {
-  global arrivals
+  global arrivals view_corner
   set arrival [dict get $arrivals $clock]
-  format "# %s delays count from its arrival at SS at %s,\n# %.3f ps late (-max) and %.3f ps early (-min). The mean over its registers is %.3f ps." \
-    $clock [dict get $arrival pin] [dict get $arrival late] [dict get $arrival early] [dict get $arrival mean]
+  format "# %s delays count from its arrival at %s at %s,\n# %.3f ps late (-max) and %.3f ps early (-min). The mean over its registers is %.3f ps." \
+    $clock $view_corner [dict get $arrival pin] [dict get $arrival late] [dict get $arrival early] [dict get $arrival mean]
 }
 
 set propagated 0
@@ -160,7 +161,7 @@ lappend out {*}$comments
 # Blank lines are collapsed.
 set text [regsub -all {\n{3,}} [string trim [join $out \n]] "\n\n"]
 set channel [open $target_sdc w]
-puts $channel "# Written by make views from $source_sdc and the routed layout, for use without sign-off's arrival procedures. Times in ps."
+puts $channel "# Written by make views from $source_sdc and the routed layout at $view_corner, for use without sign-off's arrival procedures. Times in ps."
 puts $channel ""
 puts $channel $text
 close $channel

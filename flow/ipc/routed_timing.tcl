@@ -1,10 +1,15 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
 
-# SLOW CORNER
+# ONE CORNER
+# SS unless VIEW_CORNER names FF; the SRAMs have their typical view only.
+set view_corner [string toupper [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]]
+if {$view_corner ni {SS FF}} {
+  error "VIEW_CORNER must be ss or ff"
+}
 foreach vt {LVT RVT SLVT} {
-  foreach family {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt]
+  foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $family $vt $view_corner]
   }
 }
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
