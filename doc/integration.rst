@@ -35,8 +35,12 @@ copies equal to the build.
    * - parasitics
      - ``7_final.spef``
      -
-   * - constraints of the ``func``, ``shift`` and ``mbist`` modes
+   * - constraints of the ``func``, ``shift`` and ``mbist`` modes, at SS
      - ``views/ipc_func.sdc``, ``views/ipc_shift.sdc``, ``views/ipc_mbist.sdc``
+     -
+   * - the same constraints at FF
+     - ``views/ipc_func_ff.sdc``, ``views/ipc_shift_ff.sdc``,
+       ``views/ipc_mbist_ff.sdc``
      -
 
 Each timing model is written in a router session of its own with one corner
@@ -47,10 +51,12 @@ pins. Rebuilt from the same layout, the abstract, both models and the mode
 constraints come out byte for byte the same.
 
 The mode constraints are the sign-off constraints written out for the top,
-and need none of sign-off's own procedures. Their port delays are numbers,
-each counted from the clock arrival at SS that a comment above it gives, and
-every exception keeps its reason. Read by the static timer on the routed design at SS, each
-file gives the same worst setup and hold slack as the sign-off constraints,
+and need none of sign-off's own procedures. There is one file for each mode
+at SS and one at FF, since the port delays count from the clock arrival at
+the block's registers, which is shorter at FF. Their port delays are numbers,
+each counted from the clock arrival at the file's corner that a comment above
+it gives, and every exception keeps its reason. Read by the static timer on
+the routed design at its corner, each file gives the same worst setup and hold slack as the sign-off constraints,
 and the same worst slack on the paths from or to every group of ports.
 ``make views`` fails if any of them differs by more than 0.01 ps, or if the
 file gives a message as it is read, and ``make views-bad-case`` shows it
@@ -96,8 +102,7 @@ Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371
 
 These slacks come from the static timer with the parasitics of the routed
 layout, and lie a few ps under sign-off's own figures (+35.1 ps setup), which
-extracts its own. The numbers of these files hold at SS only, since the
-clocks arrive earlier at FF.
+extracts its own. The SS files serve setup and the FF files hold.
 
 Port timing
 -----------
@@ -583,8 +588,6 @@ These were not checked at this level:
 * The static drop with the top's grid and bumps. The block's 2.06% adds to
   the top's own drop, and the 3% at 1.25 times full load is shared between
   the levels.
-* The mode constraints at FF. Their numbers are the SS arrivals, so a hold
-  check at FF with them is not the one that sign-off made.
 * Paths of the timing models under exceptions with ``-to`` or ``-through``,
   which the model writer leaves out. The reset inputs, for one, appear as
   setup arcs to their clocks, which is tighter than their bound.
