@@ -64,12 +64,13 @@ refusing a damaged copy.
 
 .. Printed by flow/views_report.py: mode constraints
 
-Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
+Printed by make views from the layout of commit 2205170 (layout input sum 57b6270c9256).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
+     - Corner
      - Setup, sign-off constraints (ps)
      - Setup, written (ps)
      - Hold, sign-off constraints (ps)
@@ -77,6 +78,7 @@ Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371
      - Port groups
      - Largest difference (ps)
    * - ``func``
+     - SS
      - 27.665
      - 27.665
      - 28.312
@@ -84,6 +86,7 @@ Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371
      - 17
      - 0.001
    * - ``shift``
+     - SS
      - 4505.795
      - 4505.795
      - 36.593
@@ -91,10 +94,35 @@ Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371
      - 17
      - 0.001
    * - ``mbist``
+     - SS
      - 27.665
      - 27.665
      - 28.312
      - 28.312
+     - 17
+     - 0.001
+   * - ``func``
+     - FF
+     - 182.504
+     - 182.504
+     - 10.381
+     - 10.381
+     - 17
+     - 0.001
+   * - ``shift``
+     - FF
+     - 4711.786
+     - 4711.787
+     - 13.131
+     - 13.131
+     - 17
+     - 0.001
+   * - ``mbist``
+     - FF
+     - 182.504
+     - 182.504
+     - 10.381
+     - 10.381
      - 17
      - 0.001
 
@@ -117,7 +145,7 @@ own part counted from the mean arrival.
 
 .. Printed by flow/views_report.py: port timing
 
-Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
+Printed by make views from the layout of commit 2205170 (layout input sum 57b6270c9256).
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +289,7 @@ and along y on the west edge.
 
 .. Printed by flow/views_report.py: pins
 
-Printed by make views from the layout of commit bd02c13 (layout input sum 3e0371c6a050).
+Printed by make views from the layout of commit 2205170 (layout input sum 57b6270c9256).
 
 The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die.
 
