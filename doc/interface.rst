@@ -13,6 +13,11 @@ to 96.
 Bit positions are given as ``[msb:lsb]``. Fields marked reserved are ignored on
 input and driven as zero on output.
 
+This note describes release 1.1. Release 1.1 differs from release 1.0 in one
+register only, ``CNT_DROP_THREAD`` at offset 0x05C, which release 1.0 does not
+have (see APB registers). Ports, timing and everything else are the same in
+both releases.
+
 Ports
 -----
 
@@ -275,14 +280,14 @@ Once the queue write is acknowledged, the event is presented:
 
 * hardware or hypervisor level: the priority's bit is set in that ring of
   thread ``target[6:0]``. A thread number of ``NUM_THREADS`` or more drops the
-  event and counts it in ``CNT_DROP``.
+  event and counts it in ``CNT_DROP`` and in ``CNT_DROP_THREAD``.
 * OS or user level: the bit is set in every ring of that level whose
   dispatched VP equals the target. If none matches, the bit is ORed into the
   backlog of that level and VP, and, if escalation is enabled, the escalation
   priority's bit is set in the hypervisor ring of the escalation thread
   (counted in ``CNT_ESCALATE``). An escalation thread number out of range
-  drops the escalation, which is counted in ``CNT_DROP`` and not in
-  ``CNT_ESCALATE``.
+  drops the escalation, which is counted in ``CNT_DROP`` and in
+  ``CNT_DROP_THREAD``, and not in ``CNT_ESCALATE``.
 
 Software should dispatch a VP on one thread at a time. Dispatching it on a
 second ring of the same level is not an error, and the block then behaves as
@@ -470,6 +475,10 @@ wait states. A write to a command register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_
 carried out at the core, which for ``DESC_SYNC`` includes the write-back's
 acknowledge from memory. Offsets not listed, and writes to read-only registers, complete with
 ``apb_slverr`` and change nothing. Reads of command registers return 0.
+Offset 0x05C is listed from release 1.1 on: in release 1.0 an access to it
+completes with ``apb_slverr``, and in release 1.1 it is ``CNT_DROP_THREAD``
+and completes without. The column Release gives the first release that has
+each register.
 
 .. list-table::
    :header-rows: 1
@@ -478,89 +487,125 @@ acknowledge from memory. Offsets not listed, and writes to read-only registers, 
      - Name
      - Access
      - Fields
+     - Release
    * - 0x000
      - ``ID``
      - RO
      - 0x4950_4301
+     - 1.0
    * - 0x004
      - ``CONFIG``
      - RO
      - ``[7:0]`` ``NUM_THREADS``
+     - 1.0
    * - 0x008
      - ``STATUS``
      - RO
      - ``[0]`` initialization done
+     - 1.0
    * - 0x010
      - ``ASN_BASE_LO``
      - RW
      - ``[31:3]`` address bits ``[31:3]``
+     - 1.0
    * - 0x014
      - ``ASN_BASE_HI``
      - RW
      - ``[7:0]`` address bits ``[39:32]``
+     - 1.0
    * - 0x018
      - ``DESC_BASE_LO``
      - RW
      - ``[31:4]`` address bits ``[31:4]``
+     - 1.0
    * - 0x01C
      - ``DESC_BASE_HI``
      - RW
      - ``[7:0]`` address bits ``[39:32]``
+     - 1.0
    * - 0x020
      - ``SRC_STATE``
      - WO
      - ``[12:0]`` source, ``[17:16]`` state: sets the source's state
+     - 1.0
    * - 0x024
      - ``SRC_QUERY``
      - WO
      - ``[12:0]`` source: reads its state into ``SRC_RESULT``
+     - 1.0
    * - 0x028
      - ``SRC_RESULT``
      - RO
      - ``[1:0]`` state, ``[31]`` valid (a query has completed)
+     - 1.0
    * - 0x02C
      - ``ASN_INVAL``
      - WO
      - ``[12:0]`` source: invalidates its cached assignment
+     - 1.0
    * - 0x030
      - ``DESC_SYNC``
      - WO
      - ``[11:0]`` queue: writes back and invalidates its cached descriptor
+     - 1.0
    * - 0x034
      - ``ES_FILL``
      - WO
      - ``[1:0]`` state: sets every source's state
+     - 1.0
    * - 0x040
      - ``CNT_NOTIFY``
      - RO, write clears
      - notifications accepted
+     - 1.0
    * - 0x044
      - ``CNT_EOI_ERR``
      - RO, write clears
      - EOIs found in the reset state
+     - 1.0
    * - 0x048
      - ``CNT_DROP``
      - RO, write clears
      - events dropped by a reserved operation, an invalid assignment, a
        disabled queue or a thread out of range
+     - 1.0
    * - 0x04C
      - ``CNT_STALE``
      - RO, write clears
      - responses of the previous epoch
+     - 1.0
    * - 0x050
      - ``CNT_MEM_ERR``
      - RO, write clears
      - memory responses with the error bit, or with an unknown tag
+     - 1.0
    * - 0x054
      - ``CNT_PRESENT``
      - RO, write clears
      - events set into a ring by a match or a direct presentation
+     - 1.0
    * - 0x058
      - ``CNT_ESCALATE``
      - RO, write clears
      - escalations
+     - 1.0
+   * - 0x05C
+     - ``CNT_DROP_THREAD``
+     - RO, write clears
+     - events dropped because the presentation's thread, or the escalation's
+       thread, is ``NUM_THREADS`` or more; each is also counted in
+       ``CNT_DROP``
+     - 1.1
 
-The counters are 32 bits and wrap. A write of a command register completes
+The eight counters behave alike. Each is 32 bits, wraps, and is cleared by
+the core reset and by a write to it, whatever the data. A counter's events
+are never lost to its clearing write: an event that the counter takes in the
+same core clock cycle as the write is counted after the clear, so the counter
+then reads 1, and an event taken in an earlier cycle is cleared with the
+rest. ``CNT_DROP`` counts every event that ``CNT_DROP_THREAD`` counts, so
+software written for release 1.0 reads the same ``CNT_DROP`` from release 1.1.
+
+A write of a command register completes
 only when the command has been carried out: ``SRC_STATE``, ``SRC_QUERY``,
 ``ASN_INVAL`` and ``ES_FILL`` once the intake has done them, and
 ``DESC_SYNC`` once the write-back has been acknowledged (at once if the
