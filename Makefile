@@ -198,6 +198,7 @@ worst-paths:
 	@echo "worst paths: $(B)/reports/worst_paths.rst"
 
 include checks/checks.mk
+include eco/eco.mk
 
 clean-flow:
 	rm -rf $(B)
