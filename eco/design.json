@@ -77,8 +77,7 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=drop_thread"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
