@@ -29,3 +29,32 @@ eco-src: $(ECO_SRC)/design.json
 # the patched sources.
 eco-bench: eco-src
 	signoff run signoff/ipc_eco.toml --only lock,design,bench --out build/signoff/ipc_eco_bench
+
+# FUNCTIONAL PATCH
+# The new netlist's changed registers and new registers, with their cones, are
+# turned into edits of the routed netlist; new cells go beside the APB
+# register file and new flops into the nearest clk scan chain.
+$(ECO_B)/patch.sum: FORCE | $(ECO_B)/1_synth.v $(B)/7_final.odb
+	$(call content_sum,$@,$(ECO_B)/1_synth.v $(B)/7_final.v $(B)/7_final.def $(B)/scan_chains.txt eco/netlist_patch.py eco/changed_registers.txt,)
+
+$(ECO_B)/patch.tcl: $(ECO_B)/patch.sum
+	@mkdir -p $(ECO_B)/reports
+	$(PYTHON) eco/netlist_patch.py --synth $(ECO_B)/1_synth.v --routed $(B)/7_final.v --def $(B)/7_final.def \
+	  --chains $(B)/scan_chains.txt --changed eco/changed_registers.txt --region u_apb_regs. \
+	  --out-tcl $@ --out-chains $(ECO_B)/scan_chains.txt --report $(ECO_B)/reports/patch.txt
+
+# THE ECO STAGE
+$(ECO_B)/7_final.sum: FORCE | $(ECO_B)/patch.tcl
+	$(call content_sum,$@,$(ECO_B)/patch.tcl $(B)/7_final.odb eco/eco.tcl $(FLOW_COMMON),)
+
+# The placed views of 1.0 stand for the ECO's, which changes no early stage.
+$(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def: $(ECO_B)/%: $(B)/% $(ECO_B)/1_synth.v
+	cp $< $@
+
+$(ECO_B)/ipc.gds: $(ECO_B)/7_final.odb
+	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_B)/7_final.def $@
+
+.PHONY: eco
+eco: $(ECO_B)/ipc.gds $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def
+
+include tools/eco.mk
