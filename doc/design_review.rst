@@ -5,7 +5,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone. Each finding below has the case that fails, its severity, the fix
 taken into the plan and the specification, and the testbench run, assertion
 or sign-off check that covers it. A second review of the plan added the
-findings S1 to S6. Runs are named by their plusargs (``test=NAME``).
+findings S1 to S6, and the review of release 1.1 the findings E1 to E10.
+Runs are named by their plusargs (``test=NAME``).
 
 First review
 ------------
@@ -191,3 +192,190 @@ Second review
        interrupted accesses end with ``apb_slverr``; toggles are realigned.
      - ``test=reset_core`` (short resets swept across an APB write) and
        ``test=reset_apb``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds ``CNT_DROP_THREAD`` at 0x05C by a functional ECO on the
+signed-off routed layout. The change was reviewed by reading before its
+layout is taken as final. The material read was the requirements, the
+interface specification (APB registers, Presentation, Reset, Requests that
+meet), Release 1.1: plan of the functional ECO (all sections), the RTL patch
+and the 1.0 APB register file it patches, the match stage, the clock gate
+wrapper, the list of changed registers, the netlist patch and ECO stage
+scripts, the scan stitching script, the mode constraints, the ECO's sign-off
+configuration and design description, the testbench with its model, and the
+floorplan and chain check. The ECO stage's log and patch report of two builds
+of the change, and the bench report of the ECO's sign-off, were read as well.
+Nothing was simulated, laid out or signed off for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO's testbench patch is empty, so release 1.1 is tested with the
+       1.0 testbench. ``test=ring`` still counts 0x05C among the unlisted
+       offsets and fails on the patched RTL (``APB read 05c: slverr 0,
+       expected 1``). The model has seven counters, so no run reads
+       ``CNT_DROP_THREAD``, and the planned ``test=drop_thread`` was taken
+       off the run list. A new counter that counts the wrong pulse, or
+       nothing, passes.
+     - serious
+     - A testbench patch for 1.1. Offset 0x05C leaves the unlisted offsets,
+       the model gains ``CNT_DROP_THREAD`` as an eighth counter, and every
+       counter check reads it. The design check allows twelve runs, so the
+       new cases go into existing runs.
+     - needed: ``test=ring`` with direct events to threads 69 and 127 on the
+       hardware and hypervisor rings, ``test=escalate`` with its escalation
+       to thread 100, both with exact counts; then the bench, gatesim and
+       mutants groups of the ECO's sign-off
+   * - E2
+     - The model gives an out-of-range escalation one count of slack in both
+       ``CNT_DROP`` and ``CNT_ESCALATE``, so the testbench accepts it counted
+       in either, in both or in neither. Carried over to the new counter,
+       a design that sends ``esc_dropped`` to ``cnt_escalate``, or loses it,
+       passes ``test=escalate`` (queue 25 escalates to thread 100).
+     - serious
+     - The model counts it exactly as the specification states:
+       ``CNT_DROP`` and ``CNT_DROP_THREAD`` go up by one and
+       ``CNT_ESCALATE`` does not.
+     - needed: ``test=escalate`` with exact counts, and a planted fault that
+       moves the escalation drop to ``CNT_ESCALATE``, which that run must
+       fail
+   * - E3
+     - None of the project's own checks runs on the 1.1 layout. ``make
+       signoff`` builds and signs off 1.0 only, and the checks read the 1.0
+       build. The 34 new flops sit in clk chain 0, now 677 flops long, but
+       no scan shift simulation passes through it, the chain rules of the
+       floorplan check are not applied to the ECO's layout and chain list,
+       and the four-state reset check, gating ratio, idle SRAM and power
+       ratios are not measured. Sign-off does not judge scan paths, so a
+       broken chain would be released.
+     - serious
+     - ``make signoff`` also runs the ECO stage, sign-off on the ECO's
+       configuration, and every project check and bad case on the ECO's
+       build and chain list.
+     - needed: the scan shift simulation through all 16 chains, the
+       floorplan and chain check, and the four-state reset check on the
+       ECO's layout, all within ``make signoff``
+   * - E4
+     - The ECO's sign-off configuration has no ``[frozen]`` table, though
+       its header comment names one, so nothing shows that the 1.0 layout
+       was kept. The ECO stage does change it beyond the new logic.
+       ``estimate_parasitics -global_routing`` replaces the extracted
+       parasitics of every net, hold then reads -2.6 ps on 1.0 shift paths
+       where the 1.0 layout's last stage read +10.4 ps, and ``repair_timing
+       -hold`` buffers those 1.0 nets, because an instance's dont_touch does
+       not protect its nets. The two builds added 57 and 243 hold buffers, the first
+       endpoint being the ``SI`` pin of
+       ``u_ring_array.g_thread[3].u_rings.g_ring[0].favored_q[0]``. In one
+       build the incremental route also took the detailed wires off 6,004
+       untouched nets.
+     - serious
+     - A ``[frozen]`` table against the 1.0 routed database that keeps
+       ports, pins, pin order, outline, placement and clock tree, with the
+       patch's removed gates and new clock sinks as its only exceptions.
+       During repair the 1.0 nets are marked dont_touch as well as the
+       cells, and hold is judged on extracted parasitics.
+     - sign-off's frozen check on the ECO's configuration, with its cell
+       and net figures in the ECO's run record
+   * - E5
+     - The 1.1 hand-off views are never built. The ECO target writes the
+       GDS, netlist and parasitics but no abstract, timing models or mode
+       constraints, the ECO's configuration drops the ``[[rebuilt]]``
+       entries, and the released views stay those of 1.0. The ECO reroutes
+       and rebuffers nets (E4), so nothing shows that port timing is the
+       same in both releases, as the interface specification says.
+     - serious
+     - Build the abstract, the SS and FF timing models and the mode
+       constraints from the ECO's routed layout, release them for 1.1, and
+       restore the ``[[rebuilt]]`` entries in the ECO's configuration.
+     - sign-off's rebuilt check on the ECO's configuration; the mode
+       constraint check and the views report on the 1.1 views, set against
+       the 1.0 port figures
+   * - E6
+     - ``CNT_DROP_THREAD`` counts another kind of drop or misses one of its
+       two causes, or ``CNT_DROP`` counts a thread drop twice.
+     - none
+     - None needed. ``cnt_drop_match`` is raised only for a hardware or
+       hypervisor event whose ``target[6:0]`` is ``NUM_THREADS`` or more,
+       and for an enabled escalation of a missed event whose escalation
+       thread is out of range. The two terms exclude each other by level.
+       The other drops come from the intake's and the queue writer's pulses,
+       which feed only ``increment[2]``, and that sum is unchanged.
+     - E1 and E2
+   * - E7
+     - A clearing write to 0x05C meets a count in the same core cycle, or a
+       count lands while the write waits in the handshake.
+     - none
+     - None needed. The eighth counter comes from the same generate loop as
+       the others. On the clearing edge it loads ``increment[7]``, so the
+       event of that cycle reads as 1, and a count taken before the write
+       executes is cleared with the rest, as specified.
+     - needed: in ``test=ring``, clears of 0x048 and 0x05C while
+       out-of-range events arrive every few cycles, each later read lying
+       between the events acknowledged after the write completed and those
+       acknowledged after it started
+   * - E8
+     - A read of 0x05C during or just after a core or APB reset returns an
+       old count, or completes without an error during the core reset.
+     - none
+     - None needed. The count and ``increment[7]`` reset synchronously
+       through the gate enable term ``!rst_n``, like the other counters.
+       The APB side refuses every access with ``apb_slverr`` from the core
+       reset until initialization ends, whatever the offset. An APB reset
+       leaves the core's counters alone.
+     - needed: ``test=reset_core`` and ``test=reset_apb`` read 0x05C during
+       the reset (``apb_slverr`` for the core reset) and as the first access
+       after it ends (0 after a core reset, the kept count after an APB
+       reset)
+   * - E9
+     - The wider read mux adds a cycle or misses setup, so a read of 0x05C
+       takes a fourth wait state or returns a wrong value.
+     - none
+     - None needed. The mux stays combinational from ``access_addr`` to
+       ``response_rdata``, so the access sequence and its three wait states
+       are unchanged. Its setup is timed by sign-off, and the routed ECO
+       layouts of both builds met setup.
+     - the testbench's wait-state check on every APB access; setup in every
+       mode in the ECO's sign-off
+   * - E10
+     - A register whose next state changes is left out of the list of
+       changed registers, or a new clock sink is hung on the wrong branch.
+     - none
+     - None needed. Only ``response_rdata``, ``response_error`` and the
+       root gate's enable see the wider decode or ``increment[7]``. The
+       clears of counters 0 to 6 match the same addresses as before, since
+       0x05C decodes to index 7 only. The root gate's new term is redundant
+       in reachable states, because ``increment[2]`` is nonzero whenever
+       ``increment[7]`` is, but its function changes, so it is rightly
+       listed.
+     - sign-off's equivalence check on the ECO's configuration, which
+       compares every register's next state, clock source and edge with
+       the resynthesized netlist
+
+Minor points:
+
+* The netlist patch may put the new flops between a synchronizer's first
+  and second stage, since it tries every pair of neighbours in a clk chain.
+  In both builds they went between two counter flops. Positions after a
+  ``.stage1`` flop should be skipped.
+* Chain 0 grows from 643 to 677 flops while the other clk chains keep 640 to
+  642, so the shift takes about 5% longer.
+* New registers' inputs and the new gate's test enable are taken from the
+  equal routed net that comes first by name rather than the nearest one. In
+  one build this gave a setup miss of 99.3 ps at ``g_counter[7].count[30]``
+  at global route, which repair closed.
+* Fill is cleared only 2 um around each new cell's starting point, so
+  legalization moved 53 cells in one build, and 13 in the other, by up to
+  7 um across 12 rows.
+* The ECO stage does not check that each new net was created, so a name
+  already in use would join new pins to an old net.
+* The plan gives the read path's slack before and after the ECO in a run
+  record that has not been written.
