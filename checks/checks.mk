@@ -1,4 +1,4 @@
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_SOURCE ?= $(or $(BUILD_DIR),build/ipc)
 CHECK_PYTHON ?= python3
 CHECK_SNAPSHOT := $(CHECKS)/snapshot
@@ -13,7 +13,7 @@ checks: check-power check-gating check-vt check-scan check-xprop check-idle-sram
 # SNAPSHOT OF THE FINAL VIEWS
 # The copy is redone only when a view has changed, so its stamp dates the models below.
 $(CHECK_SNAPSHOT)/sums.txt: FORCE
-	@$(CHECK_PYTHON) checks/snapshot.py --build $(CHECK_SOURCE) --out $(CHECK_SNAPSHOT)
+	@$(CHECK_PYTHON) checks/snapshot.py --build $(CHECK_SOURCE) --out $(CHECK_SNAPSHOT) $(if $(CHECK_TREE),--source $(CHECK_TREE))
 
 $(CHECK_CELL_MODELS): $(CHECK_SNAPSHOT)/sums.txt checks/sim_models.py
 	@mkdir -p $(dir $@)

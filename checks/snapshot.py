@@ -39,6 +39,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/ipc")
     parser.add_argument("--out", default="build/checks/snapshot")
+    parser.add_argument("--source", help="a prepared source tree (rtl, tb, constraints, design.json) that the build was made from")
     args = parser.parse_args()
 
     missing = [name for name in FILES if not os.path.exists(os.path.join(args.build, name))]
@@ -55,6 +56,13 @@ def main():
     stamp = os.path.join(args.out, "sums.txt")
     old = open(stamp).read() if os.path.exists(stamp) else ""
     new = "".join(f"{sums[name]}  {name}\n" for name in FILES)
+    if args.source:
+        tree = hashlib.sha256()
+        for path in SOURCES:
+            for root, _, names in sorted(os.walk(os.path.join(args.source, path))) if os.path.isdir(os.path.join(args.source, path)) else [("", [], [os.path.join(args.source, path)])]:
+                for name in sorted(names):
+                    tree.update(name.encode() + digest(os.path.join(root, name)).encode())
+        new += f"{tree.hexdigest()}  sources {args.source}\n"
     if new == old:
         print(f"snapshot: {args.out} is up to date")
         return
@@ -69,6 +77,22 @@ def main():
     # built from, while the work tree may already be ahead of the build. The
     # tree whose synthesis stamp equals the build's is taken: the last commit,
     # else the work tree.
+    if args.source:
+        source = os.path.join(args.out, "src")
+        shutil.rmtree(source, ignore_errors=True)
+        os.makedirs(source)
+        for path in SOURCES:
+            copy = shutil.copytree if os.path.isdir(os.path.join(args.source, path)) else shutil.copyfile
+            copy(os.path.join(args.source, path), os.path.join(source, path))
+        built = time.strftime("%Y-%m-%d %H:%M", time.localtime(os.path.getmtime(os.path.join(args.build, "7_final.v"))))
+        with open(os.path.join(args.out, "source.txt"), "w") as handle:
+            handle.write(f"final netlist written {built}\n")
+            handle.write(f"sources {args.source}\n")
+        with open(stamp, "w") as handle:
+            handle.write(new)
+        print(f"snapshot: final views of {built}, sources from {args.source}")
+        return
+
     built_stamp = open(os.path.join(args.out, "1_synth.sum")).read().split()[0]
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
     source = os.path.join(args.out, "src")
