@@ -114,8 +114,10 @@ $(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.
 integration-tables: $(VIEWS)/views_report.rst
 	$(VIEWS_REPORT) --doc doc/integration.rst > /dev/null
 
+RELEASE_DIR ?= views
 release-views: $(addprefix $(VIEWS)/,$(RELEASED_VIEWS))
-	cp $^ views/
+	@mkdir -p $(RELEASE_DIR)
+	cp $^ $(RELEASE_DIR)/
 
 # The bad case raises one port delay of the functional constraints and names a
 # port that does not exist; the comparison must name both.
@@ -189,12 +191,13 @@ SIGNOFF_FLAGS ?=
 signoff: views floorplan-check
 	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
+	$(MAKE) --no-print-directory eco-signoff
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
 SIGNOFF_OUT ?= build/signoff/ipc
 worst-paths:
 	@mkdir -p $(B)/reports
-	$(PYTHON) flow/worst_paths.py --out $(SIGNOFF_OUT) > $(B)/reports/worst_paths.rst
+	$(PYTHON) flow/worst_paths.py --out $(SIGNOFF_OUT) > $(B)/reports/worst_paths.rst.new && mv $(B)/reports/worst_paths.rst.new $(B)/reports/worst_paths.rst
 	@echo "worst paths: $(B)/reports/worst_paths.rst"
 
 include checks/checks.mk

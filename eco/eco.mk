@@ -41,7 +41,16 @@ $(ECO_B)/patch.tcl: $(ECO_B)/patch.sum
 	@mkdir -p $(ECO_B)/reports
 	$(PYTHON) eco/netlist_patch.py --synth $(ECO_B)/1_synth.v --routed $(B)/7_final.v --def $(B)/7_final.def \
 	  --chains $(B)/scan_chains.txt --changed eco/changed_registers.txt --region u_apb_regs. \
-	  --out-tcl $@ --out-chains $(ECO_B)/scan_chains.txt --report $(ECO_B)/reports/patch.txt
+	  --out-tcl $@ --out-chains $(ECO_B)/scan_chains.txt --out-frozen $(ECO_B)/frozen.toml --report $(ECO_B)/reports/patch.txt
+
+# Sign-off's frozen exceptions are committed; the ECO's sign-off refuses a
+# stale copy.
+.PHONY: eco-frozen-list eco-frozen-current
+eco-frozen-list: $(ECO_B)/patch.tcl
+	cp $(ECO_B)/frozen.toml signoff/ipc_eco_frozen.toml
+
+eco-frozen-current: $(ECO_B)/patch.tcl
+	@cmp -s $(ECO_B)/frozen.toml signoff/ipc_eco_frozen.toml || { echo "signoff/ipc_eco_frozen.toml is not the patch's list: run make eco-frozen-list"; exit 1; }
 
 # THE ECO STAGE
 $(ECO_B)/7_final.sum: FORCE | $(ECO_B)/patch.tcl
@@ -51,10 +60,34 @@ $(ECO_B)/7_final.sum: FORCE | $(ECO_B)/patch.tcl
 $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def: $(ECO_B)/%: $(B)/% $(ECO_B)/1_synth.v
 	cp $< $@
 
-$(ECO_B)/ipc.gds: $(ECO_B)/7_final.odb
-	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_B)/7_final.def $@
-
+# The GDS comes with the views (make eco-views).
 .PHONY: eco
-eco: $(ECO_B)/ipc.gds $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def
+eco: $(ECO_B)/7_final.odb $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def
+
+# VIEWS, CHECKS AND SIGN-OFF OF RELEASE 1.1
+# The 1.0 targets run again on the ECO's build folder. The ECO's layout is
+# taken as made (-o), and the nested make's own ECO rules point nowhere.
+ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_B)/7_final.odb BUILD_DIR=$(ECO_B) ECO_B=$(ECO_B)/unused
+ECO_CHECKS = $(ECO_MAKE) CHECK_SOURCE=$(ECO_B) CHECKS=build/checks-eco CHECK_TREE=$(ECO_SRC)
+
+.PHONY: eco-views eco-release-views eco-floorplan-check eco-checks eco-signoff
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-release-views: eco-views
+	$(ECO_MAKE) release-views RELEASE_DIR=views/1.1
+
+eco-floorplan-check: eco
+	$(PYTHON) flow/floorplan_check.py --def $(ECO_B)/7_final.def --chains $(ECO_B)/scan_chains.txt --config signoff/ipc_eco.toml > $(ECO_B)/reports/floorplan_check.txt; \
+	  status=$$?; cat $(ECO_B)/reports/floorplan_check.txt; exit $$status
+
+eco-checks: eco
+	$(ECO_CHECKS) checks check-bad-cases
+
+eco-signoff: eco-frozen-current eco-views eco-floorplan-check
+	signoff run signoff/ipc_eco.toml $(SIGNOFF_FLAGS)
+	$(ECO_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_eco
+	$(ECO_CHECKS) checks check-bad-cases
+	$(ECO_MAKE) views-bad-case
 
 include tools/eco.mk

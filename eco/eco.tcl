@@ -113,29 +113,51 @@ foreach net [$block getNets] {
 puts "patch: [llength $new_cells] cells added, [expr {$start_cells + [llength $new_cells] - [llength [$block getInsts]]}] removed, $dead_nets nets left empty, [dict size $touched] nets touched"
 
 # PLACEMENT
-# Only the new cells move: every other cell is locked while they are legalized.
+# Only the new cells move: every other cell is held FIRM while they are
+# legalized, and any that moved all the same is reported.
+proc hold_placement {cells} {
+  set held {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held [list $inst [$inst getLocation]]
+    }
+  }
+  return $held
+}
+
+proc release_placement {held} {
+  set moved 0
+  foreach entry $held {
+    lassign $entry inst location
+    $inst setPlacementStatus PLACED
+    if {[$inst getLocation] ne $location} {
+      puts "place: held cell [$inst getName] moved from $location to [$inst getLocation]"
+      incr moved
+    }
+  }
+  return $moved
+}
+
 set fill_removed [clear_fill 2.0]
-set held {}
 set is_new {}
 foreach inst $new_cells {
   dict set is_new [$inst getName] 1
 }
+set old_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $is_new [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  if {![dict exists $is_new [$inst getName]]} {
+    lappend old_cells $inst
   }
 }
+set held [hold_placement $old_cells]
 detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-puts "place: [llength $new_cells] new cells legalized, $fill_removed fill cells cleared, [llength $held] cells held"
+set moved [release_placement $held]
+puts "place: [llength $new_cells] new cells legalized, $fill_removed fill cells cleared, [llength $held] cells held, $moved of them moved"
 global_connect
 
 # ROUTE
-# Nets of moved pins lose their wires; repairs may buffer new nets and resize
-# only new cells, since the others are marked dont_touch meanwhile.
+# Nets of moved pins lose their wires and are routed again.
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -143,70 +165,55 @@ foreach name [dict keys $touched] {
   }
 }
 global_route -end_incremental
-estimate_parasitics -global_routing
-report_stage 8_eco_global_route
-
-proc hold_others {flag} {
-  global block new_cells
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch $flag
-  }
-  foreach inst $new_cells {
-    $inst setDoNotTouch 0
-  }
-}
-
-proc repair_round {} {
-  global block new_cells
-  hold_others 1
-  global_route -start_incremental
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  foreach inst $new_cells {
-    dict unset before [$inst getName]
-  }
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  hold_others 0
-  return [expr {[llength [$block getInsts]] - [dict size $before] - [llength $new_cells]}]
-}
-set repair_cells [repair_round]
-puts "hold: $repair_cells cells added by repair on the global routes"
-
 detailed_route -output_drc $build/reports/8_eco_drc.rpt
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/8_eco.spef
-read_spef -corner ss $build/8_eco.spef
-read_spef -corner ff $build/8_eco.spef
-report_stage 8_eco_routed
 
-# SECOND ROUND
-# Only if the routed layout still misses: repair on the extracted wires and
-# route the repaired nets again.
-if {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0} {
-  set repair_cells [repair_round]
-  puts "hold: $repair_cells cells added by repair on the routed layout"
-  detailed_route -output_drc $build/reports/8_eco_drc2.rpt
+proc extract_and_report {stage} {
+  global build platform
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/8_eco.spef
   read_spef -corner ss $build/8_eco.spef
   read_spef -corner ff $build/8_eco.spef
-  report_stage 8_eco_repaired
+  report_stage $stage
 }
+extract_and_report 8_eco_routed
+
+# REPAIR
+# On the extracted wires. Repairs may buffer only the nets that the patch
+# touched and resize only new cells: every other cell and net is marked
+# dont_touch meanwhile, so no 1.0 path changes.
+proc hold_others {flag} {
+  global block new_cells touched
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch $flag
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch [expr {$flag && ![dict exists $touched [$net getName]]}]
+  }
+  foreach inst $new_cells {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
+    }
+  }
+}
+
+hold_others 1
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -setup_margin 25 -repair_tns 100
+repair_timing -hold -hold_margin 5
+set held [hold_placement $old_cells]
+detailed_placement
+set moved [release_placement $held]
+global_route -end_incremental
+hold_others 0
+puts "hold: [expr {[llength [$block getInsts]] - $before}] cells added by repair, $moved held cells moved"
+detailed_route -output_drc $build/reports/8_eco_drc_repaired.rpt
+extract_and_report 8_eco_repaired
 file copy -force $build/8_eco.spef $build/7_final.spef
 
 # FILL

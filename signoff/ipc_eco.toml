@@ -4,7 +4,7 @@
 # eco-src); the layout is the 1.0 routed layout patched by the ECO stage (make
 # eco). Everything but [files], [frozen], the goals and the released views is
 # as in the 1.0 configuration.
-include = "signoff/ipc.limits.toml"
+include = ["signoff/ipc.limits.toml", "signoff/ipc_eco_frozen.toml"]
 name = "ipc_eco"
 design = "eco/design.json"
 
@@ -147,3 +147,51 @@ names = [
 ]
 reason = "reserved bits of the notification, memory response and management request formats, ignored on input; apb_enable carries nothing for this completer, which starts each access in the setup phase and answers several pclk cycles later, always in the access phase (an assertion holds apb_enable high whenever ready is)"
 
+
+# FROZEN
+# The ECO starts from the 1.0 routed layout and may change only the APB
+# register file's logic, beside it, and the routes of the nets it touches.
+# The exceptions, the cells that the patch removes and the new clock sinks,
+# are in signoff/ipc_eco_frozen.toml, written by the patch.
+[frozen]
+start = "build/ipc/7_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# GOALS OF THE ECO
+# From the patch's own estimate (eco/netlist_patch.py on the 1.0 layout): 402
+# cells added and 215 removed, 887 nets touched. Repair on the new logic may
+# add a fifth more cells; no start cell may move or change size; the router
+# may rip up about as many neighbouring nets as the patch touches.
+[[goal]]
+figure = "cells_added"
+max = 480
+
+[[goal]]
+figure = "cells_removed"
+max = 215
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1800
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# Released beside the 1.0 ones by make eco-release-views.
+[[rebuilt]]
+committed = "views/1.1/ipc.lef"
+built = "build/eco/views/ipc.lef"
+
+[[rebuilt]]
+committed = "views/1.1/ipc_ss.lib"
+built = "build/eco/views/ipc_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.1/ipc_ff.lib"
+built = "build/eco/views/ipc_ff.lib"
