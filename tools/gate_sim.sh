@@ -2,7 +2,7 @@
 set -u
 top=power_harness
 snapshot=build/checks/snapshot
-cells=build/checks/sim/cells.v
+cells=${CHECK_CELLS:-build/checks/sim/cells.v}
 log=/dev/stdout
 seed=1
 while [ $# -gt 0 ]; do
