@@ -3,6 +3,7 @@ CHECK_SOURCE ?= $(or $(BUILD_DIR),build/ipc)
 CHECK_PYTHON ?= python3
 CHECK_SNAPSHOT := $(CHECKS)/snapshot
 CHECK_CELL_MODELS := $(CHECKS)/sim/cells.v
+export CHECK_CELLS := $(abspath $(CHECK_CELL_MODELS))
 
 .PHONY: checks check-power check-gating check-vt check-scan check-xprop check-idle-sram check-floorplan-figures check-bad-cases
 
