@@ -76,13 +76,19 @@ ports, pins, the placement of every 1.0 cell and the clock tree.
 4. Scan. The 34 new flops go into clk chain 0, the westmost, between the two
    neighbouring flops where they add the least wire, in nearest-neighbour
    order. The chain list is rewritten with them.
-5. Placement. New cells start at the mean of the cells they connect to, held
-   to the box of the register file, and are legalized with every other cell
-   locked. Fill is taken out only around the new cells.
+5. Placement. Each new register starts on the place of its sibling in 1.0
+   (``g_counter[6]`` for ``g_counter[7]``, bit by bit, and ``increment[6]``
+   for ``increment[7]``), and each new gate at the mean of the cells it
+   connects to, held to the box of the register file. Fill is taken out
+   within 2 um of each new cell, and the new cells are legalized with every
+   1.0 cell held FIRM. The stage reports any held cell that moved all the
+   same.
 6. Routing. Touched nets lose their wires, the global routes are redone
-   incrementally, then timing repair with every 1.0 cell marked dont_touch,
-   so that repair sizes and buffers only new logic, then detailed routing. A
-   second repair round and route run only if the routed layout misses.
+   incrementally, and the detailed router wires them. Timing repair then
+   runs on the extracted wires, with every 1.0 cell and every net that the
+   patch did not touch marked dont_touch, so that repair sizes only new cells
+   and buffers only touched nets, and no 1.0 path changes. Its buffers are
+   legalized with the 1.0 cells held again, and routed.
 7. Fill, power connection, and the hand-off views as for 1.0.
 
 Hazards considered

@@ -70,7 +70,11 @@ eco: $(ECO_B)/7_final.odb $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def
 ECO_MAKE = $(MAKE) --no-print-directory -o $(ECO_B)/7_final.odb BUILD_DIR=$(ECO_B) ECO_B=$(ECO_B)/unused
 ECO_CHECKS = $(ECO_MAKE) CHECK_SOURCE=$(ECO_B) CHECKS=build/checks-eco CHECK_TREE=$(ECO_SRC)
 
-.PHONY: eco-views eco-release-views eco-floorplan-check eco-checks eco-signoff
+# The 1.1 layout with the cells of the patch in red.
+eco-picture: eco
+	PICTURE_HIGHLIGHT='^eco|g_counter\\[7\\]|increment\\[7\\]' $(KLAYOUT_PYTHON) flow/picture.py $(ECO_B)/7_final.def doc/layout_1_1.png $(PICTURE_LEFS)
+
+.PHONY: eco-picture eco-views eco-release-views eco-floorplan-check eco-checks eco-signoff
 eco-views: eco
 	$(ECO_MAKE) views
 
@@ -78,7 +82,7 @@ eco-release-views: eco-views
 	$(ECO_MAKE) release-views RELEASE_DIR=views/1.1
 
 eco-floorplan-check: eco
-	$(PYTHON) flow/floorplan_check.py --def $(ECO_B)/7_final.def --chains $(ECO_B)/scan_chains.txt --config signoff/ipc_eco.toml > $(ECO_B)/reports/floorplan_check.txt; \
+	$(PYTHON) flow/floorplan_check.py --leave-out-fill --def $(ECO_B)/7_final.def --chains $(ECO_B)/scan_chains.txt --config signoff/ipc_eco.toml > $(ECO_B)/reports/floorplan_check.txt; \
 	  status=$$?; cat $(ECO_B)/reports/floorplan_check.txt; exit $$status
 
 eco-checks: eco

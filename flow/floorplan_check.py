@@ -132,7 +132,7 @@ def bump_sources(layout):
     return sources
 
 
-def check(layout, chains_path, config_path, flow_dir):
+def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False):
     misses = []
     core = layout.core
     core_width, core_height = core[2] - core[0], core[3] - core[1]
@@ -153,7 +153,8 @@ def check(layout, chains_path, config_path, flow_dir):
         misses.append(f"outline: the die is {text(layout.die)}, not the frozen {text(DIE)}")
     if differs(core, CORE):
         misses.append(f"outline: the core is {text(core)}, not the frozen {text(CORE)}")
-    used = sum(layout.sizes[m][0] * layout.sizes[m][1] for m, *_ in layout.components.values() if m in layout.sizes)
+    used = sum(layout.sizes[m][0] * layout.sizes[m][1] for m, *_ in layout.components.values()
+               if m in layout.sizes and not (leave_out_fill and re.match(r"(FILLER|DECAP)", m)))
     placed = used / (core_width * core_height)
     if not UTILIZATION - 0.02 <= placed <= UTILIZATION + UTILIZATION_GROWTH:
         misses.append(f"utilization: {placed:.1%} of the core, against {UTILIZATION:.0%} at the outline")
@@ -308,13 +309,14 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--flow", default=FLOW)
     parser.add_argument("--print-sources", action="store_true")
+    parser.add_argument("--leave-out-fill", action="store_true", help="for a filled DEF: utilization without fill and decap cells")
     args = parser.parse_args()
     layout = Layout(args.def_path, lef_files())
     if args.print_sources:
         for net, points in bump_sources(layout).items():
             print(f"sources.{net} = [" + ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points) + "]")
         return 0
-    misses, placed, width, height, macros, lengths = check(layout, args.chains, args.config, args.flow)
+    misses, placed, width, height, macros, lengths = check(layout, args.chains, args.config, args.flow, args.leave_out_fill)
     print(f"floorplan: core {width:.2f} x {height:.2f} um ({width / height:.2f}:1), utilization {placed:.1%}, "
           f"{macros} macros, chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     for miss in misses:

@@ -1,7 +1,9 @@
 """Draw the placed block with every cell coloured by its unit.
 
-Usage: picture.py DEF PNG [LEF ...]
+Usage: picture.py DEF PNG [LEF ...]; PICTURE_HIGHLIGHT, a pattern of instance
+names, draws those cells in red over the rest.
 """
+import os
 import re
 import sys
 
@@ -18,6 +20,8 @@ UNITS = [
     ("memory port", r"u_mem_port", 0xc9b200),
     ("APB, TAP, BIST", r"u_apb_regs|u_tap|u_mbist|reset_sync", 0x8c8c8c),
 ]
+if os.environ.get("PICTURE_HIGHLIGHT"):
+    UNITS.insert(0, ("highlighted", os.environ["PICTURE_HIGHLIGHT"], 0xe0201c))
 OTHER = ("logic without a unit name, buffers and clock tree", 0xcfcfcf)
 MACRO = ("SRAM", 0x303030)
 
