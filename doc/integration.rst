@@ -3,8 +3,123 @@ Integration notes
 
 The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
 120.69 um, signed off at its own level and released as version 1.0 (run
-record *Sign-off from a clean checkout*). These notes give what the top needs to place, route, time and test
+record *Sign-off from a clean checkout*) and as version 1.1, which adds one
+register (Release 1.1 below). These notes give what the top needs to place, route, time and test
 it, and what we did not check here.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, ``CNT_DROP_THREAD`` at APB offset
+0x05C (interface specification, APB registers), by a functional ECO on the
+1.0 routed layout (run record *ECO of release 1.1*). For the top it is a new
+register only. Ports, pins, pin order, the outline, keep-outs, bump sites and
+supply straps are those of 1.0: sign-off's frozen check on release 1.1 held
+ports, pins, pin order, outline, placement and clock tree to the 1.0 layout,
+and the 1.1 abstract equals the 1.0 abstract apart from its first line.
+
+``make eco-views`` writes the 1.1 views under ``build/eco`` as ``make views``
+does for 1.0, and ``make eco-release-views`` releases the abstract and both
+timing models into ``views/1.1/``. Release 1.1's sign-off configuration holds
+those copies equal to the build. The 1.0 views stay in ``views/``. The port
+timing of the timing models moves by a few picoseconds, since the ECO
+re-extracts the whole layout and reroutes the nets that it touches
+(``make eco-views-compare``):
+
+.. Printed by eco/views_compare.py from the views reports of releases 1.0 and 1.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - 1.0 at SS (ps)
+     - 1.1 at SS (ps)
+     - 1.0 at FF (ps)
+     - 1.1 at FF (ps)
+     - Budget (ps)
+   * - thread management
+     - input, setup
+     - 57.5
+     - 58.5
+     - 32.2
+     - 33.7
+     - 765
+   * - thread management
+     - output, clock to output
+     - 494.6
+     - 494.7
+     - 279.1
+     - 279.2
+     - 765
+   * - exception lines
+     - output, clock to output
+     - 542.8
+     - 543.3
+     - 292.7
+     - 293.0
+     - 650
+   * - notification
+     - input, setup
+     - 149.5
+     - 152.2
+     - 62.9
+     - 64.4
+     - 470
+   * - notification
+     - output, clock to output
+     - 605.1
+     - 606.6
+     - 324.7
+     - 325.3
+     - 470
+   * - memory
+     - input, setup
+     - 177.1
+     - 176.9
+     - 93.2
+     - 93.0
+     - 530
+   * - memory
+     - output, clock to output
+     - 573.5
+     - 574.7
+     - 322.5
+     - 323.0
+     - 530
+   * - APB
+     - input, setup
+     - 245.7
+     - 246.3
+     - 110.8
+     - 111.0
+     - 5000
+   * - APB
+     - output, clock to output
+     - 367.3
+     - 367.8
+     - 191.2
+     - 191.4
+     - 5000
+   * - TAP
+     - input, setup
+     - 176.1
+     - 173.7
+     - 74.2
+     - 73.1
+     - 10000
+   * - TAP
+     - output, clock to output
+     - 334.7
+     - 336.7
+     - 170.2
+     - 171.2
+     - 5000
+
+Largest change of a worst pin's figure: 2.7 ps.
+
+Everything below holds for both releases, with the 1.1 files under
+``build/eco`` and ``views/1.1/`` in place of the 1.0 ones.
 
 Views
 -----

@@ -74,9 +74,14 @@ ECO_CHECKS = $(ECO_MAKE) CHECK_SOURCE=$(ECO_B) CHECKS=build/checks-eco CHECK_TRE
 eco-picture: eco
 	PICTURE_HIGHLIGHT='^eco|g_counter\\[7\\]|increment\\[7\\]' $(KLAYOUT_PYTHON) flow/picture.py $(ECO_B)/7_final.def doc/layout_1_1.png $(PICTURE_LEFS)
 
-.PHONY: eco-picture eco-views eco-release-views eco-floorplan-check eco-checks eco-signoff
+.PHONY: eco-picture eco-views eco-views-compare eco-release-views eco-floorplan-check eco-checks eco-signoff
 eco-views: eco
 	$(ECO_MAKE) views
+
+# Port timing of the two releases side by side, for the integration notes.
+eco-views-compare: eco-views
+	$(PYTHON) eco/views_compare.py --before $(B)/views/views_report.rst --after $(ECO_B)/views/views_report.rst > $(ECO_B)/views/compare.rst
+	@tail -1 $(ECO_B)/views/compare.rst
 
 eco-release-views: eco-views
 	$(ECO_MAKE) release-views RELEASE_DIR=views/1.1
