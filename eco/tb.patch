@@ -1,3 +1,220 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -290,3 +290,214 @@
+ The second draw therefore stays one mutant under its bar over all modules. These survivors could
+ only be shown by watching signals inside the block. Sign-off's rules do not let the testbench reach
+ inside ``dut``, and the same testbench runs on the netlists, where those names are gone.
++
++Release 1.1
++-----------
++
++Release 1.1 adds one register, ``CNT_DROP_THREAD`` at 0x05C. It counts the events that are dropped
++because the thread of a direct presentation (``target[6:0]``, hardware or hypervisor level) or of an
++escalation is ``NUM_THREADS`` or more, and each of them is also counted in ``CNT_DROP``. The testbench
++change is a patch that the build applies to a copy of this folder, so the release 1.0 runs stay as
++they are in the sources.
++
++The model counts each such drop in ``CNT_DROP`` and ``CNT_DROP_THREAD``, and a dropped escalation no
++longer in ``CNT_ESCALATE``. The interface specification now gives that count, so the allowance for an
++escalation out of range under What is not checked is gone and the model holds all eight counters
++exactly. Every counter check reads the eight of them. In ``ring``, 0x05C has left the list of
++unlisted offsets and 0x05E has taken its place.
++
++All twelve runs pass in Verilator under sign-off's bench and coverage checks on the patched RTL
++(99.8% of lines and 98.8% of branches, as in release 1.0) and in the simulator. They simulate 180,470
++clk cycles together, 14% more than the release 1.0 runs (158,761), and took 20 to 25 s in Verilator on
++the shared machine. The release 1.0 testbench still passes sign-off's bench check on the release 1.0
++sources.
++
++The runs add the following:
++
++.. list-table::
++   :header-rows: 1
++
++   * - Run
++     - Added in release 1.1
++   * - ``ring``
++     - direct presentations to threads 69 and 127 at the hardware and hypervisor levels and to the
++       target 0x145 (thread 69), and one to the target 0x18A, which must reach thread 10 because only
++       ``target[6:0]`` names the thread. The counters are read after these events and after the
++       reserved operations. ``CNT_DROP_THREAD`` is read with junk write data, read again and cleared.
++       The sweeps below follow.
++   * - ``miss``
++     - the counters are read after the invalid assignment and the disabled queue
++   * - ``escalate``
++     - every hardware and hypervisor ring takes one event and is read before it is acknowledged, with
++       memory answering within two cycles. Escalations from the OS and user levels to threads 69 and
++       127 follow, with one whose escalation is disabled and one whose VP is dispatched. The counters
++       are read, and a push and a pull of each VP show its backlog.
++   * - ``reset_core``
++     - three thread drops (hardware to thread 69, hypervisor to 127, an escalation to 100) before the
++       reset in traffic, and again before a reset that is held while ``ID`` and then 0x05C are read,
++       both ending with ``apb_slverr``. The first access after each of these two releases reads 0x05C
++       and must end with ``apb_slverr``, since the initialization has not finished. After every core
++       reset of the run, the first access once the initialization is seen done reads 0x05C as 0.
++   * - ``reset_apb``
++     - the same three drops before the ``presetn`` pulses, and one more pulse whose first access reads
++       0x05C and must find the three drops kept, in three to six wait states
++   * - ``random``
++     - unchanged. About one hardware queue in ten targets a thread out of range and one escalating
++       queue in ten escalates to one, and these drops are now counted exactly.
++
++Clear and read against a count
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++An event that a counter takes in the cycle of its clearing write is counted after the clear. The
++ports do not show that cycle, so ``ring`` sweeps one event across the write. Each trial holds the
++event back (a notification, or a queue-write acknowledge) and releases it at clk edge S + k, where S is
++the clk edge count at the setup phase of the APB access to the counter. The offset k runs from 8 down
++to -2. The access is set up only at a pclk falling edge that comes 0.26 to 0.72 of a clk period after
++a rising clk edge. From such an edge, each of the next eight pclk edges falls a fixed number of clk
++edges later, so in zero-delay simulation the access reaches the core at the same clk edge after S in
++every trial. With the window widened to 0.06 to 0.94, the sweeps of ``CNT_DROP`` and
++``CNT_DROP_THREAD`` over the same drop turned at offsets one apart.
++
++For every counter but ``CNT_STALE``, each sweep checks that:
++
++- the counter reads 0 or 1 once the block is quiet after the clearing write. The trial before leaves
++  1 in the counter, so a clear lost to the event reads 2.
++- the reads turn from 1 to 0 exactly once as the event moves earlier, and both values occur.
++
++For ``CNT_DROP_THREAD`` two comparisons stand in for the cycle that the ports hide:
++
++- ``CNT_DROP`` counts the same drop, and its own sweep must keep the drop from the same offset.
++- A read of ``CNT_DROP_THREAD``, swept in the same way, must stop seeing the drop at the offset from
++  which the clear keeps it, or at the next one. A read may or may not see an event of its own cycle.
++
++Both comparisons rest on assumptions that the specification does not state: one drop reaches both
++counters in the same cycle, and a read and a write of a counter are carried out in the same cycle of
++their access. Without them, a counter that loses the event of its clearing cycle cannot be told apart
++at the ports from a correct one whose write lands a cycle later.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Counter
++     - Event
++     - Kept after the clear from offset
++   * - ``CNT_NOTIFY``
++     - trigger to a source that is off
++     - 5
++   * - ``CNT_EOI_ERR``
++     - EOI to a source in the reset state
++     - 4
++   * - ``CNT_DROP``
++     - hardware presentation to thread 69
++     - 2
++   * - ``CNT_MEM_ERR``
++     - queue-write acknowledge with the error bit
++     - 4
++   * - ``CNT_PRESENT``
++     - hardware presentation to thread 7
++     - 2
++   * - ``CNT_ESCALATE``
++     - escalation to thread 3
++     - 2
++   * - ``CNT_DROP_THREAD``
++     - hardware presentation to thread 69
++     - 2, and a read misses it from offset 2
++
++Checks seen to fail
++~~~~~~~~~~~~~~~~~~~
++
++We applied each change below by hand to a copy of the patched RTL, outside the repository, and ran
++the twelve runs in the simulator. Each change made the runs listed fail, and the copy was then
++discarded.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Change to the RTL
++     - Runs that fail
++     - First error of the first run
++   * - ``CNT_DROP_THREAD`` fed by the direct drops alone, while ``CNT_DROP`` keeps the escalations
++     - ``escalate``, ``reset_core``, ``reset_apb``, both ``random``
++     - ``counter at 05c is 0, expected 5``
++   * - no dropped escalation reaches either counter
++     - the same five
++     - ``counter at 048 is 0, expected 5``
++   * - the clearing write of ``CNT_DROP_THREAD`` loads 0, so an event of its cycle is lost
++     - ``ring``
++     - ``CNT_DROP_THREAD keeps a drop after its clear from offset 3, CNT_DROP from offset 2``
++   * - the same in all eight counters
++     - ``ring``
++     - ``CNT_DROP_THREAD keeps a drop after its clear from offset 3, but a read misses it from offset 2``
++   * - the clearing write of ``CNT_DROP_THREAD`` is skipped when an event comes in its cycle
++     - ``ring``
++     - ``counter at 05c met by a clearing write at offset 2 counts its one event 2 times``
++   * - 0x05C left out of the counter decode, so it still ends with ``apb_slverr``
++     - all twelve
++     - ``APB read 05c: slverr 1, expected 0``
++
++Mutation results for release 1.1
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++We ran sign-off's mutation check on the patched RTL in its default draw and with ``--seed 2``
++(``--only mutants -j 4``). The patch adds a counter instance, so a few draws can differ from those of
++release 1.0.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Draw
++     - All modules (bar 26 of 30)
++     - Control logic (bar 14 of 20)
++   * - default
++     - 30
++     - 18
++   * - ``--seed 2``, first patch
++     - 24, under the bar
++     - 18
++   * - ``--seed 2``, with the ring reads in ``escalate``
++     - 25, under the bar
++     - 18
++
++Two mutants of the second draw lie in the logic that feeds the new counter: ``~vp_level`` stuck at 0
++in the match stage's drop pulse (control 98) and ``direct_in_range`` stuck at 0 (control 104). Both
++were caught, first by ``reset_apb``. No mutant was drawn in the lines that the patch adds.
++
++The first run of the second draw left a lost update alive: the reset condition of ``pending_q`` in
++thread 19's hardware ring stuck, so that the ring reloads 0 whenever its clock gate opens (20). The
++line and the favored priority still follow the event, so a single event and its acknowledge look
++right. The release 1.0 testbench catches it in ``miss`` on the patched RTL, through an acknowledge that
++meets the ring in a particular state, and the changed timing of that run lost it. ``escalate`` now gives every hardware
++and hypervisor ring one event and reads it before the acknowledge, which shows such a loss in any
++thread, and the second run of the draw catches the mutant there.
++
++The survivors default 91 and 96 and second draw 2, 3, 8, 23, 24 and 105 are the ones listed above for
++release 1.0, with the same reasons. One survivor is new:
++
++.. list-table::
++   :header-rows: 1
++
++   * - Draw, number
++     - Mutation
++     - Why no port shows it
++   * - seed 2, 96 (control)
++     - ``cmd_set`` stuck at 1 in ``ring_select[r] & cmd_set`` of thread 0's ring ``update``
++     - ``update`` only enables the clock gates of the rings, so any management request to a ring of
++       thread 0 clocks its flops, and each is loaded with the value that it holds
++
++Release 1.0 listed control 105 as the only control survivor of the second draw, and the release 1.0
++testbench does not catch this mutant on the patched RTL either (apart from expecting ``apb_slverr``
++at 0x05C), so we take it to be one of the moved draws. The second draw stays one mutant under its
++bar over all modules, as in release 1.0.
++
++What release 1.1 does not check
++~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++- ``CNT_STALE`` is not swept against its clear, because its event needs a core reset between the
++  write and the stale response.
++- The offsets -2 to 8 were placed around the turning offsets of this RTL. A design with other
++  latencies would need them moved, which the check that both values occur would show.
++- A loss of the event of the clearing cycle in every counter, together with reads that see an event
++  of their own cycle, would pass both comparisons.
++- The sweeps rely on zero-delay simulation, in which the access reaches the core at a fixed clk edge.
++- Sign-off's gate-level runs were not run with this testbench, and the release 1.1 netlists were not
++  built here.
 --- a/tb/ipc_tb.sv
 +++ b/tb/ipc_tb.sv
 @@ -171,6 +171,7 @@
@@ -177,18 +394,19 @@
    // TESTS
    int os_vp[int];
    int usr_vp[int];
-@@ -1483,7 +1610,10 @@
+@@ -1483,8 +1610,11 @@
      longint request_edge;
      int direct_latency;
      int u;
 -    logic [11:0] unlisted[8] = '{12'h00C, 12'h038, 12'h03C, 12'h05C, 12'h060, 12'h011, 12'h400, 12'hFFC};
 +    logic [11:0] unlisted[8] = '{12'h00C, 12'h038, 12'h03C, 12'h05E, 12'h060, 12'h011, 12'h400, 12'hFFC};
+     logic [11:0] commands[5] = '{REG_SRC_STATE, REG_SRC_QUERY, REG_ASN_INVAL, REG_DESC_SYNC, REG_ES_FILL};
 +    int drop_kept_from;
 +    int thread_kept_from;
 +    int from;
-     logic [11:0] commands[5] = '{REG_SRC_STATE, REG_SRC_QUERY, REG_ASN_INVAL, REG_DESC_SYNC, REG_ES_FILL};
  
      os_vp[5] = 100;
+     os_vp[9] = 101;
 @@ -1502,6 +1632,16 @@
      for (int q = 0; q < 10; q++) begin
        add_source(16 + q, q);
@@ -244,7 +462,7 @@
 +    apb_expect(REG_COUNTER + 12'(4 * CNT_DROP_THREAD), 32'd0);
 +    check_counters();
 +
-+    // each counter cleared by a write that meets one of its events, swept over the clk edges around it
++    // a clearing write, and for CNT_DROP_THREAD a read, swept over the clk edges around one event of each counter
 +    sw_src_state(40, ES_OFF);
 +    meet_sweep(CNT_NOTIFY, 1, EVENT_NOTIFY, 40, NTF_TRIGGER, from);
 +    meet_sweep(CNT_EOI_ERR, 1, EVENT_NOTIFY, 41, NTF_EOI, from);
@@ -255,8 +473,8 @@
 +    meet_sweep(CNT_DROP_THREAD, 1, EVENT_ACK, 26, 0, thread_kept_from);
 +    meet_sweep(CNT_DROP_THREAD, 0, EVENT_ACK, 26, 0, from);
 +
-+    // One drop is counted by both counters, so their clears keep it from the same offset. A read is carried out in
-+    // the same cycle of its access as a write, and it may or may not see an event of that cycle.
++    // These comparisons assume that one drop reaches both counters in the same cycle, and that a read is carried out
++    // in the same cycle of its access as a write. A read may or may not see an event of that cycle.
 +    if (thread_kept_from != drop_kept_from) begin
 +      fail($sformatf("CNT_DROP_THREAD keeps a drop after its clear from offset %0d, CNT_DROP from offset %0d",
 +                     thread_kept_from, drop_kept_from));
@@ -276,7 +494,46 @@
  
      // a one-entry queue
      for (int i = 0; i < 3; i++) fire(16'h13);
-@@ -1986,6 +2168,15 @@
+@@ -1962,6 +2144,38 @@
+     wait_quiet();
+   endtask
+ 
++  // Every hardware and hypervisor ring takes one event, which a read must show before an acknowledge takes it. Queue
++  // 600 + 2 t + ring is reached by source 0x1400 + 2 t + ring. Each event misses twice and the intake waits for
++  // the assignment, so memory answers at once to keep the sweep short.
++  task automatic privileged_sweep();
++    int sources[$];
++    logic [63:0] words[$];
++    for (int t = 0; t < THREADS; t++) begin
++      for (int ring = RING_HW; ring <= RING_HV; ring++) begin
++        int queue;
++        queue = 600 + 2 * t + ring;
++        model.set_queue(queue, 1, 1, 0, 0, Model::make_word1(ring, t, (t + 5 * ring) % 8, 0, 0, 0));
++        model.set_assignment(16'h1400 + queue - 600, 1, queue, 32'h9A1E_0000 + 32'(queue));
++        sources.push_back(16'h1400 + queue - 600);
++      end
++    end
++    memory_agent.latency_low = 1;
++    memory_agent.latency_high = 2;
++    fire_burst(sources);
++    wait_quiet();
++    memory_agent.latency_low = 12;
++    memory_agent.latency_high = 24;
++    check_all_rings();
++    for (int t = 0; t < THREADS; t++) begin
++      for (int ring = RING_HW; ring <= RING_HV; ring++) begin
++        words.push_back(tm_word(TM_ACK, ring, t));
++        words.push_back(tm_word(TM_SET_PRIO, ring, t, 0, 8));
++      end
++    end
++    tm_batch(words);
++    wait_quiet();
++  endtask
++
+   task automatic test_escalate();
+     logic [63:0] response;
+     logic [63:0] read;
+@@ -1986,8 +2200,18 @@
        add_queue(30 + i, RING_OS, 210 + i, 3, 11, 6, 1);
        add_source(64 + i, 30 + i);
      end
@@ -291,14 +548,16 @@
 +    end
      bring_up();
      ring_sweep();
++    privileged_sweep();
  
-@@ -2014,6 +2205,26 @@
+     // misses go to the backlog of their own level and escalate
+     fire(32);
+@@ -2014,6 +2238,25 @@
      tm_expect(tm_word(TM_PUSH, RING_USR, 26, 230), {1'b0, 7'b0, 9'd230, 16'h0000});
      tm_expect(tm_word(TM_PUSH, RING_OS, 26, 230), {1'b0, 7'b0, 9'd230, 16'h0040});
      tm_expect(tm_word(TM_PULL, RING_OS, 26), {1'b0, 7'b0, 9'd230, 16'h0040});
 +
-+    // escalations to threads NUM_THREADS and 127 from both levels are thread drops; a disabled escalation and a
-+    // match count nothing of the kind
++    // escalations to threads NUM_THREADS and 127, a disabled escalation and a match
 +    tm_expect(tm_word(TM_PUSH, RING_OS, 60, 245), {1'b0, 7'b0, 9'd245, 16'h0000});
 +    for (int source = 80; source < 86; source++) begin
 +      fire(source);
@@ -319,7 +578,7 @@
      agents_on = 1;
      wait_quiet();
      agents_on = 0;
-@@ -2272,8 +2483,28 @@
+@@ -2272,8 +2515,28 @@
      end
    endtask
  
@@ -348,7 +607,7 @@
      apb_expect(REG_ASN_BASE_LO, 32'd0);
      apb_expect(REG_SRC_RESULT, 32'd0);
      check_all_rings();
-@@ -2287,8 +2518,13 @@
+@@ -2287,8 +2550,13 @@
      real step;
      bit slverr;
      bit aborted;
@@ -362,7 +621,7 @@
      agents_on = 1;
      ntf_mode = NTF_RANDOM;
      ntf_density = 60;
-@@ -2315,6 +2551,7 @@
+@@ -2315,6 +2583,7 @@
      random_phase();
      release_core_reset();
      memory_agent.latency_low = 12;
@@ -370,7 +629,7 @@
      restart_after_core_reset();
      if (last_ntf_edge < release_edge + 256 || last_tm_req_edge < release_edge + 256) begin
        fail("notification or management request held through the reset was not taken after it");
-@@ -2367,20 +2604,26 @@
+@@ -2367,20 +2636,26 @@
      software_setup();
      ring_setup(os_vp, usr_vp);
  
@@ -399,7 +658,7 @@
      restart_after_core_reset();
  
      // a core reset while a command waits for memory
-@@ -2421,7 +2664,9 @@
+@@ -2421,7 +2696,9 @@
      int queue;
      int synced[2];
      world_standard(64, 32);
@@ -409,7 +668,7 @@
      agents_on = 1;
      ntf_mode = NTF_RANDOM;
      ntf_density = 50;
-@@ -2439,6 +2684,10 @@
+@@ -2439,6 +2716,10 @@
        apb_expect(REG_STATUS, 32'd1);
      end
  
