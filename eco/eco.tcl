@@ -180,7 +180,8 @@ extract_and_report 8_eco_routed
 # REPAIR
 # On the extracted wires. Repairs may buffer only the nets that the patch
 # touched and resize only new cells: every other cell and net is marked
-# dont_touch meanwhile, so no 1.0 path changes.
+# dont_touch meanwhile, so no 1.0 path changes. Slew is repaired after timing
+# as well, since an upsized new cell can load a weak 1.0 driver.
 proc hold_others {flag} {
   global block new_cells touched
   foreach inst [$block getInsts] {
@@ -204,8 +205,10 @@ proc hold_others {flag} {
 hold_others 1
 set before [llength [$block getInsts]]
 global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 5
+repair_design -slew_margin 25 -cap_margin 20
 set held [hold_placement $old_cells]
 detailed_placement
 set moved [release_placement $held]

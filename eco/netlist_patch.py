@@ -28,6 +28,7 @@ DELAY = re.compile(r"^HB\d")
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d+$|^MAJI?$")
 SCAN_PINS = ("SI", "SE")
 INVERTERS = ("INV", "CKINVDC")
+FAR = 40.0                      # um from the new logic, beyond which a routed gate is copied rather than shared
 CLOCK_PINS = ("CLK",)
 
 
@@ -250,6 +251,7 @@ class Patch:
         self.connect = {}        # (instance, pin) -> net
         self.copied = {}         # new netlist's (gate, pin) -> net name
         self.rewired = []
+        self.far_copies = 0
         self.notes = []
 
     def location_of_net(self, net):
@@ -262,15 +264,28 @@ class Patch:
         """A routed or new net that carries the new netlist's net."""
         signature = self.new_sigs.net(net)
         candidates = self.by_signature.get(signature)
+        driver = self.new.driver.get(net)
+        copyable = (driver is not None and driver[0] != "PORT" and not self.new.is_sequential(driver[0])
+                    and not BUFFER.match(self.new.instances[driver[0]][0]))
         if candidates:
+            def distance(candidate):
+                place = self.location_of_net(candidate)
+                return 0.0 if near is None or place is None else abs(place[0] - near[0]) + abs(place[1] - near[1])
+
+            # An input port's own net is taken last: its buffer is the port's
+            # only load in the routed layout.
             def cost(candidate):
                 driver = self.routed.driver[candidate]
-                delay = driver[0] != "PORT" and bool(DELAY.match(self.routed.instances[driver[0]][0]))
-                place = self.location_of_net(candidate)
-                distance = 0.0 if near is None or place is None else abs(place[0] - near[0]) + abs(place[1] - near[1])
-                return (delay, distance, candidate)
-            return min(candidates, key=cost)
-        driver = self.new.driver.get(net)
+                port = driver[0] == "PORT"
+                delay = not port and bool(DELAY.match(self.routed.instances[driver[0]][0]))
+                return (port, delay, distance(candidate), candidate)
+            best = min(candidates, key=cost)
+            # A routed net whose driver is far off would bring a long wire on
+            # a small driver that the repair may not touch: a gate is copied
+            # beside the new logic instead.
+            if not copyable or distance(best) <= FAR:
+                return best
+            self.far_copies += 1
         if driver is None or driver[0] == "PORT":
             raise SystemExit(f"new net {net} has no counterpart in the routed netlist and no gate to copy")
         gate, pin = driver
@@ -622,6 +637,7 @@ def main():
         report.write(f"cells removed: {len(patch.removed)}\n")
         report.write("placement box: ({:.1f} {:.1f}) to ({:.1f} {:.1f}) um\n".format(*patch.box))
         report.write(f"pins rewired on kept registers: {len(patch.rewired)}\n")
+        report.write(f"gates copied rather than shared with a routed driver over {FAR:.0f} um away: {patch.far_copies}\n")
         for pin in patch.rewired:
             report.write(f"  rewired {pin}\n")
         for note in patch.notes:

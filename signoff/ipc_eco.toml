@@ -158,17 +158,19 @@ start = "build/ipc/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # GOALS OF THE ECO
-# From the patch's own estimate (eco/netlist_patch.py on the 1.0 layout): 402
-# cells added and 215 removed, 887 nets touched. Repair on the new logic may
-# add a fifth more cells; no start cell may move or change size; the router
-# may rip up about as many neighbouring nets as the patch touches.
+# From the patch's own estimate (eco/netlist_patch.py on the 1.0 layout): 429
+# cells added and 216 removed, 933 nets touched. Repair on the new logic may
+# add a tenth more cells; no start cell may move or change size; the router
+# may rip up about as many neighbouring nets as the patch touches. The first
+# patch gave 402, 215 and 887, and the goals were 480, 215 and 1800; copying
+# gates whose routed driver is far off added 27 cells and removed one more.
 [[goal]]
 figure = "cells_added"
 max = 480
 
 [[goal]]
 figure = "cells_removed"
-max = 215
+max = 216
 
 [[goal]]
 figure = "cells_moved"
