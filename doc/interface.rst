@@ -602,7 +602,9 @@ the core reset and by a write to it, whatever the data. A counter's events
 are never lost to its clearing write: an event that the counter takes in the
 same core clock cycle as the write is counted after the clear, so the counter
 then reads 1, and an event taken in an earlier cycle is cleared with the
-rest. ``CNT_DROP`` counts every event that ``CNT_DROP_THREAD`` counts, so
+rest. A read returns the count as it stands in the core clock cycle in which
+the access is carried out, the cycle in which a write would clear it, so a
+read does not see an event taken in that cycle. ``CNT_DROP`` counts every event that ``CNT_DROP_THREAD`` counts, so
 software written for release 1.0 reads the same ``CNT_DROP`` from release 1.1.
 
 A write of a command register completes
