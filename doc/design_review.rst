@@ -231,10 +231,12 @@ Nothing was simulated, laid out or signed off for this review.
        the model gains ``CNT_DROP_THREAD`` as an eighth counter, and every
        counter check reads it. The design check allows twelve runs, so the
        new cases go into existing runs.
-     - needed: ``test=ring`` with direct events to threads 69 and 127 on the
-       hardware and hypervisor rings, ``test=escalate`` with its escalation
-       to thread 100, both with exact counts; then the bench, gatesim and
-       mutants groups of the ECO's sign-off
+     - taken: ``test=ring`` and ``test=escalate`` send direct events to
+       threads 69 and 127 at hardware and hypervisor level and escalations to
+       69 and 127, with exact counts of all eight counters; the testbench
+       patch's bite tests (a counter that misses escalation drops, 0x05C
+       still answering with an error) fail; sign-off's bench, gatesim and
+       mutants groups on the ECO's configuration
    * - E2
      - The model gives an out-of-range escalation one count of slack in both
        ``CNT_DROP`` and ``CNT_ESCALATE``, so the testbench accepts it counted
@@ -245,9 +247,9 @@ Nothing was simulated, laid out or signed off for this review.
      - The model counts it exactly as the specification states:
        ``CNT_DROP`` and ``CNT_DROP_THREAD`` go up by one and
        ``CNT_ESCALATE`` does not.
-     - needed: ``test=escalate`` with exact counts, and a planted fault that
-       moves the escalation drop to ``CNT_ESCALATE``, which that run must
-       fail
+     - taken: the model now counts the drop exactly; ``test=escalate``,
+       ``test=reset_core``, ``test=reset_apb`` and both random runs fail on
+       an RTL copy that loses escalation drops (testbench note, release 1.1)
    * - E3
      - None of the project's own checks runs on the 1.1 layout. ``make
        signoff`` builds and signs off 1.0 only, and the checks read the 1.0
@@ -261,9 +263,11 @@ Nothing was simulated, laid out or signed off for this review.
      - ``make signoff`` also runs the ECO stage, sign-off on the ECO's
        configuration, and every project check and bad case on the ECO's
        build and chain list.
-     - needed: the scan shift simulation through all 16 chains, the
-       floorplan and chain check, and the four-state reset check on the
-       ECO's layout, all within ``make signoff``
+     - taken: ``make signoff`` runs ``make eco-signoff``, which builds the
+       ECO, its views and the floorplan and chain check on its final layout
+       and chain list, runs sign-off on the ECO's configuration, then every
+       project check and bad case on the ECO's build (run record *ECO of
+       release 1.1*)
    * - E4
      - The ECO's sign-off configuration has no ``[frozen]`` table, though
        its header comment names one, so nothing shows that the 1.0 layout
@@ -283,8 +287,12 @@ Nothing was simulated, laid out or signed off for this review.
        patch's removed gates and new clock sinks as its only exceptions.
        During repair the 1.0 nets are marked dont_touch as well as the
        cells, and hold is judged on extracted parasitics.
-     - sign-off's frozen check on the ECO's configuration, with its cell
-       and net figures in the ECO's run record
+     - taken: ``[frozen]`` keeps ports, pins, pin order, outline, placement
+       and clock tree, its exceptions written by the patch; the 1.0 cells
+       are held FIRM and reported if they move, and repair runs on extracted
+       wires with every 1.0 cell and untouched net dont_touch. Sign-off's
+       frozen check on the ECO's configuration, cells moved and resized 0
+       (run record *ECO of release 1.1*)
    * - E5
      - The 1.1 hand-off views are never built. The ECO target writes the
        GDS, netlist and parasitics but no abstract, timing models or mode
@@ -296,9 +304,10 @@ Nothing was simulated, laid out or signed off for this review.
      - Build the abstract, the SS and FF timing models and the mode
        constraints from the ECO's routed layout, release them for 1.1, and
        restore the ``[[rebuilt]]`` entries in the ECO's configuration.
-     - sign-off's rebuilt check on the ECO's configuration; the mode
-       constraint check and the views report on the 1.1 views, set against
-       the 1.0 port figures
+     - taken: ``make eco-views`` and ``make eco-release-views`` (views in
+       ``views/1.1/``), ``[[rebuilt]]`` entries in the ECO's configuration,
+       the mode-constraint check on the 1.1 views, and both releases' port
+       timing side by side (*Integration notes*, Release 1.1)
    * - E6
      - ``CNT_DROP_THREAD`` counts another kind of drop or misses one of its
        two causes, or ``CNT_DROP`` counts a thread drop twice.
@@ -318,10 +327,10 @@ Nothing was simulated, laid out or signed off for this review.
        the others. On the clearing edge it loads ``increment[7]``, so the
        event of that cycle reads as 1, and a count taken before the write
        executes is cleared with the rest, as specified.
-     - needed: in ``test=ring``, clears of 0x048 and 0x05C while
-       out-of-range events arrive every few cycles, each later read lying
-       between the events acknowledged after the write completed and those
-       acknowledged after it started
+     - taken: ``test=ring`` sweeps a clearing write across one event of
+       seven counters, and a read across one ``CNT_DROP_THREAD`` drop, from
+       -2 to 8 cycles (testbench note, release 1.1, with the assumptions
+       that the ports force on it)
    * - E8
      - A read of 0x05C during or just after a core or APB reset returns an
        old count, or completes without an error during the core reset.
@@ -331,10 +340,10 @@ Nothing was simulated, laid out or signed off for this review.
        The APB side refuses every access with ``apb_slverr`` from the core
        reset until initialization ends, whatever the offset. An APB reset
        leaves the core's counters alone.
-     - needed: ``test=reset_core`` and ``test=reset_apb`` read 0x05C during
-       the reset (``apb_slverr`` for the core reset) and as the first access
-       after it ends (0 after a core reset, the kept count after an APB
-       reset)
+     - taken: ``test=reset_core`` reads 0x05C during a held core reset and
+       after release (``apb_slverr``) and once initialization is done (0);
+       ``test=reset_apb`` reads it first after ``presetn`` and finds the
+       earlier drops kept
    * - E9
      - The wider read mux adds a cycle or misses setup, so a read of 0x05C
        takes a fourth wait state or returns a wrong value.
@@ -360,22 +369,20 @@ Nothing was simulated, laid out or signed off for this review.
        compares every register's next state, clock source and edge with
        the resynthesized netlist
 
-Minor points:
+Minor points, and what was done with each:
 
-* The netlist patch may put the new flops between a synchronizer's first
-  and second stage, since it tries every pair of neighbours in a clk chain.
-  In both builds they went between two counter flops. Positions after a
-  ``.stage1`` flop should be skipped.
+* The netlist patch could put the new flops between a synchronizer's first
+  and second stage. It now skips any position after a ``.stage1`` flop; the
+  flops go between two counter flops of chain 0.
 * Chain 0 grows from 643 to 677 flops while the other clk chains keep 640 to
-  642, so the shift takes about 5% longer.
-* New registers' inputs and the new gate's test enable are taken from the
-  equal routed net that comes first by name rather than the nearest one. In
-  one build this gave a setup miss of 99.3 ps at ``g_counter[7].count[30]``
-  at global route, which repair closed.
-* Fill is cleared only 2 um around each new cell's starting point, so
-  legalization moved 53 cells in one build, and 13 in the other, by up to
-  7 um across 12 rows.
-* The ECO stage does not check that each new net was created, so a name
-  already in use would join new pins to an old net.
-* The plan gives the read path's slack before and after the ECO in a run
-  record that has not been written.
+  642, so the shift takes about 5% longer. Left as it is.
+* New registers' inputs were taken from the equal routed net that comes first
+  by name. They are now taken from the one nearest the register's sibling,
+  and a gate whose routed driver is over 40 um away is copied beside the new
+  logic.
+* Legalization moved new cells from their starting points, and in the
+  builds then read six 1.0 cells moved by one to four sites. The 1.0 cells
+  are now held FIRM, the stage reports any that moves, and none does.
+* The ECO stage now stops if a new net's name is already in use.
+* The read path's slack before and after is in the run record *ECO of
+  release 1.1*.

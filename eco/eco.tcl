@@ -27,7 +27,9 @@ proc eco_add_instance {name master x y} {
 
 proc eco_add_net {name} {
   global block
-  odb::dbNet_create $block $name
+  if {[$block findNet $name] ne "NULL" || [odb::dbNet_create $block $name] eq "NULL"} {
+    error "eco: net $name exists already"
+  }
 }
 
 proc eco_net {kind target} {

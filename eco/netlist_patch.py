@@ -438,7 +438,7 @@ class Patch:
                 continue
             for position in range(len(chain["flops"]) - 1):
                 a, b = chain["flops"][position][1], chain["flops"][position + 1][1]
-                if a not in self.locations or b not in self.locations:
+                if a not in self.locations or b not in self.locations or re.search(r"\.stage1\b", a):
                     continue
                 pa, pb = self.locations[a], self.locations[b]
                 cost = math.dist(pa[:2], centre) + math.dist(centre, pb[:2]) - math.dist(pa[:2], pb[:2])
