@@ -41,79 +41,79 @@ re-extracts the whole layout and reroutes the nets that it touches
    * - thread management
      - input, setup
      - 57.5
-     - 58.5
+     - 57.6
      - 32.2
-     - 33.7
+     - 32.3
      - 765
    * - thread management
      - output, clock to output
      - 494.6
-     - 494.7
+     - 495.0
      - 279.1
-     - 279.2
+     - 279.3
      - 765
    * - exception lines
      - output, clock to output
      - 542.8
-     - 543.3
+     - 543.1
      - 292.7
-     - 293.0
+     - 292.9
      - 650
    * - notification
      - input, setup
      - 149.5
-     - 152.2
+     - 150.4
      - 62.9
-     - 64.4
+     - 63.5
      - 470
    * - notification
      - output, clock to output
      - 605.1
-     - 606.6
+     - 606.0
      - 324.7
-     - 325.3
+     - 325.1
      - 470
    * - memory
      - input, setup
      - 177.1
-     - 176.9
+     - 177.1
      - 93.2
-     - 93.0
+     - 93.1
      - 530
    * - memory
      - output, clock to output
      - 573.5
-     - 574.7
+     - 574.2
      - 322.5
-     - 323.0
+     - 322.8
      - 530
    * - APB
      - input, setup
      - 245.7
-     - 246.3
+     - 247.9
      - 110.8
-     - 111.0
+     - 111.7
      - 5000
    * - APB
      - output, clock to output
      - 367.3
-     - 367.8
+     - 368.5
      - 191.2
-     - 191.4
+     - 191.7
      - 5000
    * - TAP
      - input, setup
      - 176.1
-     - 173.7
+     - 174.7
      - 74.2
-     - 73.1
+     - 73.5
      - 10000
    * - TAP
      - output, clock to output
      - 334.7
-     - 336.7
+     - 337.4
      - 170.2
-     - 171.2
+     - 171.6
      - 5000
 
 Largest change of a worst pin's figure: 2.7 ps.
