@@ -16,3 +16,20 @@ ipc,setup_slack_ns,0.035129
 ipc,synth_cells,51862
 ipc,timed_endpoints,58866
 ipc,wire_length_um,445608
+ipc_eco,bench_notify_cycles,2
+ipc_eco,bench_quarter_notify_cycles,8
+ipc_eco,bench_window_end_ns,13057.7
+ipc_eco,bench_window_start_ns,8353.7
+ipc_eco,cell_area_um2,8543.5
+ipc_eco,core_area_um2,22498.2
+ipc_eco,die_area_um2,23168.9
+ipc_eco,excepted_endpoints,10654
+ipc_eco,exceptions,15
+ipc_eco,hold_slack_ns,0.009679
+ipc_eco,max_delays_ns,31.176
+ipc_eco,period_ns,1.176
+ipc_eco,power_mw,30.4131
+ipc_eco,setup_slack_ns,0.035056
+ipc_eco,synth_cells,52007
+ipc_eco,timed_endpoints,59072
+ipc_eco,wire_length_um,449084
