@@ -80,7 +80,12 @@ RELEASED_VIEWS := ipc.lef ipc_ss.lib ipc_ff.lib
 STA ?= sta
 
 .PHONY: release-views integration-tables views-bad-case
-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
+# make views writes the views of both releases; release-1.0-views those of
+# the build folder alone, which the 1.1 targets run on build/eco.
+.PHONY: release-1.0-views
+views: release-1.0-views eco-views
+
+release-1.0-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
 	@echo "tables of the integration notes: $(VIEWS)/views_report.rst"
 	@ls -l $(VIEW_FILES)
@@ -188,7 +193,7 @@ ci:
 # does not measure.
 # SIGNOFF_FLAGS=--release applies the release bars, --record writes the figures.
 SIGNOFF_FLAGS ?=
-signoff: views floorplan-check
+signoff: release-1.0-views floorplan-check
 	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
 	$(MAKE) --no-print-directory eco-signoff

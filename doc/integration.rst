@@ -18,8 +18,9 @@ supply straps are those of 1.0: sign-off's frozen check on release 1.1 held
 ports, pins, pin order, outline, placement and clock tree to the 1.0 layout,
 and the 1.1 abstract equals the 1.0 abstract apart from its first line.
 
-``make eco-views`` writes the 1.1 views under ``build/eco`` as ``make views``
-does for 1.0, and ``make eco-release-views`` releases the abstract and both
+``make views`` writes the views of both releases: ``make
+release-1.0-views`` those of 1.0 under ``build/ipc``, and ``make eco-views``
+the same views of 1.1 under ``build/eco``. ``make eco-release-views`` releases the abstract and both
 timing models into ``views/1.1/``. Release 1.1's sign-off configuration holds
 those copies equal to the build. The 1.0 views stay in ``views/``. The port
 timing of the timing models moves by a few picoseconds, since the ECO

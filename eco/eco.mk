@@ -76,7 +76,7 @@ eco-picture: eco
 
 .PHONY: eco-picture eco-views eco-views-compare eco-release-views eco-floorplan-check eco-checks eco-signoff
 eco-views: eco
-	$(ECO_MAKE) views
+	$(ECO_MAKE) release-1.0-views
 
 # Port timing of the two releases side by side, for the integration notes.
 eco-views-compare: eco-views

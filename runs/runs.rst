@@ -106,3 +106,19 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8514 (sign-off's, without fill and taps)
+   * - `ECO of release 1.1, six trial runs <eco_record.rst>`_
+     - ECO on the 1.0 routed database
+     - -15.1 to +32.0 (flow, routed)
+     - 0 to -583.3
+     - +9.7 to +10.4 (flow)
+     - 0
+     - 0
+     - not kept
+   * - `ECO of release 1.1 <eco_record.rst>`_
+     - ECO on the 1.0 routed database, sign-off PASS
+     - +30.6 (flow), +35.1 (sign-off)
+     - 0
+     - +10.0 (flow), +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8544 (sign-off's, without fill and taps)
