@@ -53,7 +53,9 @@ eco-frozen-current: $(ECO_B)/patch.tcl
 	@cmp -s $(ECO_B)/frozen.toml signoff/ipc_eco_frozen.toml || { echo "signoff/ipc_eco_frozen.toml is not the patch's list: run make eco-frozen-list"; exit 1; }
 
 # THE ECO STAGE
-$(ECO_B)/7_final.sum: FORCE | $(ECO_B)/patch.tcl
+# The placed views are copied first: the checks take a final view older than
+# a placed one for a flow still running.
+$(ECO_B)/7_final.sum: FORCE | $(ECO_B)/patch.tcl $(ECO_B)/2_floorplan.def $(ECO_B)/4_place.def
 	$(call content_sum,$@,$(ECO_B)/patch.tcl $(B)/7_final.odb eco/eco.tcl $(FLOW_COMMON),)
 
 # The placed views of 1.0 stand for the ECO's, which changes no early stage.
