@@ -5,10 +5,11 @@ Release 1.1 adds ``CNT_DROP_THREAD`` at APB offset 0x05C (*Release 1.1: plan
 of the functional ECO*). We made the change as a functional ECO on the 1.0
 routed and filled database, with the RTL and testbench changes as patches
 (``eco/rtl.patch``, ``eco/tb.patch``) and its own sign-off configuration,
-``signoff/ipc_eco.toml``. The figures below come from ``make eco`` and
-``signoff run signoff/ipc_eco.toml --record`` on commit ``0a8bfc1``, in
-the build folder of the 1.0 release layout, and from the project's checks on
-the same final netlist.
+``signoff/ipc_eco.toml``. The figures below come from the run of ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``2a022ea``
+(Clean checkout, below), which repeated exactly those of the first build and
+sign-off of commit ``0a8bfc1``, and from the project's checks on the same
+final netlist.
 
 What the patch changed
 ----------------------
@@ -151,44 +152,51 @@ same scan hops. The second mutant draw (``--seed 2``) on the patched RTL and
 testbench catches 25 of 30, one under its bar of 26 as in 1.0, and 18 of 20
 in control logic (testbench note, release 1.1).
 
-The flow's timer at SS gives the paths that the change touches, on the 1.0
-and the 1.1 layout:
+Sign-off's timer (``func`` at SS) gives the paths that the change touches,
+on the 1.0 and the 1.1 layout of the clean-checkout run below:
 
 .. list-table::
    :header-rows: 1
 
    * - Endpoints
-     - 1.0 setup, hold (ps)
-     - 1.1 setup, hold (ps)
+     - 1.0 setup (ps)
+     - 1.1 setup (ps)
    * - ``response_rdata[31:0]``, the read mux
-     - +262.0, +45.7
-     - +159.9, +38.9
+     - +289.8
+     - +184.9
    * - ``response_error``
-     - +389.5, +55.2
-     - +429.8, +62.7
+     - +408.5
+     - +443.1
    * - ``g_counter[6].count``, a neighbour's counter
-     - +253.9, +35.3
-     - +238.4, +37.1
+     - +264.6
+     - +251.4
    * - ``g_counter[7].count``, the new counter
      -
-     - +30.6, +40.9
+     - +57.0
 
-The read mux keeps 160 ps. The new counter has far less margin than its
+The read mux keeps 185 ps. The new counter has far less margin than its
 neighbours. Both incrementers run through about 25 cells, but the 1.0
 counters' chains were remapped by the 1.0 flow's timing repair (their cells
 are named ``remap*``), while the new chain keeps the resynthesized cells,
-which the ECO's repair only resized. Its 31 ps at the flow's timer is among
-the block's tightest margins. The neighbour's counter lost 15
-ps because the new clock gate and increment flop load its clock nets and
-some of its nets carry new loads.
+which the ECO's repair only resized. At the flow's timer it has 31 ps. The
+neighbour's counter lost 13 ps because the new clock gate and increment
+flop load its clock nets and some of its nets carry new loads. No path of
+the new logic is among the five worst of any mode.
 
 Project checks on the 1.1 netlist
 ---------------------------------
 
-``make eco-checks`` ran the project's checks on the ECO's final netlist, its
-chain list and the patched sources::
+The project's checks on the ECO's final netlist, its chain list and the
+patched sources (``make eco-checks``, in the clean checkout)::
 
-  @ECO_CHECKS@
+  CHECK power PASS idle 8.9% (limit 15%), quarter 34.8% (limit 40%), full load 3.36 mW of standard cells
+  CHECK gating PASS 99.1% of 9180 flops behind clock gates (limit 90%), 85 ungated
+  CHECK vt PASS SLVT 3.9% of 63168 cells (limit 25%; LVT 18.1%, RVT 78.1%, SLVT 3.9%; fill, decap and tap left out)
+  CHECK scan PASS 16 of 16 chains shift exactly (9168 listed flops), 0 problems
+  CHECK xprop PASS rtl_epoch0 11 control outputs known, netlist_epoch0 11 control outputs known, rtl_epoch1 11 control outputs known, netlist_epoch1 11 control outputs known
+  CHECK idle-sram PASS 0 SRAM enables in the idle windows (2501 cycles in the main window)
+  CHECK floorplan-figures PASS outline 1.59:1, utilization 54.1% at the start and 61.5% final, worst root-gate skew 17 ps (u_queue_writer at SS)
+  CHECK bad-cases PASS 12 of 12 bad inputs refused
 
 The scan check shifted all 16 chains through the final netlist, chain 0 with
 the 34 new flops (677 flops, against 643 in 1.0), and refused the chain list
@@ -217,6 +225,38 @@ count different things:
 Sign-off's 61.8% (61.9% for 1.1) is the final core utilization. The ECO's
 floorplan check, run on the filled final layout with fill left out, counts
 the same cells as sign-off.
+
+Clean checkout
+--------------
+
+We cloned commit ``2a022ea`` into a new folder with an empty build folder
+and the flow pinned at eight threads, and ran ``make signoff
+SIGNOFF_FLAGS=--release``. It rebuilt release 1.0 and signed it off, then
+built release 1.1 and signed it off:
+
+* 1.0: the flow's stage lines equal those of *Sign-off from a clean
+  checkout* (``7_eco: setup 27.7 ps, tns 0.0 ps, hold 10.4 ps``), and
+  ``SIGNOFF PASS ipc: 30 passed; not applicable: frozen, antenna, levels,
+  faults``. Its ``record`` check found all 19 figures within 2% of the 1.0
+  record, and ``rebuilt`` the released 1.0 views equal to the build. The
+  project's checks passed and refused all 12 bad inputs, and the views bad
+  case was refused.
+* 1.1: the ECO stage gave the same lines as above, the 1.1 views passed
+  their mode-constraint check (every slack within 0.01 ps), the floorplan
+  check passed (utilization 61.9%, chains of 74 to 677 flops), and
+  ``SIGNOFF PASS ipc_eco: 31 passed``, its ``record`` check comparing all
+  19 figures with the first build's.
+
+``make`` then stopped at the snapshot of the ECO's checks: the 1.0 placed
+views had been copied into ``build/eco`` a second after the ECO stage wrote
+its final views, and the snapshot takes a placed view newer than the final
+one for a flow still running. Commit ``f39ed69`` copies them before the
+stage. In the same folder we pulled that commit, removed the copies and the
+stage's stamp, and ran ``make eco``: the stage ran again and wrote a DEF,
+netlist, parasitics and chain list byte for byte equal to those that
+sign-off had read. ``make eco-checks`` and the ECO's views bad case then
+gave the results above. The run took 1 h 44 min up to the stop on 15 cores,
+shared with a CI run.
 
 What failed on the way
 ----------------------
@@ -273,7 +313,8 @@ Not checked
 * The ECO's netlist patch finds changed registers from a list written from
   the RTL change, not by proof. Sign-off's equivalence check is what shows
   the list complete.
-* The new counter's margin, 31 ps at the flow's timer, rests on the
-  resynthesized ripple chain. No restructuring of it was tried.
+* The new counter's margin, +57 ps at sign-off and 31 ps at the flow's
+  timer, rests on the resynthesized chain. No restructuring of it was
+  tried.
 * Chain 0 is 677 flops long, 34 more than the other clk chains, so the
   shift takes about 5% longer.

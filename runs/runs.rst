@@ -122,3 +122,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8544 (sign-off's, without fill and taps)
+   * - `Clean checkout, releases 1.0 and 1.1 <eco_record.rst>`_
+     - release sign-off PASS of both, and the project's checks
+     - +27.7 and +30.6 (flow), +35.1 and +35.1 (sign-off)
+     - 0
+     - +10.4 and +10.0 (flow), +9.7 and +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 8514 and 8544 (sign-off's, without fill and taps)
