@@ -53,22 +53,30 @@ The ECO stage
 
 The miss after the first route is the new counter's carry chain, from
 ``increment[7][0]`` to ``g_counter[7].count[31]``. Repair, which could size
-only new cells and buffer only touched nets, closed it by changing five
-cells and adding five hold buffers on new scan hops. The detailed router
+only new cells and buffer only touched nets, closed it by moving five
+cells to a faster threshold voltage and adding five hold buffers on new
+scan hops. The detailed router
 ended with no violation in both rounds.
 
 Sign-off
 --------
 
-``signoff run signoff/ipc_eco.toml --record`` gave::
+The first whole sign-off of the final layout, ``signoff run
+signoff/ipc_eco.toml --record`` on commit ``0a8bfc1``, passed 30 checks and
+wrote the ECO's figures to ``runs/signoff.csv``. The clean-checkout run with
+the release bars gave::
 
-  PASS  frozen       7 of 7 items passed, 600 s
-  PASS  equiv        6 of 6 items passed, 550 s
-  PASS  electrical   19 of 19 items passed, 460 s
-  PASS  slack        63 of 63 items passed, 483 s
+  PASS  rebuilt      3 of 3 items passed, 4 s
+  PASS  electrical   19 of 19 items passed, 425 s
+  PASS  slack        63 of 63 items passed, 453 s
+  PASS  equiv        6 of 6 items passed, 507 s
+  PASS  frozen       7 of 7 items passed, 547 s
+  PASS  rtl          6 of 6 items passed, 977 s
+  PASS  gatesim      24 of 24 items passed, 1147 s
+  PASS  mutants      2 of 2 items passed, 1363 s
   PASS  goals        8 of 8 items passed, 0 s
-  N/A   record       17 figures were written to runs/signoff.csv, not compared
-  SIGNOFF PASS ipc_eco: 30 passed; not applicable: antenna, levels, faults, record
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS ipc_eco: 31 passed; not applicable: antenna, levels, faults
 
 ``frozen`` found no change of ports, pins, pin order or outline, and no
 change of placement or clock tree beyond its listed exceptions, the 216
