@@ -96,6 +96,25 @@ class Layout:
         return sorted(name for name, (master, *_) in self.components.items() if master in self.blocks)
 
 
+def read_config(path):
+    """A sign-off configuration with its included files merged in, tables key by key and lists end to end."""
+    config = tomllib.load(open(path, "rb"))
+    includes = config.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        merge(config, read_config(name))
+    return config
+
+
+def merge(into, other):
+    for key, value in other.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into.setdefault(key, value)
+
+
 def lef_files():
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
     cells = glob.glob(f"{platform}/lef/asap7sc7p5t_28_*_1x_220121a.lef")
@@ -222,7 +241,7 @@ def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False):
         if layout.routed_layers[layer]:
             misses.append(f"layers: {layout.routed_layers[layer]} signal wires on {layer}")
     if config_path:
-        config = tomllib.load(open(config_path, "rb"))
+        config = read_config(config_path)
         top = config.get("routing", {}).get("top_layer")
         if top and int(top[1:]) > TOP_SIGNAL_LAYER:
             misses.append(f"layers: sign-off allows signals up to {top}")
@@ -296,7 +315,7 @@ def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False):
 
     # SUPPLY FEEDS
     if config_path and layout.straps:
-        given = tomllib.load(open(config_path, "rb")).get("power", {}).get("sources", {})
+        given = read_config(config_path).get("power", {}).get("sources", {})
         if given != bump_sources(layout):
             misses.append("power: signoff/ipc.toml's sources are not the bump sites of this grid (make power-sources prints them)")
     return misses, placed, core_width, core_height, len(macros), [len(flops) for flops in chains]
