@@ -82,7 +82,7 @@ eco-views: eco
 
 # Port timing of the two releases side by side, for the integration notes.
 eco-views-compare: eco-views
-	$(PYTHON) eco/views_compare.py --before $(B)/views/views_report.rst --after $(ECO_B)/views/views_report.rst > $(ECO_B)/views/compare.rst
+	$(PYTHON) eco/views_compare.py --release 1.0=$(B)/views/views_report.rst --release 1.1=$(ECO_B)/views/views_report.rst > $(ECO_B)/views/compare.rst
 	@tail -1 $(ECO_B)/views/compare.rst
 
 eco-release-views: eco-views

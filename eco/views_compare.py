@@ -1,4 +1,4 @@
-"""Sets the port timing of two builds' views reports side by side."""
+"""Sets the port timing of several releases' views reports side by side."""
 import argparse
 import re
 
@@ -18,22 +18,30 @@ def port_rows(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True)
-    parser.add_argument("--after", required=True)
+    parser.add_argument("--release", action="append", required=True, help="NAME=views report, oldest first")
     args = parser.parse_args()
-    before, after = port_rows(args.before), port_rows(args.after)
-    if set(before) != set(after):
-        raise SystemExit("the two reports do not list the same interfaces")
-    print(".. Printed by eco/views_compare.py from the views reports of releases 1.0 and 1.1\n")
+    releases = [entry.split("=", 1) for entry in args.release]
+    reports = [(name, port_rows(path)) for name, path in releases]
+    first = reports[0][1]
+    for name, rows in reports[1:]:
+        if set(rows) != set(first):
+            raise SystemExit(f"the report of {name} does not list the interfaces of {reports[0][0]}")
+    names = [name for name, _ in reports]
+    print(f".. Printed by eco/views_compare.py from the views reports of releases {', '.join(names)}\n")
     print(".. list-table::\n   :header-rows: 1\n")
-    for cell in ("Interface", "Ports", "1.0 at SS (ps)", "1.1 at SS (ps)", "1.0 at FF (ps)", "1.1 at FF (ps)", "Budget (ps)"):
+    header = ["Interface", "Ports"] + [f"{name} at SS (ps)" for name in names] + [f"{name} at FF (ps)" for name in names] + ["Budget (ps)"]
+    for cell in header:
         print(("   * - " if cell == "Interface" else "     - ") + cell)
-    worst = 0.0
-    for key in before:
-        one, two = before[key], after[key]
-        worst = max(worst, abs(float(one[3]) - float(two[3])), abs(float(one[4]) - float(two[4])))
-        print(f"   * - {key[0]}\n     - {key[1]}\n     - {one[3]}\n     - {two[3]}\n     - {one[4]}\n     - {two[4]}\n     - {one[5]}")
-    print(f"\nLargest change of a worst pin's figure: {worst:.1f} ps.")
+    changes = {name: 0.0 for name in names[1:]}
+    for key in first:
+        rows = [report[key] for _, report in reports]
+        for (name, _), before, after in zip(reports[1:], rows, rows[1:]):
+            changes[name] = max(changes[name], abs(float(before[3]) - float(after[3])), abs(float(before[4]) - float(after[4])))
+        cells = [key[0], key[1]] + [row[3] for row in rows] + [row[4] for row in rows] + [first[key][5]]
+        print(f"   * - {cells[0]}\n" + "".join(f"     - {cell}\n" for cell in cells[1:]), end="")
+    print()
+    for previous, name in zip(names, names[1:]):
+        print(f"Largest change of a worst pin's figure from {previous} to {name}: {changes[name]:.1f} ps.")
 
 
 if __name__ == "__main__":

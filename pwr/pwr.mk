@@ -1,0 +1,101 @@
+# RELEASE 1.2: LEAKAGE RECOVERY BY THRESHOLD SWAP
+# The 1.1 routed database is the start. Cells with slack to spare move to a
+# higher threshold flavour of the same footprint; no cell moves and no wire
+# changes, so the 1.1 parasitics, placed views and scan chains stand for 1.2.
+
+PWR_B := build/pwr
+PWR_TRIALS := $(PWR_B)/trials
+PWR_MODES := func shift mbist
+PWR_PARTS := 0 1 2 3 4 5 6 7
+PWR_JOBS ?= 6
+
+# The stage's setup floor in ps: sign-off's +10 ps floor plus the most that
+# the stage's timer read above sign-off on the 1.1 paths (runs/pwr_record.rst).
+PWR_FLOOR := 15
+
+# Hold through a swapped cell stays this far above 1.1's worst, in ps: the
+# stage read hold up to 1.3 ps above sign-off on the same paths.
+PWR_HOLD_MARGIN := 2
+
+# Sign-off's leakage_power_mw of 1.1 (clean checkout of 2a022ea), which the
+# estimate's leakage goal starts from.
+PWR_SIGNOFF_LEAKAGE := 1.379757
+
+PWR_START_FILES := $(ECO_B)/7_final.odb $(ECO_B)/7_final.spef
+PWR_COPIED := 7_final.spef 1_synth.v 1_synth.sum 2_floorplan.def 4_place.def scan_chains.txt
+
+.PHONY: pwr-estimate pwr pwr-match pwr-views pwr-views-compare pwr-release-views pwr-floorplan-check pwr-checks pwr-signoff pwr-picture pwr-lock
+
+# TRIALS AND ESTIMATE
+# Every candidate is swapped on trial in each mode, one part of the
+# candidates a session, and the estimate ranks the moves for the stage.
+$(PWR_B)/trials.sum: FORCE | $(ECO_B)/7_final.odb
+	$(call content_sum,$@,$(PWR_START_FILES) pwr/swap.tcl $(FLOW_COMMON),PARTS=$(PWR_PARTS) FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN))
+
+$(PWR_B)/estimate.rst $(PWR_B)/order.tsv &: $(PWR_TRIALS)/done pwr/estimate.py pwr/liberty.py
+	$(PYTHON) pwr/estimate.py --trials $(PWR_TRIALS) --netlist $(ECO_B)/7_final.v --floor $(PWR_FLOOR) --hold-margin $(PWR_HOLD_MARGIN) \
+	  --baseline $(PWR_B)/baseline_func.txt --signoff-leakage $(PWR_SIGNOFF_LEAKAGE) \
+	  --order $(PWR_B)/order.tsv --report $(PWR_B)/estimate.rst --json $(PWR_B)/estimate.json > /dev/null
+	@sed -n '/^Estimate with slack shared/,$$p' $(PWR_B)/estimate.rst
+
+pwr-estimate: $(PWR_B)/estimate.rst
+
+# THE STAGE
+# The placed views, parasitics and chains of 1.1 are copied first: the
+# checks take a final view older than a placed one for a flow still running.
+$(addprefix $(PWR_B)/,$(PWR_COPIED)): $(PWR_B)/%: $(ECO_B)/% | $(ECO_B)/7_final.odb
+	@mkdir -p $(PWR_B)
+	cp $< $@
+
+$(PWR_B)/7_final.sum: FORCE | $(PWR_B)/order.tsv
+	$(call content_sum,$@,$(PWR_START_FILES) $(PWR_B)/order.tsv pwr/swap.tcl $(FLOW_COMMON),FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN))
+
+pwr: $(PWR_B)/7_final.odb $(addprefix $(PWR_B)/,$(PWR_COPIED))
+
+# MATCH WITH SIGN-OFF
+# The stage's timer against sign-off's reports of the 1.1 layout; needs the
+# 1.1 sign-off's folder.
+PWR_MATCH := $(PWR_B)/match
+pwr-match: $(ECO_B)/7_final.odb
+	$(PYTHON) pwr/match.py --signoff build/signoff/ipc_eco --out $(PWR_MATCH)
+	$(MAKE) --no-print-directory pwr-match-sessions
+	$(PYTHON) pwr/match.py --signoff build/signoff/ipc_eco --out $(PWR_MATCH) --compare
+
+# VIEWS, CHECKS AND SIGN-OFF OF RELEASE 1.2
+PWR_MAKE = $(MAKE) --no-print-directory -o $(PWR_B)/7_final.odb BUILD_DIR=$(PWR_B) ECO_B=$(PWR_B)/unused PWR_B=$(PWR_B)/unused
+PWR_CHECKS = $(PWR_MAKE) CHECK_SOURCE=$(PWR_B) CHECKS=build/checks-pwr CHECK_TREE=$(ECO_SRC)
+
+# The 1.2 layout with the swapped cells in red.
+pwr-picture: pwr
+	PICTURE_HIGHLIGHT="^($$(tail -n +2 $(PWR_B)/swaps.tsv | cut -f1 | sed 's/[][.$$]/\\&/g' | paste -sd'|'))$$" \
+	  $(KLAYOUT_PYTHON) flow/picture.py $(PWR_B)/7_final.def doc/layout_1_2.png $(PICTURE_LEFS)
+
+pwr-views: pwr
+	$(PWR_MAKE) release-1.0-views
+
+# Port timing of the three releases side by side, for the integration notes.
+pwr-views-compare: pwr-views eco-views
+	$(PYTHON) eco/views_compare.py --release 1.0=$(B)/views/views_report.rst --release 1.1=$(ECO_B)/views/views_report.rst \
+	  --release 1.2=$(PWR_B)/views/views_report.rst > $(PWR_B)/views/compare.rst
+	@tail -1 $(PWR_B)/views/compare.rst
+
+pwr-release-views: pwr-views
+	$(PWR_MAKE) release-views RELEASE_DIR=views/1.2
+
+pwr-floorplan-check: pwr
+	$(PYTHON) flow/floorplan_check.py --leave-out-fill --def $(PWR_B)/7_final.def --chains $(PWR_B)/scan_chains.txt --config signoff/ipc_pwr.toml > $(PWR_B)/floorplan_check.txt; \
+	  status=$$?; cat $(PWR_B)/floorplan_check.txt; exit $$status
+
+pwr-checks: pwr
+	$(PWR_CHECKS) checks check-bad-cases
+
+pwr-lock:
+	signoff run signoff/ipc_pwr.toml --only lock --out build/signoff/ipc_pwr_lock
+
+pwr-signoff: pwr-views pwr-floorplan-check
+	signoff run signoff/ipc_pwr.toml $(SIGNOFF_FLAGS)
+	$(PWR_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_pwr
+	$(PWR_CHECKS) checks check-bad-cases
+	$(PWR_MAKE) views-bad-case
+
+include tools/pwr.mk

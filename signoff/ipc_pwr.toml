@@ -1,0 +1,62 @@
+# Release 1.2: the 1.1 layout with cells that have slack to spare moved to a
+# higher threshold flavour of the same footprint (make pwr). The sources are
+# those of 1.1 (make eco-src), and the logic is unchanged, so the 1.1
+# synthesized netlist is still the reference for equivalence.
+include = ["signoff/ipc.limits.toml", "signoff/ipc_common.toml"]
+name = "ipc_pwr"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/1_synth.v"
+def = "build/pwr/7_final.def"
+gds = "build/pwr/ipc.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/eco/src/tb/models/fakeram7_128x64.sv"]
+
+# FROZEN
+# A threshold swap changes a cell's master and nothing else: every cell keeps
+# its place, every net its wires and vias, and the clock tree its cells.
+[frozen]
+start = "build/eco/7_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+
+# GOALS OF THE SWAP
+# From the stage's estimate on the 1.1 layout (make pwr-estimate; runs/
+# pwr_record.rst): 9,227 cells move up a flavour with the worst path's spare
+# slack shared among its candidates, saving 0.0676 mW at TT and 0.450 mW
+# (64.2%) at SS. Nothing is added, removed, moved or rerouted.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 10149
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.3121
