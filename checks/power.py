@@ -5,6 +5,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 RUNS = ["workload", "quarter", "idle"]
 LIMITS = {"idle": 0.15, "quarter": 0.40}
@@ -12,6 +13,11 @@ PERIOD = "+period_ns=1.176"
 SCOPE = "power_harness/bench/dut"
 MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]
+CORNERS = ["TT", "SS"]
+CONDITIONS = {"TT": "0.7 V, 25 C", "SS": "0.63 V, 100 C"}
+MACROS = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"]
+FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
+FLAVOURS = ["LVT", "RVT", "SLVT"]
 
 
 def window(log):
@@ -22,8 +28,12 @@ def window(log):
     return (float(start[0]) if start else None, float(end[0]) if end else None, bool(passed), text)
 
 
+def log_name(run, corner):
+    return f"{run}.sta.log" if corner == "TT" else f"{run}.{corner.lower()}.sta.log"
+
+
 def simulate(simulator, run, work, snapshot):
-    """Runs the test twice, once to read its window and once with the activity dump over it, then the power report."""
+    """Runs the test twice, once to read its window and once with the activity dump over it, then the power report of each corner."""
     first = os.path.join(work, f"{run}.window.log")
     subprocess.run(simulator + ["--snapshot", snapshot, "--log", first, "--", f"+test={run}", PERIOD], timeout=3600)
     start, end, passed, _ = window(first)
@@ -32,10 +42,26 @@ def simulate(simulator, run, work, snapshot):
     dump = os.path.join(work, f"{run}.vcd")
     subprocess.run(simulator + ["--snapshot", snapshot, "--log", os.path.join(work, f"{run}.power.log"), "--", f"+test={run}", PERIOD,
                                 f"+dump={dump}", f"+window_start_ns={start}", f"+window_end_ns={end}"], timeout=3600)
-    environment = dict(os.environ, CHECK_SNAPSHOT=snapshot, CHECK_ACTIVITY=dump, CHECK_SCOPE=SCOPE)
-    with open(os.path.join(work, f"{run}.sta.log"), "w") as log:
-        subprocess.run(["sta", "-no_splash", "-exit", os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")],
-                       stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=3600)
+
+    # TIMER SESSIONS
+    # One session a corner, both on the same dump, which goes only when both are done.
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "power.tcl")
+    sessions = []
+    try:
+        for corner in CORNERS:
+            environment = dict(os.environ, CHECK_SNAPSHOT=snapshot, CHECK_ACTIVITY=dump, CHECK_SCOPE=SCOPE, CHECK_CORNER=corner)
+            log = open(os.path.join(work, log_name(run, corner)), "w")
+            sessions.append((subprocess.Popen(["sta", "-no_splash", "-exit", script], stdout=log, stderr=subprocess.STDOUT,
+                                              env=environment), log))
+        deadline = time.monotonic() + 3600
+        for session, _ in sessions:
+            session.wait(timeout=max(1, deadline - time.monotonic()))
+    finally:
+        for session, log in sessions:
+            if session.poll() is None:
+                session.kill()
+                session.wait()
+            log.close()
     os.remove(dump)
 
 
@@ -62,9 +88,27 @@ def annotation(text):
     return int(found[1]), int(found[1]) + int(missing[1])
 
 
+def libraries(text, corner):
+    """Problems with the Liberty libraries that a session lists: the cell libraries of its corner and the SRAM views."""
+    names = re.findall(r"^library (\S+)\s*$", text, re.M)
+    cells = [name for name in names if not name.startswith("fakeram")]
+    expected = {(family, vt) for family in FAMILIES for vt in FLAVOURS}
+    found = set()
+    for name in cells:
+        parts = re.fullmatch(r"asap7sc7p5t_([A-Z]+)_([A-Z]+)_([A-Z]+)_nldm_\d+", name)
+        if not parts or parts[3] != corner:
+            return f"the session read {name}, which is not a cell library of {corner}"
+        found.add((parts[1], parts[2]))
+    if found != expected or len(cells) != len(expected):
+        return f"the session read {len(cells)} cell libraries, not the {len(expected)} of {corner}"
+    if sorted(name for name in names if name.startswith("fakeram")) != sorted(MACROS):
+        return "the session did not read the three SRAM views"
+    return None
+
+
 def judge(work, report):
     problems = []
-    figures = {}
+    figures = {corner: {} for corner in CORNERS}
     for run in RUNS:
         start, end, passed, _ = window(os.path.join(work, f"{run}.window.log"))
         if start is None or end is None:
@@ -84,60 +128,92 @@ def judge(work, report):
         if not all(dumped) or abs(float(dumped[0][1]) - start) > 0.1 or abs(float(dumped[1][1]) - end) > 0.1:
             problems.append(f"{run}: the activity dump does not cover the window {start} to {end} ns")
             continue
-        sta_log = os.path.join(work, f"{run}.sta.log")
-        text = open(sta_log).read() if os.path.exists(sta_log) else ""
-        try:
-            rows = power_table(text)
-            annotated, pins = annotation(text)
-        except ValueError as error:
-            problems.append(f"{run}: {error} ({sta_log})")
-            continue
-        cells = tuple(sum(rows[group][index] for group in ["Sequential", "Combinational", "Clock", "Pad"]) for index in range(4))
-        if cells[3] <= 0 or rows["Total"][3] <= 0:
-            problems.append(f"{run}: zero standard-cell power")
-            continue
-        if abs(rows["Total"][3] - cells[3] - rows["Macro"][3]) > 1e-3 * rows["Total"][3]:
-            problems.append(f"{run}: the power groups do not add up to the total")
-        if pins == 0 or annotated / pins < MIN_ANNOTATED:
-            problems.append(f"{run}: only {annotated} of {pins} pins have activity from the dump")
-        figures[run] = {"window": (start, end), "cells": cells, "clock": rows["Clock"][3], "macro": rows["Macro"][3],
-                        "annotated": (annotated, pins)}
 
-    ratios = {}
-    if "workload" in figures:
-        for run, limit in LIMITS.items():
-            if run in figures:
-                ratios[run] = figures[run]["cells"][3] / figures["workload"]["cells"][3]
-                if ratios[run] > limit:
-                    problems.append(f"{run}: {ratios[run]:.1%} of full-load standard-cell power, limit {limit:.0%}")
-    if len(figures) < len(RUNS):
+        # EACH CORNER
+        for corner in CORNERS:
+            label = run if corner == "TT" else f"{run} at {corner}"
+            sta_log = os.path.join(work, log_name(run, corner))
+            text = open(sta_log).read() if os.path.exists(sta_log) else ""
+            try:
+                groups = power_table(text)
+                annotated, pins = annotation(text)
+            except ValueError as error:
+                problems.append(f"{label}: {error} ({sta_log})")
+                continue
+            cells = tuple(sum(groups[group][index] for group in ["Sequential", "Combinational", "Clock", "Pad"]) for index in range(4))
+            if cells[3] <= 0 or groups["Total"][3] <= 0:
+                problems.append(f"{label}: zero standard-cell power")
+                continue
+            if abs(groups["Total"][3] - cells[3] - groups["Macro"][3]) > 1e-3 * groups["Total"][3]:
+                problems.append(f"{label}: the power groups do not add up to the total")
+            if pins == 0 or annotated / pins < MIN_ANNOTATED:
+                problems.append(f"{label}: only {annotated} of {pins} pins have activity from the dump")
+            wrong = libraries(text, corner)
+            if wrong:
+                problems.append(f"{label}: {wrong} ({sta_log})")
+            figures[corner][run] = {"window": (start, end), "cells": cells, "clock": groups["Clock"][3], "macro": groups["Macro"][3],
+                                    "annotated": (annotated, pins)}
+
+    ratios = {corner: {} for corner in CORNERS}
+    for corner in CORNERS:
+        if "workload" in figures[corner]:
+            for run, limit in LIMITS.items():
+                if run in figures[corner]:
+                    ratios[corner][run] = figures[corner][run]["cells"][3] / figures[corner]["workload"]["cells"][3]
+                    if corner == "TT" and ratios[corner][run] > limit:
+                        problems.append(f"{run}: {ratios[corner][run]:.1%} of full-load standard-cell power, limit {limit:.0%}")
+    if len(figures["TT"]) < len(RUNS):
         problems.append("not every run gave its power")
+    if len(figures["SS"]) < len(RUNS):
+        problems.append("not every run gave its power at SS")
 
     # REPORT
     lines = ["Standard-cell power of the final netlist with its parasitics at the typical corner (TT), with the functional",
              "constraints and the activity of each testbench run over the window it prints. Macro power rests on the",
              "typical-only SRAM views and is an estimate. Fill, decap and tap cells have no Liberty view and carry no",
-             "power here.", "",
-             f"{'run':<10}{'window ns':>20}{'internal':>10}{'switching':>11}{'leakage':>9}{'cells':>9}{'clock':>9}{'macros*':>9}{'pins':>8}",
-             f"{'':<10}{'':>20}{'mW':>10}{'mW':>11}{'mW':>9}{'mW':>9}{'mW':>9}{'mW':>9}{'annot.':>8}"]
-    for run, data in figures.items():
-        internal, switching, leakage, total = (value * 1e3 for value in data["cells"])
-        lines.append(f"{run:<10}{data['window'][0]:>10.1f}-{data['window'][1]:<9.1f}{internal:>10.3f}{switching:>11.3f}{leakage:>9.3f}"
-                     f"{total:>9.3f}{data['clock'] * 1e3:>9.3f}{data['macro'] * 1e3:>9.3f}{data['annotated'][0] / data['annotated'][1]:>8.1%}")
+             "power here.", ""]
+    lines += power_lines(figures["TT"])
     lines += ["", "The cells column adds the sequential, combinational and clock groups, and the clock column is the clock",
               "network's part of it. The macros column holds the ten SRAMs, an estimate that stays out of the ratios.", ""]
-    for run, ratio in ratios.items():
+    for run, ratio in ratios["TT"].items():
         lines.append(f"{run} / workload standard-cell power: {ratio:.1%} (limit {LIMITS[run]:.0%})")
+
+    lines += ["", "", "SLOW CORNER", "",
+              f"The same dumps and parasitics, read with the SS cell libraries ({CONDITIONS['SS']}) of every threshold flavour in",
+              "a timer session of their own. The SRAMs have one typical view, which serves both corners, so the macros",
+              "column is the TT estimate again. The SS ratios are measured and reported, not judged against the limits.", ""]
+    lines += power_lines(figures["SS"])
+    lines += ["", f"{'ratio to workload':<20}{'TT, judged':>12}{'SS, not judged':>16}{'limit':>8}"]
+    for run in LIMITS:
+        lines.append(f"{run:<20}{percent(ratios['TT'].get(run)):>12}{percent(ratios['SS'].get(run)):>16}{LIMITS[run]:>8.0%}")
+
     lines += ["", "Problems" if problems else "No problems"] + [f"  {problem}" for problem in problems]
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
     verdict = "PASS" if not problems else "FAIL"
-    figure = ", ".join(f"{run} {ratio:.1%} (limit {LIMITS[run]:.0%})" for run, ratio in ratios.items()) or "no ratio"
-    if "workload" in figures:
-        figure += f", full load {figures['workload']['cells'][3] * 1e3:.2f} mW of standard cells"
+    figure = ", ".join(f"{run} {ratio:.1%} (limit {LIMITS[run]:.0%})" for run, ratio in ratios["TT"].items()) or "no ratio"
+    if "workload" in figures["TT"]:
+        figure += f", full load {figures['TT']['workload']['cells'][3] * 1e3:.2f} mW of standard cells"
+    if ratios["SS"]:
+        figure += "; at SS, not judged, " + ", ".join(f"{run} {ratio:.1%}" for run, ratio in ratios["SS"].items())
+        figure += f", full load {figures['SS']['workload']['cells'][3] * 1e3:.2f} mW"
     print(f"CHECK power {verdict} {figure}{'' if not problems else f'; {len(problems)} problems'}")
     return verdict == "PASS"
+
+
+def power_lines(figures):
+    lines = [f"{'run':<10}{'window ns':>20}{'internal':>10}{'switching':>11}{'leakage':>9}{'cells':>9}{'clock':>9}{'macros*':>9}{'pins':>8}",
+             f"{'':<10}{'':>20}{'mW':>10}{'mW':>11}{'mW':>9}{'mW':>9}{'mW':>9}{'mW':>9}{'annot.':>8}"]
+    for run, data in figures.items():
+        internal, switching, leakage, total = (value * 1e3 for value in data["cells"])
+        lines.append(f"{run:<10}{data['window'][0]:>10.1f}-{data['window'][1]:<9.1f}{internal:>10.3f}{switching:>11.3f}{leakage:>9.3f}"
+                     f"{total:>9.3f}{data['clock'] * 1e3:>9.3f}{data['macro'] * 1e3:>9.3f}{data['annotated'][0] / data['annotated'][1]:>8.1%}")
+    return lines
+
+
+def percent(ratio):
+    return "-" if ratio is None else f"{ratio:.1%}"
 
 
 def main():

@@ -1,16 +1,22 @@
 set platform $env(FLOW_HOME)/platforms/asap7
 set snapshot $env(CHECK_SNAPSHOT)
+set corner $env(CHECK_CORNER)
 
-# TYPICAL LIBRARIES
+# CELL LIBRARIES OF THE CORNER
 foreach vt {LVT RVT SLVT} {
   foreach family {AO INVBUF OA SEQ SIMPLE} {
-    foreach path [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_TT_nldm_2*.lib*] {
+    foreach path [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_2*.lib*] {
       read_liberty $path
     }
   }
 }
+
+# The SRAMs have a typical view only, which is read at every corner.
 foreach macro {fakeram_256x64 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
+}
+foreach library [get_libs *] {
+  puts "library [get_name $library]"
 }
 
 # FINAL NETLIST
