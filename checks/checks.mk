@@ -52,6 +52,9 @@ define bad_case
 	elif ! grep -q -- '$(3)' $(CHECK_BAD)/$(1).*; then echo "bad case $(1): failed, but not for '$(3)'"; echo other >> $(CHECK_BAD)/verdicts; \
 	else echo "bad case $(1): refused, $$(grep '^CHECK' $(CHECK_BAD)/$(1).out | tail -1)"; echo refused >> $(CHECK_BAD)/verdicts; fi
 endef
+define power_judge
+$(CHECK_PYTHON) checks/power.py --judge-only --snapshot $(CHECK_SNAPSHOT) --work $(CHECK_BAD)/$(1) --report $(CHECK_BAD)/$(1).txt
+endef
 define bad_snapshot
 	@mkdir -p $(CHECK_BAD)/$(1) && for view in $(2); do ln -sf $(abspath $(CHECK_SNAPSHOT))/$$view $(CHECK_BAD)/$(1)/; done
 endef
@@ -60,18 +63,18 @@ check-bad-cases: $(CHECK_CELL_MODELS)
 	@rm -rf $(CHECK_BAD) && mkdir -p $(CHECK_BAD)
 	@if [ -f $(CHECKS)/power/idle.sta.log ]; then cp -r $(CHECKS)/power $(CHECK_BAD)/power_good; else \
 	  $(CHECK_PYTHON) checks/power.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECK_BAD)/power_good --report $(CHECK_BAD)/power_good.txt; fi; \
-	$(CHECK_PYTHON) checks/power.py --judge-only --work $(CHECK_BAD)/power_good --report $(CHECK_BAD)/power_good.txt \
+	$(CHECK_PYTHON) checks/power.py --judge-only --snapshot $(CHECK_SNAPSHOT) --work $(CHECK_BAD)/power_good --report $(CHECK_BAD)/power_good.txt \
 	  | grep -q 'idle [0-9.]*%.*quarter [0-9.]*%' || { echo "CHECK bad-cases FAIL no readable power run to damage"; exit 1; }
 	@if [ -f $(CHECKS)/idle_sram/idle.log ]; then cp $(CHECKS)/idle_sram/idle.log $(CHECK_BAD)/idle_good.log; else \
 	  $(CHECK_PYTHON) checks/idle_sram.py --snapshot $(CHECK_SNAPSHOT) --log $(CHECK_BAD)/idle_good.log --report $(CHECK_BAD)/idle_good.txt; fi; \
 	grep -q '^FIGURE window_end_ns' $(CHECK_BAD)/idle_good.log || { echo "CHECK bad-cases FAIL no readable idle run to damage"; exit 1; }
-	@for case in power_no_window power_zero power_unparsed; do cp -r $(CHECK_BAD)/power_good $(CHECK_BAD)/$$case; done
+	@for case in power_no_window power_zero power_unparsed; do cp -rl $(CHECK_BAD)/power_good $(CHECK_BAD)/$$case; done
 	@sed -i -f tests/cases/power_no_window.sed $(CHECK_BAD)/power_no_window/idle.window.log
 	@sed -i -f tests/cases/power_zero.sed $(CHECK_BAD)/power_zero/quarter.sta.log
 	@sed -i -f tests/cases/power_unparsed.sed $(CHECK_BAD)/power_unparsed/workload.sta.log
-	$(call bad_case,power_no_window,$(CHECK_PYTHON) checks/power.py --judge-only --work $(CHECK_BAD)/power_no_window --report $(CHECK_BAD)/power_no_window.txt,printed no measurement window)
-	$(call bad_case,power_zero,$(CHECK_PYTHON) checks/power.py --judge-only --work $(CHECK_BAD)/power_zero --report $(CHECK_BAD)/power_zero.txt,zero standard-cell power)
-	$(call bad_case,power_unparsed,$(CHECK_PYTHON) checks/power.py --judge-only --work $(CHECK_BAD)/power_unparsed --report $(CHECK_BAD)/power_unparsed.txt,is not understood)
+	$(call bad_case,power_no_window,$(call power_judge,power_no_window),printed no measurement window)
+	$(call bad_case,power_zero,$(call power_judge,power_zero),zero standard-cell power)
+	$(call bad_case,power_unparsed,$(call power_judge,power_unparsed),is not understood)
 	@sed -f tests/cases/idle_sram_enabled.sed $(CHECK_BAD)/idle_good.log > $(CHECK_BAD)/idle_sram_enabled.log
 	$(call bad_case,idle_sram_enabled,$(CHECK_PYTHON) checks/idle_sram.py --judge-only --log $(CHECK_BAD)/idle_sram_enabled.log --report $(CHECK_BAD)/idle_sram_enabled.txt,SRAM enables in idle cycles)
 	$(call bad_snapshot,idle_sram_tied,src)

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import concurrent.futures
 import os
 import re
@@ -6,6 +7,8 @@ import shutil
 import subprocess
 import sys
 import time
+
+import netlist
 
 RUNS = ["workload", "quarter", "idle"]
 LIMITS = {"idle": 0.15, "quarter": 0.40}
@@ -18,6 +21,18 @@ CONDITIONS = {"TT": "0.7 V, 25 C", "SS": "0.63 V, 100 C"}
 MACROS = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_128x64"]
 FAMILIES = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 FLAVOURS = ["LVT", "RVT", "SLVT"]
+SUM_TOLERANCE = 0.005
+MACRO_ROW = "SRAM macros"
+PHYSICAL_ROW = "fill, decap and tap"
+OTHER_ROW = "other cells without a unit name"
+
+# Cells without a unit in their name, by the stage that named them
+UNNAMED = [("clock tree", r"(eco_)?clkbuf_\w+"),
+           ("hold buffers", r"hold\d+"),
+           ("timing and slew repair", r"(rebuffer|load_slew|remap)\d+"),
+           ("port buffers", r"(input|output)\d+"),
+           ("ECO patch logic", r"eco_\d+_"),
+           ("synthesis logic without a unit name", r"_\d+_(_\d+)?")]
 
 
 def window(log):
@@ -30,6 +45,10 @@ def window(log):
 
 def log_name(run, corner):
     return f"{run}.sta.log" if corner == "TT" else f"{run}.{corner.lower()}.sta.log"
+
+
+def instances_name(run, corner):
+    return f"{run}.{corner.lower()}.instances.txt"
 
 
 def simulate(simulator, run, work, snapshot):
@@ -49,7 +68,8 @@ def simulate(simulator, run, work, snapshot):
     sessions = []
     try:
         for corner in CORNERS:
-            environment = dict(os.environ, CHECK_SNAPSHOT=snapshot, CHECK_ACTIVITY=dump, CHECK_SCOPE=SCOPE, CHECK_CORNER=corner)
+            environment = dict(os.environ, CHECK_SNAPSHOT=snapshot, CHECK_ACTIVITY=dump, CHECK_SCOPE=SCOPE, CHECK_CORNER=corner,
+                               CHECK_INSTANCES=os.path.join(work, instances_name(run, corner)))
             log = open(os.path.join(work, log_name(run, corner)), "w")
             sessions.append((subprocess.Popen(["sta", "-no_splash", "-exit", script], stdout=log, stderr=subprocess.STDOUT,
                                               env=environment), log))
@@ -106,9 +126,69 @@ def libraries(text, corner):
     return None
 
 
-def judge(work, report):
+def instance_power(path):
+    """Rows of report_power -instances in W: instance -> (internal, switching, leakage, total)."""
+    if not os.path.exists(path):
+        raise ValueError(f"no per-instance power report {path}")
+    lines = open(path).read().splitlines()
+    if len(lines) < 4 or not re.match(r"^\s*Internal\s+Switching\s+Leakage\s+Total\s*$", lines[0]):
+        raise ValueError(f"the per-instance power report {path} has no header")
+    powers = {}
+    for number, line in enumerate(lines[3:], 4):
+        found = re.fullmatch(r"\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*", line)
+        try:
+            values = tuple(float(value) for value in found.groups()[:4])
+        except (AttributeError, ValueError):
+            raise ValueError(f"line {number} of the per-instance power report {path} is not understood: {line.strip()}")
+        name = re.sub(r"\\(.)", r"\1", found[5])
+        if name in powers:
+            raise ValueError(f"the per-instance power report {path} lists {name} twice")
+        powers[name] = values
+    return powers
+
+
+def classify(instances):
+    """Threshold flavour and unit row of each instance, and the instances that fit no flavour."""
+    physical = netlist.physical_cells()
+    row_of = {}
+    unknown = []
+    for instance in instances:
+        if instance.cell.startswith("fakeram"):
+            row_of[instance.name] = ("macros", MACRO_ROW)
+            continue
+        if instance.cell in physical:
+            row_of[instance.name] = (PHYSICAL_ROW, PHYSICAL_ROW)
+            continue
+        flavour = netlist.vt_of(instance.cell)
+        if flavour not in FLAVOURS:
+            unknown.append(f"{instance.name} ({instance.cell})")
+        if "." in instance.name:
+            unit = instance.name.split(".")[0]
+        else:
+            unit = next((row for row, pattern in UNNAMED if re.fullmatch(pattern, instance.name)), OTHER_ROW)
+        row_of[instance.name] = (flavour, unit)
+    return row_of, unknown
+
+
+def leakage_split(powers, row_of):
+    """Leakage in W by flavour and by unit row."""
+    flavours = collections.Counter()
+    units = collections.Counter()
+    for name, values in powers.items():
+        flavour, unit = row_of[name]
+        flavours[flavour] += values[2]
+        units[unit] += values[2]
+    return flavours, units
+
+
+def judge(work, report, snapshot):
     problems = []
     figures = {corner: {} for corner in CORNERS}
+    leakage = {corner: {} for corner in CORNERS}
+    instances = netlist.read_netlist(os.path.join(snapshot, "7_final.v"))
+    row_of, unknown = classify(instances)
+    if unknown:
+        problems.append(f"{len(unknown)} cells have no threshold flavour: {', '.join(unknown[:3])}")
     for run in RUNS:
         start, end, passed, _ = window(os.path.join(work, f"{run}.window.log"))
         if start is None or end is None:
@@ -154,6 +234,32 @@ def judge(work, report):
             figures[corner][run] = {"window": (start, end), "cells": cells, "clock": groups["Clock"][3], "macro": groups["Macro"][3],
                                     "annotated": (annotated, pins)}
 
+            # LEAKAGE BY INSTANCE
+            if cells[2] <= 0:
+                problems.append(f"{label}: zero standard-cell leakage")
+                continue
+            try:
+                powers = instance_power(os.path.join(work, instances_name(run, corner)))
+            except ValueError as error:
+                problems.append(f"{label}: {error}")
+                continue
+            missing = [instance.name for instance in instances if instance.name not in powers]
+            extra = [name for name in powers if name not in row_of]
+            if missing or extra:
+                problems.append(f"{label}: the per-instance power report misses {len(missing)} instances of the netlist and has "
+                                f"{len(extra)} others ({', '.join((missing + extra)[:3])})")
+                continue
+            flavours, units = leakage_split(powers, row_of)
+            summed = {"cells": sum(value for flavour, value in flavours.items() if flavour != "macros"), "macros": flavours["macros"]}
+            summed["total"] = summed["cells"] + summed["macros"]
+            table = {"cells": cells[2], "macros": groups["Macro"][2], "total": groups["Total"][2]}
+            for part in ["cells", "macros", "total"]:
+                if table[part] <= 0 or abs(summed[part] - table[part]) > SUM_TOLERANCE * table[part]:
+                    problems.append(f"{label}: the per-instance leakage of the {'standard cells' if part == 'cells' else part}, "
+                                    f"{summed[part] * 1e3:.4f} mW, does not add up to the table's {table[part] * 1e3:.4f} mW "
+                                    f"(limit {SUM_TOLERANCE:.1%})")
+            leakage[corner][run] = {"flavours": flavours, "units": units, "summed": summed, "table": table}
+
     ratios = {corner: {} for corner in CORNERS}
     for corner in CORNERS:
         if "workload" in figures[corner]:
@@ -166,6 +272,8 @@ def judge(work, report):
         problems.append("not every run gave its power")
     if len(figures["SS"]) < len(RUNS):
         problems.append("not every run gave its power at SS")
+    if any(len(leakage[corner]) < len(RUNS) for corner in CORNERS):
+        problems.append("not every run and corner gave its leakage by instance")
 
     # REPORT
     lines = ["Standard-cell power of the final netlist with its parasitics at the typical corner (TT), with the functional",
@@ -186,6 +294,40 @@ def judge(work, report):
     lines += ["", f"{'ratio to workload':<20}{'TT, judged':>12}{'SS, not judged':>16}{'limit':>8}"]
     for run in LIMITS:
         lines.append(f"{run:<20}{percent(ratios['TT'].get(run)):>12}{percent(ratios['SS'].get(run)):>16}{LIMITS[run]:>8.0%}")
+
+    counts = collections.Counter(row_of[instance.name] for instance in instances)
+    flavour_counts = collections.Counter()
+    unit_counts = collections.Counter()
+    for (flavour, unit), number in counts.items():
+        flavour_counts[flavour] += number
+        unit_counts[unit] += number
+    corner_heading = f"{'':<43}" + "".join(f"{'leakage at ' + corner + ', mW':>33}" for corner in CORNERS)
+    run_heading = "".join(f"{'':3}" + "".join(f"{run:>10}" for run in RUNS) for corner in CORNERS)
+
+    def leakage_line(name, number, part):
+        values = "".join(f"{'':3}" + "".join(f"{leak(leakage[corner].get(run), part, name):>10}" for run in RUNS) for corner in CORNERS)
+        return f"{name:<36}{number:>7}{values}"
+
+    lines += ["", "", "LEAKAGE BY THRESHOLD FLAVOUR", "",
+              "Leakage in mW from each session's per-instance power report, with the number of instances. Leakage depends",
+              "on the state of each cell, so it is given for every run. Macros carry their typical-view leakage at both",
+              "corners. The sums are held to the group table's leakage within 0.5%.", ""]
+    lines += [corner_heading, f"{'flavour':<36}{'cells':>7}{run_heading}"]
+    for flavour in FLAVOURS + ["macros", PHYSICAL_ROW]:
+        lines.append(leakage_line(flavour, flavour_counts[flavour], "flavours"))
+    lines.append(leakage_line("sum of instances", len(instances), "total"))
+    lines.append(leakage_line("group table", "", "table"))
+
+    named = sorted((unit for unit in unit_counts if unit.startswith("u_")),
+                   key=lambda unit: -leak_value(leakage["TT"].get("workload"), "units", unit))
+    lines += ["", "", "LEAKAGE BY UNIT", "",
+              "Units are the first level of the instance hierarchy in the flat netlist. Cells that synthesis or the layout",
+              "named without a unit go in a row for what they are, and the SRAM macros in one row of their own.", ""]
+    lines += [corner_heading, f"{'unit':<36}{'cells':>7}{run_heading}"]
+    for unit in named + [row for row, _ in UNNAMED] + [OTHER_ROW, MACRO_ROW, PHYSICAL_ROW]:
+        if unit_counts[unit]:
+            lines.append(leakage_line(unit, unit_counts[unit], "units"))
+    lines.append(leakage_line("sum of instances", len(instances), "total"))
 
     lines += ["", "Problems" if problems else "No problems"] + [f"  {problem}" for problem in problems]
     with open(report, "w") as handle:
@@ -216,6 +358,18 @@ def percent(ratio):
     return "-" if ratio is None else f"{ratio:.1%}"
 
 
+def leak_value(data, part, name):
+    if data is None:
+        return 0.0
+    if part in ("total", "table"):
+        return data["summed" if part == "total" else "table"]["total"]
+    return data[part][name]
+
+
+def leak(data, part, name):
+    return "-" if data is None else f"{leak_value(data, part, name) * 1e3:.4f}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", default="tools/gate_sim.sh", help="runs checks/power_harness.sv on the final netlist")
@@ -236,7 +390,7 @@ def main():
                 done.result()
         shutil.rmtree(args.work, ignore_errors=True)
         os.rename(partial, args.work)
-    sys.exit(0 if judge(args.work, args.report) else 1)
+    sys.exit(0 if judge(args.work, args.report, args.snapshot) else 1)
 
 
 if __name__ == "__main__":

@@ -30,3 +30,4 @@ read_spef $snapshot/7_final.spef
 read_vcd -scope $env(CHECK_SCOPE) $env(CHECK_ACTIVITY)
 report_activity_annotation
 report_power -digits 6
+report_power -instances [get_cells *] -digits 6 > $env(CHECK_INSTANCES)
