@@ -1,6 +1,7 @@
 import argparse
 import collections
 import concurrent.futures
+import json
 import os
 import re
 import shutil
@@ -332,6 +333,32 @@ def judge(work, report, snapshot):
     lines += ["", "Problems" if problems else "No problems"] + [f"  {problem}" for problem in problems]
     with open(report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
+
+    # SUMMARY FOR RUN RECORDS
+    def milliwatts(value):
+        return round(value * 1e3, 6)
+
+    summary = {"verdict": "PASS" if not problems else "FAIL", "problems": problems, "limits": LIMITS, "judged_corner": "TT",
+               "sram_views": "typical only, read at both corners", "corners": {}}
+    for corner in CORNERS:
+        runs = {}
+        for run, data in figures[corner].items():
+            runs[run] = {"window_ns": list(data["window"]), "annotated_pins": data["annotated"][0], "pins": data["annotated"][1]}
+            runs[run].update({f"{part}_mw": milliwatts(value) for part, value in zip(["internal", "switching", "leakage", "cells"], data["cells"])})
+            runs[run].update({"clock_mw": milliwatts(data["clock"]), "macros_mw": milliwatts(data["macro"])})
+        split = {}
+        for part, names, counted in [("flavours", FLAVOURS + ["macros", PHYSICAL_ROW], flavour_counts), ("units", list(unit_counts), unit_counts)]:
+            split[part] = {name: {"cells": counted[name], "leakage_mw": {run: milliwatts(data[part][name]) for run, data in leakage[corner].items()}}
+                           for name in names}
+        summary["corners"][corner] = {
+            "conditions": CONDITIONS[corner], "runs": runs, "ratios": {run: round(ratio, 5) for run, ratio in ratios[corner].items()},
+            "leakage_by_flavour": split["flavours"], "leakage_by_unit": split["units"],
+            "leakage_sums_mw": {run: {"instances": {part: milliwatts(value) for part, value in data["summed"].items()},
+                                      "table": {part: milliwatts(value) for part, value in data["table"].items()}}
+                                for run, data in leakage[corner].items()}}
+    with open(os.path.splitext(report)[0] + ".json", "w") as handle:
+        json.dump(summary, handle, indent=1)
+        handle.write("\n")
 
     verdict = "PASS" if not problems else "FAIL"
     figure = ", ".join(f"{run} {ratio:.1%} (limit {LIMITS[run]:.0%})" for run, ratio in ratios["TT"].items()) or "no ratio"
