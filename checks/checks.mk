@@ -68,13 +68,19 @@ check-bad-cases: $(CHECK_CELL_MODELS)
 	@if [ -f $(CHECKS)/idle_sram/idle.log ]; then cp $(CHECKS)/idle_sram/idle.log $(CHECK_BAD)/idle_good.log; else \
 	  $(CHECK_PYTHON) checks/idle_sram.py --snapshot $(CHECK_SNAPSHOT) --log $(CHECK_BAD)/idle_good.log --report $(CHECK_BAD)/idle_good.txt; fi; \
 	grep -q '^FIGURE window_end_ns' $(CHECK_BAD)/idle_good.log || { echo "CHECK bad-cases FAIL no readable idle run to damage"; exit 1; }
-	@for case in power_no_window power_zero power_unparsed; do cp -rl $(CHECK_BAD)/power_good $(CHECK_BAD)/$$case; done
+	@for case in power_no_window power_zero power_unparsed power_ss_cut power_ss_sum power_ss_corner; do cp -rl $(CHECK_BAD)/power_good $(CHECK_BAD)/$$case; done
 	@sed -i -f tests/cases/power_no_window.sed $(CHECK_BAD)/power_no_window/idle.window.log
 	@sed -i -f tests/cases/power_zero.sed $(CHECK_BAD)/power_zero/quarter.sta.log
 	@sed -i -f tests/cases/power_unparsed.sed $(CHECK_BAD)/power_unparsed/workload.sta.log
+	@sed -i -f tests/cases/power_ss_cut.sed $(CHECK_BAD)/power_ss_cut/quarter.ss.sta.log
+	@sed -i -f tests/cases/power_ss_sum.sed $(CHECK_BAD)/power_ss_sum/workload.ss.instances.txt
+	@sed -i -f tests/cases/power_ss_corner.sed $(CHECK_BAD)/power_ss_corner/idle.ss.sta.log
 	$(call bad_case,power_no_window,$(call power_judge,power_no_window),printed no measurement window)
 	$(call bad_case,power_zero,$(call power_judge,power_zero),zero standard-cell power)
 	$(call bad_case,power_unparsed,$(call power_judge,power_unparsed),is not understood)
+	$(call bad_case,power_ss_cut,$(call power_judge,power_ss_cut),quarter at SS: no Macro row)
+	$(call bad_case,power_ss_sum,$(call power_judge,power_ss_sum),workload at SS: the per-instance leakage of the standard cells)
+	$(call bad_case,power_ss_corner,$(call power_judge,power_ss_corner),idle at SS: the session read asap7sc7p5t_AO_LVT_TT)
 	@sed -f tests/cases/idle_sram_enabled.sed $(CHECK_BAD)/idle_good.log > $(CHECK_BAD)/idle_sram_enabled.log
 	$(call bad_case,idle_sram_enabled,$(CHECK_PYTHON) checks/idle_sram.py --judge-only --log $(CHECK_BAD)/idle_sram_enabled.log --report $(CHECK_BAD)/idle_sram_enabled.txt,SRAM enables in idle cycles)
 	$(call bad_snapshot,idle_sram_tied,src)
