@@ -39,10 +39,13 @@ standard cells leak 0.700 mW at SS:
      - 0.331
      - 0.055
 
-The 0.7 mW at SS is about a quarter of the full-load standard-cell power there,
-and nearly all of what an idle block draws. The project's power check read
-only the typical corner until now; it now also reads SS, so the idle and
-quarter-load ratios are on record at both corners.
+The project's power check read only the typical corner up to 1.1. It now also
+reads SS on the same activity, so the idle and quarter-load ratios are on
+record at both corners. On the 1.1 layout it gives 0.716 mW of standard-cell
+leakage at SS in the full-load run, a fifth of the standard-cell power there
+and four fifths of what the idle block draws. The idle ratio is 26.9% and the
+quarter-load ratio 47.6% at SS, both over the limits of 15% and 40% that hold
+at TT (8.9% and 34.8%).
 
 What may change
 ---------------
@@ -64,6 +67,9 @@ What may change
   own layer (LVTN and LVTP, RVTN and RVTP, SLVTN and SLVTP); those boxes must
   have the same shapes, on the layer of each one's own flavour.
 
+* Fill, decap and tap cells keep their flavour, except where a swap leaves one
+  as an implant sliver (below).
+
 Nothing is added, removed, moved or rerouted, so the 1.1 parasitics, placed
 views and scan chains stand for 1.2. The GDS is streamed again from the
 swapped DEF, each cell from its own flavour's library.
@@ -71,21 +77,28 @@ swapped DEF, each cell from its own flavour's library.
 Floors
 ------
 
-The stage times the layout with its own timer, on the 1.1 extracted wires, one
-mode a session, with SS and FF loaded. It was run on the unchanged 1.1
-layout against the 210 paths of sign-off's 1.1 timing reports (``make
-pwr-match``), from the same startpoint to the same endpoint pin:
+The release keeps every endpoint at least +10 ps at SS in every mode at
+sign-off, a floor of its own above sign-off's bar of zero. The stage times
+the layout with its own timer, on the 1.1 extracted wires, one mode a
+session, with SS and FF loaded. It was run on the unchanged 1.1 layout against
+the paths of sign-off's 1.1 timing reports (``make pwr-match``), from the same
+startpoint to the same endpoint pin: the 20 worst setup and 15 worst hold
+paths of each mode and corner, 140 distinct paths (the BIST mode's
+constraints are the functional ones, so its rows repeat them).
 
 * Setup: the stage read from 54.1 ps below to 1.7 ps above sign-off. It was
   never more than 1.7 ps optimistic, and its worst setup slack (30.6 ps
   against 35.1 ps) is pessimistic.
 * Hold: the stage read from 0.5 ps below to 1.3 ps above sign-off.
 
-The stage's setup floor is therefore 15 ps, which is sign-off's +10 ps with
-the 1.7 ps of optimism and 3.3 ps to spare. Hold through a swapped cell must
-stay 2 ps above 1.1's worst at each corner (28.3 ps at SS and 10.0 ps at FF in
-the stage's timer), which covers the 1.3 ps of optimism. Paths with no
-swapped cell are left as 1.1 had them.
+The stage's setup floor is therefore 15 ps: the release's +10 ps, the 1.7 ps
+of optimism and 3.3 ps to spare. Hold through a swapped cell must stay 2 ps
+above 1.1's worst at each corner (28.3 ps at SS and 10.0 ps at FF in the
+stage's timer), which covers the 1.3 ps of optimism. Paths with no swapped
+cell are left as 1.1 had them. These paths were 1.1's worst; after the swap,
+many more endpoints sit near the floor, so the same comparison is run again on
+the 1.2 layout against 1.2's sign-off reports (``make pwr-match-final``) and
+recorded.
 
 Estimate
 --------
@@ -98,8 +111,8 @@ loses, which is the delay added at the cell's own load and input slew
 together with its slower output slew at the cells it drives, and how many
 candidates lie on the worst path through it. The estimate then takes a cell
 as swappable when its loss fits within its worst path's spare slack above the
-floor, shared equally among the candidates on that path. Taking each cell
-alone gives an upper bound.
+floor, shared equally among the candidates on that path. The second figure
+takes each cell alone, against its own worst slack.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +138,14 @@ a tenth), and ``leakage_power_mw`` at most 1.3121 mW (sign-off's 1.3798 mW for
 1.1 less the estimate's TT saving). The leakage target at SS becomes a cut of
 64.2%, which is larger than 30%.
 
+Neither estimate bounds what the stage can do. The trials start from 1.1 each
+time, while the stage swaps one cell after another: each kept swap slows its
+paths and raises their hold slack, so a register refused for hold on its own
+can pass later. The first run of the stage kept 11,423 cells, 12.6% over the
+goal. The goal is a budget of changed cells, so the stage now stops taking new
+cells once the goal's count is reached, fill retyped for implants included;
+the moves come best first, so the ones left out save least.
+
 The stage
 ---------
 
@@ -135,11 +156,15 @@ The stage
 #. Each move is made and kept only if every pin through the cell and the
    drivers of its inputs keeps the setup floor at SS, and hold there stays
    above 1.1's worst plus the margin, or no worse than before the move.
+#. A kept move that leaves a fill, decap or tap cell of LVT or SLVT as an
+   implant sliver (below) retypes that cell to RVT in the same step, and the
+   move counts it against the budget.
 #. Mending: every path through a swapped cell that misses the setup floor at
    SS, or a hold target at SS or FF, has its swaps undone, until none misses.
 #. The swapped database is then opened in the shift mode, the BIST mode and
    the functional mode in turn, and each mends what misses there, until a
-   round of all three undoes nothing.
+   round of all three undoes nothing. Each session ends by checking the
+   floors, that no implant sliver is left, and that the budget holds.
 #. The DEF, netlist and constraints are written, and ``make pwr-views``
    streams the GDS and writes the hand-off views.
 
@@ -154,15 +179,23 @@ Hazards
   which carries that slew, and the driver pins of its inputs, whose load
   changes with the new input capacitance. The electrical slack (slew and
   capacitance) is printed before and after.
-* Ports: cells on port paths may be swapped. The port budgets are timed in
-  every mode, so the floor holds there too, but the released timing models
-  change. The integration notes give the three releases' port timing side by
-  side.
+* Ports: cells on port paths may be swapped, among them port registers and
+  port buffers. The port budgets are timed in every mode, so the floor holds
+  there too, but the released timing models change. The 1.2 abstract and
+  timing models are released into ``views/1.2`` and held by ``[[rebuilt]]``
+  entries, and the integration notes give the three releases' port timing
+  side by side.
 * Implants: the kit's design rule manual applies the NSELECT width rules to
   the LVT and SLVT layers (108 nm across, 54 nm high), and forbids two
-  threshold layers to overlap. Sign-off's deck checks the overlap only, so
-  ``checks/implant.py`` checks the merged LVT and SLVT regions of the GDS for
-  both.
+  threshold layers to overlap. Sign-off's deck checks the overlap only. The
+  1.1 fill includes 4,658 LVT and 685 SLVT fill cells one site (54 nm) wide,
+  each drawing its flavour's implant. Beside a cell of its own flavour it is
+  part of a wider region, but once its neighbours move to RVT it is left as a
+  sliver, which the first run of the stage did 683 times. The stage finds such
+  runs of fill, decap and tap cells row by row and retypes them to RVT, which
+  draws no threshold layer. ``checks/implant.py`` checks the merged LVT and
+  SLVT regions of the GDS for both rules, and ``make pwr-implant-check`` holds
+  1.2 to 1.1's count (none) and refuses a copy with an added sliver.
 * Fast-corner hold at a swapped register: its hold time and clock-to-output
   both change. Hold is checked at SS and FF in every mode, on every path
   through a swapped cell.
@@ -175,4 +208,9 @@ reserved-bit lists with the 1.0 and 1.1 configurations
 (``signoff/ipc_common.toml``). Its ``[frozen]`` starts from the 1.1 final DEF
 and keeps ports, pins, pin order, outline, placement, clock tree and logic, and
 every routing and via layer, so that sign-off shows that no wire, via or fill
-changed.
+changed. Its goals are those of the estimate. Its views are held by three
+``[[rebuilt]]`` entries. The project's checks run on the 1.2 netlist as on
+the earlier releases, and two more belong to this release: the implant check,
+and ``make pwr-leakage-check``, which holds the power check's standard-cell
+leakage at SS to the 64.2% cut in every run and refuses 1.1 set against
+itself.

@@ -21,16 +21,21 @@ PWR_HOLD_MARGIN := 2
 # estimate's leakage goal starts from.
 PWR_SIGNOFF_LEAKAGE := 1.379757
 
+# The goal's count of cells resized (signoff/ipc_pwr.toml), which the stage
+# does not exceed: the moves are taken best first, so the ones left out save
+# least.
+PWR_MAX_CELLS := 10149
+
 PWR_START_FILES := $(ECO_B)/7_final.odb $(ECO_B)/7_final.spef
 PWR_COPIED := 7_final.spef 1_synth.v 1_synth.sum 2_floorplan.def 4_place.def scan_chains.txt
 
-.PHONY: pwr-estimate pwr pwr-match pwr-views pwr-views-compare pwr-release-views pwr-floorplan-check pwr-checks pwr-signoff pwr-picture pwr-lock
+.PHONY: pwr-estimate pwr pwr-match pwr-match-final pwr-match-sessions pwr-implant-check pwr-leakage-check pwr-views pwr-views-compare pwr-release-views pwr-floorplan-check pwr-checks pwr-signoff pwr-picture pwr-lock
 
 # TRIALS AND ESTIMATE
 # Every candidate is swapped on trial in each mode, one part of the
 # candidates a session, and the estimate ranks the moves for the stage.
 $(PWR_B)/trials.sum: FORCE | $(ECO_B)/7_final.odb
-	$(call content_sum,$@,$(PWR_START_FILES) pwr/swap.tcl $(FLOW_COMMON),PARTS=$(PWR_PARTS) FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN))
+	$(call content_sum,$@,$(PWR_START_FILES) pwr/common.tcl pwr/trial.tcl $(FLOW_COMMON),PARTS=$(PWR_PARTS) FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN))
 
 $(PWR_B)/estimate.rst $(PWR_B)/order.tsv &: $(PWR_TRIALS)/done pwr/estimate.py pwr/liberty.py
 	$(PYTHON) pwr/estimate.py --trials $(PWR_TRIALS) --netlist $(ECO_B)/7_final.v --floor $(PWR_FLOOR) --hold-margin $(PWR_HOLD_MARGIN) \
@@ -48,18 +53,24 @@ $(addprefix $(PWR_B)/,$(PWR_COPIED)): $(PWR_B)/%: $(ECO_B)/% | $(ECO_B)/7_final.
 	cp $< $@
 
 $(PWR_B)/7_final.sum: FORCE | $(PWR_B)/order.tsv
-	$(call content_sum,$@,$(PWR_START_FILES) $(PWR_B)/order.tsv pwr/swap.tcl $(FLOW_COMMON),FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN))
+	$(call content_sum,$@,$(PWR_START_FILES) $(PWR_B)/order.tsv pwr/common.tcl pwr/swap.tcl $(FLOW_COMMON),FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN) CELLS=$(PWR_MAX_CELLS))
 
 pwr: $(PWR_B)/7_final.odb $(addprefix $(PWR_B)/,$(PWR_COPIED))
 
 # MATCH WITH SIGN-OFF
-# The stage's timer against sign-off's reports of the 1.1 layout; needs the
-# 1.1 sign-off's folder.
+# The stage's timer against sign-off's reports: on the 1.1 layout before the
+# stage (pwr-match), and on the 1.2 layout after its sign-off
+# (pwr-match-final), whose folder holds the 1.2 database and the 1.1 wires.
 PWR_MATCH := $(PWR_B)/match
+PWR_MATCH_START := $(ECO_B)
+PWR_MATCH_SIGNOFF := build/signoff/ipc_eco
 pwr-match: $(ECO_B)/7_final.odb
-	$(PYTHON) pwr/match.py --signoff build/signoff/ipc_eco --out $(PWR_MATCH)
-	$(MAKE) --no-print-directory pwr-match-sessions
-	$(PYTHON) pwr/match.py --signoff build/signoff/ipc_eco --out $(PWR_MATCH) --compare
+	$(PYTHON) pwr/match.py --signoff $(PWR_MATCH_SIGNOFF) --out $(PWR_MATCH)
+	$(MAKE) --no-print-directory pwr-match-sessions PWR_MATCH=$(PWR_MATCH) PWR_MATCH_START=$(PWR_MATCH_START)
+	$(PYTHON) pwr/match.py --signoff $(PWR_MATCH_SIGNOFF) --out $(PWR_MATCH) --compare
+
+pwr-match-final: pwr
+	$(MAKE) --no-print-directory pwr-match PWR_MATCH=$(PWR_B)/match_final PWR_MATCH_START=$(PWR_B) PWR_MATCH_SIGNOFF=build/signoff/ipc_pwr
 
 # VIEWS, CHECKS AND SIGN-OFF OF RELEASE 1.2
 PWR_MAKE = $(MAKE) --no-print-directory -o $(PWR_B)/7_final.odb BUILD_DIR=$(PWR_B) ECO_B=$(PWR_B)/unused PWR_B=$(PWR_B)/unused
@@ -97,5 +108,35 @@ pwr-signoff: pwr-views pwr-floorplan-check
 	$(PWR_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_pwr
 	$(PWR_CHECKS) checks check-bad-cases
 	$(PWR_MAKE) views-bad-case
+	$(MAKE) --no-print-directory pwr-implant-check pwr-leakage-check pwr-views-compare
 
 include tools/pwr.mk
+
+# THRESHOLD IMPLANTS
+# The merged LVT and SLVT regions of the 1.2 GDS against the design rule
+# manual's widths, and no more violations than 1.1 had. The bad case adds an
+# LVT sliver 54 nm wide to a copy of the 1.2 GDS.
+PWR_IMPLANT := $(PWR_B)/implant
+pwr-implant-check: pwr-views eco-views
+	@mkdir -p $(PWR_IMPLANT)
+	$(KLAYOUT_PYTHON) checks/implant.py --gds $(ECO_B)/ipc.gds --report $(PWR_IMPLANT)/release_1_1.txt
+	$(KLAYOUT_PYTHON) checks/implant.py --gds $(PWR_B)/ipc.gds --report $(PWR_IMPLANT)/release_1_2.txt \
+	  --baseline $$(sed -n 's/^\([0-9]*\) violations.*/\1/p' $(PWR_IMPLANT)/release_1_1.txt)
+	@$(KLAYOUT_PYTHON) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().shapes(layout.layer(98, 0)).insert(db.DBox(0.3, 0.3, 0.354, 0.57)); layout.write(sys.argv[2])" \
+	  $(PWR_B)/ipc.gds $(PWR_IMPLANT)/sliver.gds
+	@if $(KLAYOUT_PYTHON) checks/implant.py --gds $(PWR_IMPLANT)/sliver.gds --report $(PWR_IMPLANT)/sliver.txt --baseline 0; then \
+	  echo "implant bad case: passed, but must fail"; exit 1; fi; \
+	  grep -q 'LVT .* 1 narrower than 108 nm' $(PWR_IMPLANT)/sliver.txt && echo "implant bad case: the LVT sliver is refused, as it must be"
+
+# LEAKAGE CUT
+# The power check's standard-cell leakage of 1.2 against 1.1, in each run at
+# SS, against the estimate's cut (64.2%, above the 30% asked). The bad case
+# sets 1.1 against itself.
+PWR_LEAKAGE_CUT := 64.2
+pwr-leakage-check:
+	@test -f build/checks-eco/power.json -a -f build/checks-pwr/power.json || { echo "CHECK leakage FAIL no power figures of 1.1 and 1.2: run make eco-checks and make pwr-checks"; exit 1; }
+	$(PYTHON) pwr/leakage_check.py --before build/checks-eco/power.json --after build/checks-pwr/power.json --cut $(PWR_LEAKAGE_CUT) --report $(PWR_B)/leakage_check.txt
+	@if $(PYTHON) pwr/leakage_check.py --before build/checks-eco/power.json --after build/checks-eco/power.json --cut $(PWR_LEAKAGE_CUT) \
+	  --report $(PWR_B)/leakage_bad.txt > $(PWR_B)/leakage_bad.out; then echo "leakage bad case: passed, but must fail"; exit 1; fi; \
+	  grep -q 'SS 0.0% below 1.1' $(PWR_B)/leakage_bad.out && echo "leakage bad case: 1.1 against itself is refused, as it must be"

@@ -60,3 +60,17 @@ max = 10149
 [[goal]]
 figure = "leakage_power_mw"
 max = 1.3121
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# Released beside those of 1.0 and 1.1 by make pwr-release-views.
+[[rebuilt]]
+committed = "views/1.2/ipc.lef"
+built = "build/pwr/views/ipc.lef"
+
+[[rebuilt]]
+committed = "views/1.2/ipc_ss.lib"
+built = "build/pwr/views/ipc_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.2/ipc_ff.lib"
+built = "build/pwr/views/ipc_ff.lib"
