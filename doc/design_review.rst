@@ -386,3 +386,93 @@ Minor points, and what was done with each:
 * The ECO stage now stops if a new net's name is already in use.
 * The read path's slack before and after is in the run record *ECO of
   release 1.1*.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 moves cells with slack to spare to a higher threshold flavour on
+the signed-off 1.1 layout. The plan (Release 1.2: plan of the leakage
+recovery) and its scripts were reviewed by reading before the first whole
+sign-off of 1.2, by someone who did not write them. The material read was the
+requirements, the README, the plan, the stage and trial scripts, the
+estimate, match and implant scripts, the make rules, the sign-off
+configuration with its included files, the kit's design rule deck and
+section 3.7 of its design rule manual. The GDS of one stage run was streamed
+and its implants checked; the review ran no sign-off, timing or DRC on 1.2.
+The review stopped at five serious faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The 1.1 fill has 4,658 LVT and 685 SLVT fill cells one site wide, each
+       drawing its flavour's implant. Once the cells on both sides move to
+       RVT, such a cell is left as a 54 nm sliver, under the 108 nm width
+       that the design rule manual gives the threshold layers. Sign-off's
+       deck checks their overlap only, and the implant check ran nowhere
+       and passed any count. The GDS of the first stage run had 665 such
+       slivers.
+     - serious
+     - The stage retypes a fill, decap or tap cell left as a sliver to RVT,
+       in the step that leaves it, and counts it in the cell budget; every
+       session ends by looking for slivers row by row. ``make
+       pwr-implant-check`` runs in ``make pwr-signoff`` and holds 1.2 to
+       1.1's count.
+     - PENDING
+   * - P2
+     - The goals come from trials that each start from 1.1, while the stage
+       swaps one cell after another, so a register refused for hold alone
+       can pass later. The first run kept 11,423 cells against the goal's
+       10,149, and sign-off's goals check would fail. The plan called the
+       estimate of cells taken alone an upper bound.
+     - serious
+     - The goal is a budget of changed cells: the stage takes no new cell
+       once the count is reached, fill retyped for implants included, and
+       the moves come best first. The plan says that neither estimate
+       bounds the stage and what the first run gave.
+     - PENDING
+   * - P3
+     - The 1.2 abstract and timing models were neither released nor held by
+       sign-off, although port registers and port buffers are swapped, so
+       the models' arcs change.
+     - serious
+     - ``views/1.2`` holds the abstract and both models, three
+       ``[[rebuilt]]`` entries hold them, and ``make pwr-signoff`` sets the
+       port timing of the three releases side by side.
+     - PENDING
+   * - P4
+     - The leakage cut at SS, the release's main figure, was measured
+       nowhere: the power check read TT only, sign-off reads TT, and the
+       estimate's state-independent values are not the timer's
+       state-dependent sum.
+     - serious
+     - The power check reads SS on the same activity. ``make
+       pwr-leakage-check`` holds its standard-cell leakage at SS in every
+       run to the 64.2% cut and refuses 1.1 set against itself.
+     - PENDING
+   * - P5
+     - The floors rested on "sign-off's +10 ps", which sign-off does not
+       have, on a record not yet written, and on 1.1's worst paths only,
+       counted twice where the BIST mode repeats the functional one. Many
+       more endpoints sit near the floor after the swap.
+     - serious
+     - The plan states the +10 ps as the release's own floor, counts 140
+       distinct paths, and runs the same comparison on the 1.2 layout
+       against 1.2's sign-off reports (``make pwr-match-final``).
+     - PENDING
+
+Minor points, and what was done with each:
+
+* A failed stage left its database in place, so a rerun of make took it as
+  made. A failed swap or check session now removes it.
+* The trials and the stage's mending named cells by the timer's names, which
+  lack the database's escapes, so mending could not find a swapped register
+  with an indexed name, and the estimate undercounted the candidates on a
+  path. Both now take the database's names. The corrected estimate is
+  smaller, and each goal takes the tighter of the two estimates.

@@ -126,25 +126,33 @@ takes each cell alone, against its own worst slack.
      - 10,158
      - 0.469
      - 67.1%
-   * - slack shared on the path
+     - 0.070
+   * - slack shared on the path, first
      - 9,227
      - 0.450
      - 64.2%
      - 0.068
+   * - slack shared on the path, corrected
+     - 8,969
+     - 0.444
+     - 63.5%
+     - 0.067
 
-The shared estimate sets the goals in ``signoff/ipc_pwr.toml``: no cell added,
-removed or moved and no net rerouted, at most 10,149 cells resized (9,227 and
-a tenth), and ``leakage_power_mw`` at most 1.3121 mW (sign-off's 1.3798 mW for
-1.1 less the estimate's TT saving). The leakage target at SS becomes a cut of
-64.2%, which is larger than 30%.
+The first estimate missed the candidates with indexed names, most registers
+among them, when it counted the candidates on a path; the corrected one
+counts them. The goals in ``signoff/ipc_pwr.toml`` take the tighter of the
+two estimates: no cell added, removed or moved and no net rerouted, at most
+9,865 cells resized (8,969 and a tenth), and ``leakage_power_mw`` at most
+1.3121 mW (sign-off's 1.3798 mW for 1.1 less the first estimate's TT saving).
+The leakage target at SS is a cut of 64.2%, which is larger than 30%.
 
 Neither estimate bounds what the stage can do. The trials start from 1.1 each
 time, while the stage swaps one cell after another: each kept swap slows its
 paths and raises their hold slack, so a register refused for hold on its own
 can pass later. The first run of the stage kept 11,423 cells, 12.6% over the
-goal. The goal is a budget of changed cells, so the stage now stops taking new
-cells once the goal's count is reached, fill retyped for implants included;
-the moves come best first, so the ones left out save least.
+first goal. The goal is a budget of changed cells, so the stage now stops
+taking new cells once the goal's count is reached, fill retyped for implants
+included; the moves come best first, so the ones left out save least.
 
 The stage
 ---------

@@ -189,7 +189,7 @@ def main():
                   f"  {data['cells']} cells swapped ({moves_text})",
                   f"  saving {data['saving_mw']['SS']:.4f} mW at SS ({data['cut_pct']['SS']:.1f}%), "
                   f"{data['saving_mw']['TT']:.4f} mW at TT ({data['cut_pct']['TT']:.1f}%)", ""]
-    lines += ["The second estimate sets the goals:",
+    lines += ["Goals from the second estimate:",
               f"  cells_resized at most {goal_cells} (its {estimate['cells']} cells and a tenth)",
               f"  leakage_power_mw at most {goal_leakage:.4f} (sign-off's {args.signoff_leakage:.4f} for 1.1 less its TT saving)",
               f"  standard-cell leakage at SS at least {max(30.0, estimate['cut_pct']['SS']):.1f}% below 1.1", ""]

@@ -24,7 +24,7 @@ PWR_SIGNOFF_LEAKAGE := 1.379757
 # The goal's count of cells resized (signoff/ipc_pwr.toml), which the stage
 # does not exceed: the moves are taken best first, so the ones left out save
 # least.
-PWR_MAX_CELLS := 10149
+PWR_MAX_CELLS := 9865
 
 PWR_START_FILES := $(ECO_B)/7_final.odb $(ECO_B)/7_final.spef
 PWR_COPIED := 7_final.spef 1_synth.v 1_synth.sum 2_floorplan.def 4_place.def scan_chains.txt

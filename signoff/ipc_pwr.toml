@@ -33,10 +33,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 
 # GOALS OF THE SWAP
-# From the stage's estimate on the 1.1 layout (make pwr-estimate; runs/
-# pwr_record.rst): 9,227 cells move up a flavour with the worst path's spare
-# slack shared among its candidates, saving 0.0676 mW at TT and 0.450 mW
-# (64.2%) at SS. Nothing is added, removed, moved or rerouted.
+# From the stage's estimate on the 1.1 layout (make pwr-estimate; run record
+# Release 1.2): cells move up a flavour where the worst path's spare slack,
+# shared among its candidates, covers their loss. The first estimate gave
+# 9,227 cells, 0.0676 mW saved at TT and 64.2% at SS. It missed the
+# candidates with indexed names on each path; corrected, it gives 8,969
+# cells, 0.0669 mW and 63.5%. Each goal takes the tighter of the two: at most
+# 9,865 cells resized (8,969 and a tenth), and leakage_power_mw at most
+# 1.3121 (sign-off's 1.3798 for 1.1 less 0.0676). Nothing is added, removed,
+# moved or rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -55,7 +60,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 10149
+max = 9865
 
 [[goal]]
 figure = "leakage_power_mw"
