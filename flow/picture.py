@@ -1,7 +1,8 @@
 """Draw the placed block with every cell coloured by its unit.
 
 Usage: picture.py DEF PNG [LEF ...]; PICTURE_HIGHLIGHT, a pattern of instance
-names, draws those cells in red over the rest.
+names, or PICTURE_HIGHLIGHT_FILE, a list with one name at the start of each
+line, draws those cells in red over the rest.
 """
 import os
 import re
@@ -22,6 +23,10 @@ UNITS = [
 ]
 if os.environ.get("PICTURE_HIGHLIGHT"):
     UNITS.insert(0, ("highlighted", os.environ["PICTURE_HIGHLIGHT"], 0xe0201c))
+highlighted = set()
+if os.environ.get("PICTURE_HIGHLIGHT_FILE"):
+    highlighted = {line.split()[0] for line in open(os.environ["PICTURE_HIGHLIGHT_FILE"]) if line.strip()}
+    UNITS.insert(0, ("highlighted", None, 0xe0201c))
 OTHER = ("logic without a unit name, buffers and clock tree", 0xcfcfcf)
 MACRO = ("SRAM", 0x303030)
 
@@ -66,7 +71,8 @@ for instance, master, x, y, orient in placed:
     if master.startswith("fakeram"):
         unit = MACRO[0]
     else:
-        unit = next((name for name, pattern, _ in UNITS if re.search(pattern, instance)), OTHER[0])
+        unit = next((name for name, pattern, _ in UNITS
+                     if (instance in highlighted if pattern is None else re.search(pattern, instance))), OTHER[0])
     left, bottom = int(x) / units_per_um, int(y) / units_per_um
     top.shapes(layers[unit][0]).insert(db.DBox(left, bottom, left + width, bottom + height))
     drawn += 1

@@ -27,7 +27,7 @@ PWR_SIGNOFF_LEAKAGE := 1.379757
 PWR_MAX_CELLS := 9865
 
 PWR_START_FILES := $(ECO_B)/7_final.odb $(ECO_B)/7_final.spef
-PWR_COPIED := 7_final.spef 1_synth.v 1_synth.sum 2_floorplan.def 4_place.def scan_chains.txt
+PWR_COPIED := 1_synth.v 1_synth.sum 2_floorplan.def 4_place.def scan_chains.txt
 
 .PHONY: pwr-estimate pwr pwr-match pwr-match-final pwr-match-sessions pwr-implant-check pwr-leakage-check pwr-views pwr-views-compare pwr-release-views pwr-floorplan-check pwr-checks pwr-signoff pwr-picture pwr-lock
 
@@ -55,7 +55,12 @@ $(addprefix $(PWR_B)/,$(PWR_COPIED)): $(PWR_B)/%: $(ECO_B)/% | $(ECO_B)/7_final.
 $(PWR_B)/7_final.sum: FORCE | $(PWR_B)/order.tsv
 	$(call content_sum,$@,$(PWR_START_FILES) $(PWR_B)/order.tsv pwr/common.tcl pwr/swap.tcl $(FLOW_COMMON),FLOOR=$(PWR_FLOOR) HOLD=$(PWR_HOLD_MARGIN) CELLS=$(PWR_MAX_CELLS))
 
-pwr: $(PWR_B)/7_final.odb $(addprefix $(PWR_B)/,$(PWR_COPIED))
+# The 1.1 parasitics stand for 1.2, copied once the stage is done: the
+# checks take a final view older than a placed one for a flow still running.
+$(PWR_B)/7_final.spef: $(PWR_B)/7_final.odb
+	cp $(ECO_B)/7_final.spef $@
+
+pwr: $(PWR_B)/7_final.odb $(PWR_B)/7_final.spef $(addprefix $(PWR_B)/,$(PWR_COPIED))
 
 # MATCH WITH SIGN-OFF
 # The stage's timer against sign-off's reports: on the 1.1 layout before the
@@ -73,13 +78,13 @@ pwr-match-final: pwr
 	$(MAKE) --no-print-directory pwr-match PWR_MATCH=$(PWR_B)/match_final PWR_MATCH_START=$(PWR_B) PWR_MATCH_SIGNOFF=build/signoff/ipc_pwr
 
 # VIEWS, CHECKS AND SIGN-OFF OF RELEASE 1.2
-PWR_MAKE = $(MAKE) --no-print-directory -o $(PWR_B)/7_final.odb BUILD_DIR=$(PWR_B) ECO_B=$(PWR_B)/unused PWR_B=$(PWR_B)/unused
+PWR_MAKE = $(MAKE) --no-print-directory -o $(PWR_B)/7_final.odb BUILD_DIR=$(PWR_B) ECO_B=$(PWR_B)/unused-eco PWR_B=$(PWR_B)/unused
 PWR_CHECKS = $(PWR_MAKE) CHECK_SOURCE=$(PWR_B) CHECKS=build/checks-pwr CHECK_TREE=$(ECO_SRC)
 
-# The 1.2 layout with the swapped cells in red.
+# The 1.2 layout with the swapped logic cells in red.
 pwr-picture: pwr
-	PICTURE_HIGHLIGHT="^($$(tail -n +2 $(PWR_B)/swaps.tsv | cut -f1 | sed 's/[][.$$]/\\&/g' | paste -sd'|'))$$" \
-	  $(KLAYOUT_PYTHON) flow/picture.py $(PWR_B)/7_final.def doc/layout_1_2.png $(PICTURE_LEFS)
+	grep -P '\tlogic$$' $(PWR_B)/swaps.tsv > $(PWR_B)/swapped_logic.txt
+	PICTURE_HIGHLIGHT_FILE=$(PWR_B)/swapped_logic.txt $(KLAYOUT_PYTHON) flow/picture.py $(PWR_B)/7_final.def doc/layout_1_2.png $(PICTURE_LEFS)
 
 pwr-views: pwr
 	$(PWR_MAKE) release-1.0-views
