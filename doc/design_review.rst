@@ -424,7 +424,9 @@ The review stopped at five serious faults.
        session ends by looking for slivers row by row. ``make
        pwr-implant-check`` runs in ``make pwr-signoff`` and holds 1.2 to
        1.1's count.
-     - PENDING
+     - taken: the final stage run retyped 512 fill cells and ended with no
+       sliver; ``make pwr-implant-check`` gives none on the 1.2 GDS, as on
+       1.1, and refuses a copy with one added LVT sliver
    * - P2
      - The goals come from trials that each start from 1.1, while the stage
        swaps one cell after another, so a register refused for hold alone
@@ -436,7 +438,9 @@ The review stopped at five serious faults.
        once the count is reached, fill retyped for implants included, and
        the moves come best first. The plan says that neither estimate
        bounds the stage and what the first run gave.
-     - PENDING
+     - taken: the final stage run changed 9,841 cells, 9,329 of them logic
+       cells, which sign-off counts as ``cells_resized`` against the goal of
+       9,865; the first runs are in the run record *Release 1.2*
    * - P3
      - The 1.2 abstract and timing models were neither released nor held by
        sign-off, although port registers and port buffers are swapped, so
@@ -445,7 +449,9 @@ The review stopped at five serious faults.
      - ``views/1.2`` holds the abstract and both models, three
        ``[[rebuilt]]`` entries hold them, and ``make pwr-signoff`` sets the
        port timing of the three releases side by side.
-     - PENDING
+     - taken: sign-off's ``rebuilt`` check on the 1.2 configuration holds
+       the three released files to the build; the integration notes give the
+       port timing of 1.0, 1.1 and 1.2
    * - P4
      - The leakage cut at SS, the release's main figure, was measured
        nowhere: the power check read TT only, sign-off reads TT, and the
@@ -455,7 +461,9 @@ The review stopped at five serious faults.
      - The power check reads SS on the same activity. ``make
        pwr-leakage-check`` holds its standard-cell leakage at SS in every
        run to the 64.2% cut and refuses 1.1 set against itself.
-     - PENDING
+     - taken: the power check on 1.2 gives 0.229 mW of standard-cell
+       leakage at SS at full load against 0.716 mW for 1.1 (68.1% less), and
+       ``make pwr-leakage-check`` passes; its bad case is refused
    * - P5
      - The floors rested on "sign-off's +10 ps", which sign-off does not
        have, on a record not yet written, and on 1.1's worst paths only,
@@ -465,7 +473,8 @@ The review stopped at five serious faults.
      - The plan states the +10 ps as the release's own floor, counts 140
        distinct paths, and runs the same comparison on the 1.2 layout
        against 1.2's sign-off reports (``make pwr-match-final``).
-     - PENDING
+     - taken: ``make pwr-match-final`` after the 1.2 sign-off (run record
+       *Release 1.2*, Match with sign-off)
 
 Minor points, and what was done with each:
 

@@ -3,9 +3,11 @@ Integration notes
 
 The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
 120.69 um, signed off at its own level and released as version 1.0 (run
-record *Sign-off from a clean checkout*) and as version 1.1, which adds one
-register (Release 1.1 below). These notes give what the top needs to place, route, time and test
-it, and what we did not check here.
+record *Sign-off from a clean checkout*), as version 1.1, which adds one
+register (Release 1.1 below), and as version 1.2, which cuts its leakage by
+threshold swaps on the 1.1 layout (Release 1.2 below). These notes give what
+the top needs to place, route, time and test it, and what we did not check
+here.
 
 Release 1.1
 -----------
@@ -119,8 +121,181 @@ re-extracts the whole layout and reroutes the nets that it touches
 
 Largest change of a worst pin's figure: 2.7 ps.
 
-Everything below holds for both releases, with the 1.1 files under
-``build/eco`` and ``views/1.1/`` in place of the 1.0 ones.
+Release 1.2
+-----------
+
+Release 1.2 moves 9,329 logic cells of the 1.1 layout to a higher threshold
+flavour of the same footprint and retypes 512 fill cells (run record *Release
+1.2*). For the top nothing physical changes. Sign-off's frozen check on
+release 1.2 held ports, pins, pin order, outline, placement, clock tree and
+logic, and every wire and via on M1 to M9, to the 1.1 layout, and the 1.2
+abstract is byte for byte the 1.1 abstract. Pins, outline, keep-outs, bump
+sites and supply straps are those of 1.0 and 1.1. The clock tree keeps its
+cells; the mean clock arrival moves by 0.2 ps at most, from the clock pin
+loads of swapped registers.
+
+The timing models change on the port paths whose registers or buffers were
+swapped, by up to 73 ps at SS (the memory port's input setup, from 177 to
+250 ps). The port budgets are the specification's, counted from the mean
+clock arrival as before (Port timing below), and sign-off times them in every
+mode, so the release's floor of +10 ps holds on the port paths too. ``make pwr-views`` writes the 1.2 views under ``build/pwr``, ``make
+pwr-release-views`` releases the abstract and both timing models into
+``views/1.2/``, and ``make pwr-views-compare`` prints the three releases side
+by side:
+
+.. Printed by eco/views_compare.py from the views reports of releases 1.0, 1.1, 1.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - 1.0 at SS (ps)
+     - 1.1 at SS (ps)
+     - 1.2 at SS (ps)
+     - 1.0 at FF (ps)
+     - 1.1 at FF (ps)
+     - 1.2 at FF (ps)
+     - Budget (ps)
+   * - thread management
+     - input, setup
+     - 57.5
+     - 57.6
+     - 79.6
+     - 32.2
+     - 32.3
+     - 30.3
+     - 765
+   * - thread management
+     - output, clock to output
+     - 494.6
+     - 495.0
+     - 541.6
+     - 279.1
+     - 279.3
+     - 295.4
+     - 765
+   * - exception lines
+     - output, clock to output
+     - 542.8
+     - 543.1
+     - 591.0
+     - 292.7
+     - 292.9
+     - 300.4
+     - 650
+   * - notification
+     - input, setup
+     - 149.5
+     - 150.4
+     - 163.7
+     - 62.9
+     - 63.5
+     - 68.0
+     - 470
+   * - notification
+     - output, clock to output
+     - 605.1
+     - 606.0
+     - 605.8
+     - 324.7
+     - 325.1
+     - 324.9
+     - 470
+   * - memory
+     - input, setup
+     - 177.1
+     - 177.1
+     - 250.1
+     - 93.2
+     - 93.1
+     - 113.3
+     - 530
+   * - memory
+     - output, clock to output
+     - 573.5
+     - 574.2
+     - 623.2
+     - 322.5
+     - 322.8
+     - 337.9
+     - 530
+   * - APB
+     - input, setup
+     - 245.7
+     - 247.9
+     - 247.9
+     - 110.8
+     - 111.7
+     - 111.7
+     - 5000
+   * - APB
+     - output, clock to output
+     - 367.3
+     - 368.5
+     - 373.4
+     - 191.2
+     - 191.7
+     - 178.6
+     - 5000
+   * - TAP
+     - input, setup
+     - 176.1
+     - 174.7
+     - 174.9
+     - 74.2
+     - 73.5
+     - 73.7
+     - 10000
+   * - TAP
+     - output, clock to output
+     - 334.7
+     - 337.4
+     - 380.7
+     - 170.2
+     - 171.6
+     - 184.7
+     - 5000
+
+Largest change of a worst pin's figure from 1.0 to 1.1: 2.7 ps.
+Largest change of a worst pin's figure from 1.1 to 1.2: 73.0 ps.
+
+Standard-cell power from the power check on each release's final netlist, with
+the same testbench activity (mW; the SRAMs' estimate, 22.9 mW at full load, is
+the same in both):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.1 at TT
+     - 1.2 at TT
+     - 1.1 at SS
+     - 1.2 at SS
+   * - full load
+     - 3.357
+     - 3.256
+     - 3.335
+     - 2.802
+   * - quarter load
+     - 1.170
+     - 1.092
+     - 1.588
+     - 1.087
+   * - idle
+     - 0.298
+     - 0.227
+     - 0.899
+     - 0.404
+   * - of which leakage, full load
+     - 0.090
+     - 0.021
+     - 0.716
+     - 0.229
+
+Everything below holds for every release, with the 1.1 files under
+``build/eco`` and ``views/1.1/``, and the 1.2 files under ``build/pwr`` and
+``views/1.2/``, in place of the 1.0 ones.
 
 Views
 -----

@@ -38,7 +38,7 @@ def write_lists(signoff, out):
 
 def compare(signoff, out):
     figures = json.load(open(os.path.join(signoff, "report.json")))["figures"]
-    lines = ["Slack of the paths that sign-off reported on the 1.1 layout, timed again by the stage's own timer on the",
+    lines = [f"Slack of the paths in sign-off's reports in {signoff}, timed again by the stage's own timer on the",
              "same database and parasitics, from the same startpoint to the same endpoint pin (stage minus sign-off, ps).", "",
              f"{'mode':<7}{'corner':<7}{'check':<7}{'paths':>6}{'mean':>8}{'min':>8}{'max':>8}{'worst sign-off':>16}{'worst stage':>13}"]
     problems = []
@@ -84,7 +84,7 @@ def compare(signoff, out):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--signoff", required=True, help="sign-off's folder of the 1.1 run")
+    parser.add_argument("--signoff", required=True, help="sign-off's folder of the layout's run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--compare", action="store_true")
     args = parser.parse_args()
