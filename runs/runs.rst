@@ -130,3 +130,19 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8514 and 8544 (sign-off's, without fill and taps)
+   * - `Release 1.2, five stage runs <pwr_record.rst>`_
+     - threshold swap on the 1.1 routed database
+     - +15.0 to +15.4 (stage, func at SS)
+     - 0
+     - +10.6 (stage, FF)
+     - 0
+     - 0
+     - not kept
+   * - `Release 1.2, run 5, partial sign-off <pwr_record.rst>`_
+     - threshold swap, sign-off's timing, power and drop
+     - +15.2 (stage), +15.0 (sign-off)
+     - 0
+     - +10.6 (stage), +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 1.1's cells in 1.1's places

@@ -33,3 +33,20 @@ ipc_eco,setup_slack_ns,0.035056
 ipc_eco,synth_cells,52007
 ipc_eco,timed_endpoints,59072
 ipc_eco,wire_length_um,449084
+ipc_pwr,bench_notify_cycles,2
+ipc_pwr,bench_quarter_notify_cycles,8
+ipc_pwr,bench_window_end_ns,13057.7
+ipc_pwr,bench_window_start_ns,8353.7
+ipc_pwr,cell_area_um2,8543.5
+ipc_pwr,core_area_um2,22498.2
+ipc_pwr,die_area_um2,23168.9
+ipc_pwr,excepted_endpoints,10654
+ipc_pwr,exceptions,15
+ipc_pwr,hold_slack_ns,0.010239
+ipc_pwr,max_delays_ns,31.176
+ipc_pwr,period_ns,1.176
+ipc_pwr,power_mw,30.3277
+ipc_pwr,setup_slack_ns,0.015004
+ipc_pwr,synth_cells,52007
+ipc_pwr,timed_endpoints,59072
+ipc_pwr,wire_length_um,449084
