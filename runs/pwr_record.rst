@@ -337,24 +337,73 @@ sign-off:
 .. list-table::
    :header-rows: 1
 
+   * - Mode
+     - Corner
+     - Setup 1.1 (ps)
+     - Setup 1.2 (ps)
+     - Hold 1.1 (ps)
+     - Hold 1.2 (ps)
+   * - func
+     - SS
+     - +35.1
+     - +15.0
+     - +27.9
+     - +30.0
+   * - func
+     - TT
+     - +128.0
+     - +116.4
+     - +16.2
+     - +16.9
+   * - func
+     - FF
+     - +179.1
+     - +174.2
+     - +9.7
+     - +10.2
+   * - mbist
+     - SS
+     - +35.1
+     - +15.0
+     - +27.9
+     - +30.0
+   * - mbist
+     - TT
+     - +128.0
+     - +116.4
+     - +16.2
+     - +16.9
+   * - mbist
+     - FF
+     - +179.1
+     - +174.2
+     - +9.7
+     - +10.2
+   * - shift
+     - SS
+     - +4515.8
+     - +4445.9
+     - +27.9
+     - +30.0
+   * - shift
+     - TT
+     - +4643.8
+     - +4606.0
+     - +16.2
+     - +16.9
+   * - shift
+     - FF
+     - +4713.8
+     - +4696.5
+     - +9.7
+     - +10.2
+
+.. list-table::
+   :header-rows: 1
+
    * - Figure
      - 1.1
      - 1.2
-   * - setup, func and mbist at SS
-     - +35.1 ps
-     - +15.0 ps
-   * - setup, shift at SS
-     - +4,515.8 ps
-     - +4,445.9 ps
-   * - hold at SS, every mode
-     - +27.9 ps
-     - +30.0 ps
-   * - hold at FF, every mode
-     - +9.7 ps
-     - +10.2 ps
-   * - setup at TT and FF, func
-     - +128.0 ps, +179.1 ps
-     - +116.4 ps, +174.2 ps
    * - ``power_mw`` and ``leakage_power_mw``, TT
      - 30.41 mW, 1.3798 mW
      - 30.33 mW, 1.3098 mW (goal at most 1.3121)
@@ -364,11 +413,21 @@ sign-off:
    * - clock skew, latency (func at SS)
      - 25.4 ps, 257.6 ps
      - 25.4 ps, 257.4 ps
+   * - slew and capacitance checks
+     - pass
+     - pass
+   * - endpoints within 20 ps of the floor (the stage's timer, func at SS)
+     - 2
+     - 76
 
 Sign-off's power is at TT, its default corner; its leakage is the SRAMs'
 1.289 mW and the standard cells' 0.021 mW. Every check of that run passed but
 ``goals``, which lacked the figures of the checks left out; the leakage goal
-passed.
+passed. A further partial run on the same layout (``build/signoff/pwr_rest``)
+passed lock, design, equiv, rtl, structure, crossings, drc, lvs, gatesim,
+corners, parasitics, sdc, grid, macros and clocks (antenna not applicable),
+and the run that recorded the main figures (``--record``) passed bench, size,
+placement, routing, power, slack, exceptions and constrained.
 
 The stage's timer against sign-off's reports of the 1.2 layout (``make
 pwr-match-final``, here against ``build/signoff/pwr_partial``) read from 12.5
