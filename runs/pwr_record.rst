@@ -430,8 +430,9 @@ and the run that recorded the main figures (``--record``) passed bench, size,
 placement, routing, power, slack, exceptions and constrained.
 
 The stage's timer against sign-off's reports of the 1.2 layout (``make
-pwr-match-final``, here against ``build/signoff/pwr_partial``) read from 12.5
-ps below to 4.4 ps above sign-off on setup, and from 0.5 ps below to 1.4 ps
+pwr-match-final``, against the partial run and again against the clean
+checkout's release sign-off of the same layout, with the same result) read
+from 12.5 ps below to 4.4 ps above sign-off on setup, and from 0.5 ps below to 1.4 ps
 above on hold. The 4.4 ps is on an APB output path with 4.7 ns of slack; on
 the paths near the floor the stage read at most 3.3 ps above sign-off
 (``tm_req_valid`` to ``u_tm_port.tm_busy``, 19.8 against 16.5 ps). Both stay
@@ -440,7 +441,8 @@ inside the 5 ps between the stage's floor and the release's.
 Project checks on the 1.2 netlist
 ---------------------------------
 
-``make pwr-checks`` on run 5:
+``make pwr-checks`` on run 5, and again in the clean checkout with the same
+figures and the same power report, byte for byte:
 
 .. list-table::
    :header-rows: 1
@@ -462,7 +464,9 @@ Project checks on the 1.2 netlist
    * - idle SRAM enables
      - PASS: 0 in the idle windows
    * - floorplan figures
-     - PASS
+     - PASS: outline 1.59:1, utilization 54.1% at the start and 61.5% final
+   * - bad inputs
+     - 15 of 15 refused, and the mode-constraint bad case
    * - implants (``make pwr-implant-check``)
      - PASS: 0 narrow or overlapping LVT or SLVT regions, as in 1.1; the
        copy with an added sliver is refused
@@ -507,3 +511,44 @@ Not checked
 * The implant check covers the width and overlap rules of the threshold
   layers; the implant's enclosure of the active area inside each cell is the
   kit's own.
+
+Clean checkout
+--------------
+
+We cloned commit ``09e8f31`` into a new folder with an empty build folder and
+ran ``make signoff SIGNOFF_FLAGS=--release``. While it ran, the clone was
+fast-forwarded twice from the main checkout: to ``2fdd280`` during the 1.0
+sign-off, and to ``b844280`` while the 1.1 views were written, before the
+release 1.2 part began. The commits in between change the 1.2 make rules (the
+parasitics copied after the stage, and the nested make's folders), the
+picture script, the released 1.2 views, the 1.2 record of main figures
+(``runs/signoff.csv``), the match script's report title and documents; none
+is an input of the 1.0 or 1.1 build. The run then:
+
+* rebuilt 1.0 and signed it off: ``SIGNOFF PASS ipc: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, with ``record`` 19 of 19,
+  so the shared file ``signoff/ipc_common.toml`` leaves 1.0's figures as
+  recorded;
+* built and signed off 1.1: ``SIGNOFF PASS ipc_eco: 31 passed; not
+  applicable: antenna, levels, faults``, ``record`` 19 of 19;
+* ran the trials and estimate, the swap stage and the 1.2 views, and signed
+  off 1.2: ``SIGNOFF PASS ipc_pwr: 31 passed; not applicable: antenna,
+  levels, faults``, ``record`` 19 of 19, ``goals`` 9 of 9, ``rebuilt`` 3 of
+  3.
+
+The estimate, the order of moves, the DEF, netlist and list of swaps of the
+1.2 stage came out byte for byte as run 5's, and so did the power check's
+figures. After each sign-off the project's checks passed (8 of 8, 15 of 15
+bad inputs refused, the mode-constraint check and its bad case), and after
+1.2's the implant and leakage checks passed and refused their bad cases. The
+run took 3 hours 7 minutes on 15 cores, with other work beside it.
+
+.. code-block:: text
+
+   PASS  frozen       25 of 25 items passed
+   PASS  goals        9 of 9 items passed
+   PASS  record       19 of 19 items passed
+   figures: bench_notify_cycles=2 ... synth_cells=52007 die_area_um2=23169 core_area_um2=22498
+            cell_area_um2=8543.5 wire_length_um=4.4908e+05 power_mw=30.328 period_ns=1.176
+            setup_slack_ns=0.015004 hold_slack_ns=0.010239 timed_endpoints=59072 ...
+   SIGNOFF PASS ipc_pwr: 31 passed; not applicable: antenna, levels, faults

@@ -146,3 +146,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 1.1's cells in 1.1's places
+   * - `Clean checkout, releases 1.0, 1.1 and 1.2 <pwr_record.rst>`_
+     - release sign-off PASS of all three, and the project's checks
+     - +35.1, +35.1 and +15.0 (sign-off)
+     - 0
+     - +9.7, +9.7 and +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 8514, 8544 and 8544 (sign-off's, without fill and taps)
