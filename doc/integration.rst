@@ -260,9 +260,11 @@ by side:
 Largest change of a worst pin's figure from 1.0 to 1.1: 2.7 ps.
 Largest change of a worst pin's figure from 1.1 to 1.2: 73.0 ps.
 
-Standard-cell power from the power check on each release's final netlist, with
-the same testbench activity (mW; the SRAMs' estimate, 22.9 mW at full load, is
-the same in both):
+Sign-off's power of the workload at TT is 30.33 mW for 1.2 against 30.41 mW
+for 1.1, of which leakage 1.310 mW against 1.380 mW; the SRAMs' estimate is
+most of both. Standard-cell power from the power check on each release's final
+netlist, with the same testbench activity (mW; the SRAMs' estimate, 22.9 mW at
+full load, is the same in both):
 
 .. list-table::
    :header-rows: 1
