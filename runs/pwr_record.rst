@@ -222,7 +222,10 @@ target at SS is a cut of 64.2%.
 The stage
 ---------
 
-Five runs of ``make pwr`` on the same trials, in ``build/pwr``:
+Five runs of ``make pwr`` in ``build/pwr``. Runs 1 to 3 took the first
+trials; the trials were run again for the corrected estimate before run 4.
+Runs 2 and 3 were made from changes not yet committed, which ``8156675`` and
+``09e8f31`` then hold.
 
 .. list-table::
    :header-rows: 1
