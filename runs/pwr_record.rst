@@ -546,6 +546,10 @@ bad inputs refused, the mode-constraint check and its bad case), and after
 1.2's the implant and leakage checks passed and refused their bad cases. The
 run took 3 hours 7 minutes on 15 cores, with other work beside it.
 
+``bash .ci/run`` in a fresh clone of ``1cd2a83`` with an empty home folder
+gave ``8 passed, 0 failed`` in 13.5 minutes; the new step is the lock check of
+the 1.2 configuration. The commits after it change documents only.
+
 .. code-block:: text
 
    PASS  frozen       25 of 25 items passed
