@@ -10,14 +10,14 @@ MACRO_LIBS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 $(B)/1_synth.v: $(B)/1_synth.sum
 	@mkdir -p $(B)/logs
 	rm -rf $(B)/stages
-	$(GATESYN) tools/synth.tcl $(B) $(FLOW_THREADS) $(NUM_THREADS) $(RTL_FILES) > $(B)/logs/1_synth.log 2>&1 || { tail -30 $(B)/logs/1_synth.log; exit 1; }
+	$(GATESYN) $(SYNTH_SCRIPT) $(B) $(FLOW_THREADS) $(NUM_THREADS) $(RTL_FILES) > $(B)/logs/1_synth.log 2>&1 || { tail -30 $(B)/logs/1_synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack) ' $(B)/logs/1_synth.log
 
 # LAYOUT STAGES
 define layout_stage
 $(B)/$(1).odb: $(B)/$(1).sum
 	@mkdir -p $(B)/logs $(B)/reports
-	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/$(2).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/$(2).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
 	@grep -E '^(outline|macro row|root gates|scan|bumps|constraints|macros|supplies|clock tree|routing|[0-9]_[a-z]+):' $(B)/logs/$(1).log || true
 endef
 $(eval $(call layout_stage,2_floorplan,floorplan))
