@@ -3,12 +3,15 @@ NUM_THREADS ?= $(shell sed -n 's/.*NUM_THREADS_BUILT = \([0-9]*\).*/\1/p' rtl/ip
 FLOW_THREADS ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_128x64
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC_FILES := $(wildcard constraints/*.sdc)
+DESIGN_FILE ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+FLOW_DIR ?= flow/ipc
+SYNTH_SCRIPT ?= tools/synth.tcl
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-export BUILD_DIR PLATFORM_DIR MACROS
+export BUILD_DIR PLATFORM_DIR MACROS FLOW_DIR
 
 B := $(BUILD_DIR)
 
@@ -27,22 +30,22 @@ endef
 
 FORCE:
 
-FLOW_COMMON := flow/ipc/setup.tcl $(SDC_FILES)
+FLOW_COMMON := $(FLOW_DIR)/setup.tcl $(SDC_FILES)
 
 $(B)/1_synth.sum: FORCE
-	$(call content_sum,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_THREADS=$(NUM_THREADS) MACROS=$(MACROS))
+	$(call content_sum,$@,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES),NUM_THREADS=$(NUM_THREADS) MACROS=$(MACROS))
 $(B)/2_floorplan.sum: FORCE | $(B)/1_synth.v
-	$(call content_sum,$@,$(B)/1_synth.v flow/ipc/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/1_synth.v $(FLOW_DIR)/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
 $(B)/3_power.sum: FORCE | $(B)/2_floorplan.odb
-	$(call content_sum,$@,$(B)/2_floorplan.odb flow/ipc/power.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/2_floorplan.odb $(FLOW_DIR)/power.tcl $(FLOW_COMMON),)
 $(B)/4_place.sum: FORCE | $(B)/3_power.odb
-	$(call content_sum,$@,$(B)/3_power.odb flow/ipc/place.tcl flow/ipc/checks.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/3_power.odb $(FLOW_DIR)/place.tcl flow/ipc/checks.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
 $(B)/5_clock.sum: FORCE | $(B)/4_place.odb
-	$(call content_sum,$@,$(B)/4_place.odb flow/ipc/clock.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/4_place.odb $(FLOW_DIR)/clock.tcl $(FLOW_COMMON),)
 $(B)/6_route.sum: FORCE | $(B)/5_clock.odb
-	$(call content_sum,$@,$(B)/5_clock.odb flow/ipc/route.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/5_clock.odb $(FLOW_DIR)/route.tcl $(FLOW_COMMON),)
 $(B)/7_final.sum: FORCE | $(B)/6_route.odb
-	$(call content_sum,$@,$(B)/6_route.odb flow/ipc/eco.tcl $(FLOW_COMMON),)
+	$(call content_sum,$@,$(B)/6_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_COMMON),)
 
 include tools/flow.mk
 
@@ -209,6 +212,7 @@ worst-paths:
 include checks/checks.mk
 include eco/eco.mk
 include pwr/pwr.mk
+include ipc_950/grade.mk
 
 clean-flow:
 	rm -rf $(B)
