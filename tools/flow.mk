@@ -18,7 +18,7 @@ define layout_stage
 $(B)/$(1).odb: $(B)/$(1).sum
 	@mkdir -p $(B)/logs $(B)/reports
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/$(2).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }
-	@grep -E '^(outline|macro row|root gates|scan|bumps|constraints|macros|supplies|clock tree|routing|[0-9]_[a-z]+):' $(B)/logs/$(1).log || true
+	@grep -E '^(outline|macro row|root gates|synchronizers|scan|bumps|constraints|macros|supplies|clock tree|routing|[0-9]_[a-z]+):' $(B)/logs/$(1).log || true
 endef
 $(eval $(call layout_stage,2_floorplan,floorplan))
 $(eval $(call layout_stage,3_power,power))
@@ -46,7 +46,7 @@ equivalence: $(B)/4_place.odb
 # clock-to-output. The abstract comes from the SS session.
 define view_session
 	@mkdir -p $(B)/views/check $(B)/logs
-	VIEW_CORNER=$(1) $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/ipc/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
+	VIEW_CORNER=$(1) $(LAYPNR) -threads $(FLOW_THREADS) -exit $(FLOW_DIR)/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
 endef
 $(B)/views/ipc_ss.lib $(B)/views/ipc.lef &: $(B)/views.sum
 	$(call view_session,ss)

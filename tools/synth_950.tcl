@@ -20,8 +20,9 @@ read_liberty {*}$cell_libs {*}$macro_libs
 
 # Scan swaps DFFHQN/DFFLQN for SDFH/SDFL later; the x4 flops have no scan twin.
 # Flops come in RVT, since leakage at SS is budgeted; repair takes LVT flops
-# where a path needs them. Clock gates come only from the RTL.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DH* DL* *DFF*_L *DFF*_SL}
+# where a path needs them. SLVT leaks 5.4 times LVT for a tenth more speed
+# and is left out. Clock gates come only from the RTL.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DH* DL* *DFF*_L *_ASAP7_75t_SL}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
