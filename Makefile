@@ -60,7 +60,7 @@ final: $(B)/7_final.odb
 # GDS AND VIEWS
 # One stamp for everything written from the routed layout, so that a checkout's
 # dates do not redo them.
-VIEW_INPUTS := $(B)/7_final.odb $(B)/7_final.def flow/gds.py flow/ipc/views.tcl flow/ipc/abstract.tcl flow/ipc/mode_sdc.tcl \
+VIEW_INPUTS := $(B)/7_final.odb $(B)/7_final.def flow/gds.py $(FLOW_DIR)/views.tcl flow/ipc/abstract.tcl $(FLOW_DIR)/mode_sdc.tcl \
   flow/ipc/mode_sdc_check.tcl flow/ipc/routed_timing.tcl flow/mode_sdc_compare.py flow/views_report.py $(FLOW_COMMON)
 $(B)/views.sum: FORCE | $(B)/7_final.odb
 	$(call content_sum,$@,$(VIEW_INPUTS),)
@@ -80,6 +80,7 @@ VIEW_SDCS_FF := $(foreach mode,$(VIEW_MODES),$(VIEWS)/ipc_$(mode)_ff.sdc)
 VIEW_CHECKS := $(VIEW_MODES) $(addsuffix _ff,$(VIEW_MODES))
 VIEW_FILES := $(B)/ipc.gds $(VIEWS)/ipc.lef $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(B)/7_final.v $(B)/7_final.spef $(VIEW_SDCS) $(VIEW_SDCS_FF)
 RELEASED_VIEWS := ipc.lef ipc_ss.lib ipc_ff.lib
+VIEW_MODE_SDC ?= constraints/ipc_func.sdc
 STA ?= sta
 
 .PHONY: release-views integration-tables views-bad-case
@@ -98,11 +99,11 @@ release-1.0-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_repo
 # their own at the same corner.
 $(VIEW_SDCS): $(VIEWS)/ipc_%.sdc: $(B)/views.sum
 	@mkdir -p $(VIEWS)/check $(B)/logs
-	VIEW_MODE=$* $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
+	VIEW_MODE=$* $(STA) -no_init -exit $(FLOW_DIR)/mode_sdc.tcl > $(B)/logs/views_sdc_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*.log; exit 1; }
 
 $(VIEW_SDCS_FF): $(VIEWS)/ipc_%_ff.sdc: $(B)/views.sum
 	@mkdir -p $(VIEWS)/check $(B)/logs
-	VIEW_MODE=$* VIEW_CORNER=ff $(STA) -no_init -exit flow/ipc/mode_sdc.tcl > $(B)/logs/views_sdc_$*_ff.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*_ff.log; exit 1; }
+	VIEW_MODE=$* VIEW_CORNER=ff $(STA) -no_init -exit $(FLOW_DIR)/mode_sdc.tcl > $(B)/logs/views_sdc_$*_ff.log 2>&1 || { tail -20 $(B)/logs/views_sdc_$*_ff.log; exit 1; }
 
 $(VIEWS)/check/%_written.slacks: $(VIEWS)/ipc_%.sdc
 	VIEW_CORNER=$(if $(filter %_ff,$*),ff,ss) VIEW_SDC=$< VIEW_SLACKS=$@ $(STA) -no_init -exit flow/ipc/mode_sdc_check.tcl > $(B)/logs/views_sdc_check_$*.log 2>&1 || { tail -20 $(B)/logs/views_sdc_check_$*.log; exit 1; }
@@ -112,7 +113,7 @@ $(VIEWS)/check/mode_sdc.txt: $(foreach check,$(VIEW_CHECKS),$(VIEWS)/check/$(che
 	  status=$$?; if [ $$status -ne 0 ]; then cat $@.new; exit $$status; fi; mv $@.new $@
 
 VIEWS_REPORT = $(PYTHON) flow/views_report.py --slow $(VIEWS)/ipc_ss.lib --fast $(VIEWS)/ipc_ff.lib --lef $(VIEWS)/ipc.lef \
-  --mode-sdc constraints/ipc_func.sdc --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
+  --mode-sdc $(VIEW_MODE_SDC) --shared-sdc constraints/ipc.sdc --arrivals $(VIEWS)/check/func_arrivals.txt \
   --slacks $(VIEWS)/check --modes $(VIEW_CHECKS) \
   --build "the layout of commit $$(git rev-parse --short HEAD) (layout input sum $$(cut -c1-12 $(B)/7_final.sum))"
 $(VIEWS)/views_report.rst: $(VIEWS)/ipc_ss.lib $(VIEWS)/ipc_ff.lib $(VIEWS)/ipc.lef $(VIEWS)/check/mode_sdc.txt

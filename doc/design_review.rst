@@ -485,3 +485,123 @@ Minor points, and what was done with each:
   with an indexed name, and the estimate undercounted the candidates on a
   path. Both now take the database's names. The corrected estimate is
   smaller, and each goal takes the tighter of the two estimates.
+
+Review of the 950 MHz grade
+---------------------------
+
+Release 1.3 is a second speed grade, ``ipc_950``, at 1.052 ns in the place
+of ``ipc``. The plan (Release 1.3: plan of the 950 MHz grade) was reviewed
+twice by reading. The first review read the requirements, the grade's
+section of the architecture, its proposed limits and the 850 MHz records,
+and gave G1 to G5. The second read only the requirements and the plan, after
+the plan was written and before any layout of the grade was judged, and
+stopped at five serious faults (G6 to G10). Neither review ran a tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Dynamic power grows by 950/850 and leakage does not. With 1.1's
+       threshold mix the SS ratios come to about 25% idle and 46% quarter
+       load. Both hold only while standard-cell leakage at SS stays under
+       about 0.27 mW.
+     - serious
+     - A leakage budget from synthesis on: RVT by default, registers
+       included, and low threshold only where a path needs it. Each stage
+       reports its leakage at SS by flavour (``make grade-leakage``).
+     - the power check at TT and SS on the grade's final netlist
+   * - G2
+     - ``tm_req_ready`` takes 238 ps from the mean clock arrival to the pin,
+       and about 205 ps remain at 1.052 ns, so about -34 ps.
+     - serious
+     - Named as a pressure point beside the inputs. The last stage of each
+       port reset synchronizer, which gates the handshake outputs, is
+       clocked from its leaf buffer's input, about 29 ps ahead of the mean.
+     - port budgets at SS in ``func`` and ``mbist``, and port-register skew,
+       in the grade's sign-off
+   * - G3
+     - A 160.0 x 144.8 um die (23,168 um2) passes an area goal alone.
+     - serious
+     - Die width and height goals in the locked limits, and [frozen]
+       ports, pins, pin order and outline against 1.0. The bump feed points
+       stay as they are.
+     - sign-off's goals and frozen checks on the grade
+   * - G4
+     - The outline was sized for the 1.0 netlist at 54%. Growth of more than
+       about 3% would fail a floorplan check that held 54%, although the
+       outline is right.
+     - serious
+     - The grade's floorplan check holds the outline and reports the
+       utilization against 54.0%.
+     - ``make grade-floorplan-check``
+   * - G5
+     - The constraints derate the typical-only SRAM views with
+       ``-cell_delay`` only, so sign-off times SRAM input hold at 58 ps, not
+       63 ps, and setup at 50 ps, not 55 ps. The 850 MHz releases carry
+       this too.
+     - serious
+     - The grade's constraints add ``-cell_check`` derates of 10% on the
+       three SRAM cells. The 1.2 layout is timed once with the check derate
+       added, without changing it.
+     - hold at FF in the grade's sign-off; ``make pwr-sram-hold`` on 1.2
+   * - G6
+     - Moving the clock of a port register trades the slack of its input
+       paths for that of its output paths. The head register captures
+       ``tm_req_data`` (-52.1 ps on the 1.0 layout) and launches the
+       acknowledge (-13.5 ps), and the ``ready`` flop both captures
+       ``tm_req_valid`` and launches ``tm_req_ready``.
+     - serious
+     - The gate rebuild moves the clock of the port's gates, not of their
+       registers, which stay at the mean arrival. The only registers clocked
+       early are the port reset synchronizers' last stages, whose input is
+       the first stage with most of a period to spare. The response gates'
+       enables leave ``tm_rsp_ready`` out (``ipc_950/rtl.patch``), since
+       three layouts left those enables 23 to 65 ps short.
+     - setup of the head register's input and acknowledge paths, and of
+       ``tm_req_ready``, in the grade's sign-off
+   * - G7
+     - The plan's split of 3,500 LVT and 500 SLVT cells comes to 0.287 mW
+       once the clock tree is counted, over its own 0.27 mW. A leakage price
+       of 0.3 charges SLVT like LVT, though it leaks 5.4 times as much. A
+       stage over the budget was only read.
+     - serious
+     - SLVT is barred from synthesis and repair. The budget counts every
+       cell with a timing view, the clock tree included, and the grade aims
+       at 0.25 mW. ``make grade-leakage`` fails a stage over 0.27 mW, and
+       refuses the 1.0 layout (0.697 mW).
+     - ``make grade-leakage`` on every stage; the power check at SS
+   * - G8
+     - The claim that only 36 endpoints miss rests on 1.0's mix, which
+       spent 0.6 mW on low threshold. The acknowledge writes at least 3,036
+       ring flops.
+     - serious
+     - The 1.2 layout, mostly RVT, was timed against the grade's
+       constraints as well: 590 endpoints miss, 412 of them in the ring
+       array, worst -108.2 ps. The grade is built anew with LVT taken by
+       repair where a path needs it.
+     - the grade's leakage by flavour at each stage and its setup at SS
+   * - G9
+     - ``update_source`` into an event-state SRAM enable misses by 29.9 ps on
+       the 1.0 layout, and the plan gives it no fix. The ``mbist`` mode was
+       not timed.
+     - serious
+     - Repair on the grade's own layout, in LVT where needed. Sign-off
+       times ``func``, ``shift`` and ``mbist`` at SS with the check derate.
+       The idle testbench run counts SRAM enables.
+     - setup in every mode in the grade's sign-off; the idle SRAM check
+   * - G10
+     - The 1.2 swap stage, run last, would turn the synchronizer stages
+       back to RVT first, and the plan gives no figure for their
+       resolution.
+     - serious
+     - The grade does not run the swap stage. The floorplan stage sets the
+       synchronizer stages to LVT, and the integration notes give each
+       ``clk`` synchronizer's resolution time at SS.
+     - the grade's final netlist (every ``*.stage1`` and ``*.stage2`` cell
+       is LVT); the integration notes

@@ -1,24 +1,24 @@
 {
   "top": "ipc",
   "files": [
-    "build/eco/src/rtl/ipc_pkg.sv",
-    "build/eco/src/rtl/ipc_clock_gate.sv",
-    "build/eco/src/rtl/ipc_sync.sv",
-    "build/eco/src/rtl/ipc_reset_sync.sv",
-    "build/eco/src/rtl/ipc_sram_256x64.sv",
-    "build/eco/src/rtl/ipc_sram_256x32.sv",
-    "build/eco/src/rtl/ipc_sram_128x64.sv",
-    "build/eco/src/rtl/ipc_tap.sv",
-    "build/eco/src/rtl/ipc_mbist.sv",
-    "build/eco/src/rtl/ipc_apb_regs.sv",
-    "build/eco/src/rtl/ipc_intake.sv",
-    "build/eco/src/rtl/ipc_queue_writer.sv",
-    "build/eco/src/rtl/ipc_mem_port.sv",
-    "build/eco/src/rtl/ipc_match.sv",
-    "build/eco/src/rtl/ipc_thread_rings.sv",
-    "build/eco/src/rtl/ipc_ring_array.sv",
-    "build/eco/src/rtl/ipc_tm_port.sv",
-    "build/eco/src/rtl/ipc.sv"
+    "build/ipc_950/src/rtl/ipc_pkg.sv",
+    "build/ipc_950/src/rtl/ipc_clock_gate.sv",
+    "build/ipc_950/src/rtl/ipc_sync.sv",
+    "build/ipc_950/src/rtl/ipc_reset_sync.sv",
+    "build/ipc_950/src/rtl/ipc_sram_256x64.sv",
+    "build/ipc_950/src/rtl/ipc_sram_256x32.sv",
+    "build/ipc_950/src/rtl/ipc_sram_128x64.sv",
+    "build/ipc_950/src/rtl/ipc_tap.sv",
+    "build/ipc_950/src/rtl/ipc_mbist.sv",
+    "build/ipc_950/src/rtl/ipc_apb_regs.sv",
+    "build/ipc_950/src/rtl/ipc_intake.sv",
+    "build/ipc_950/src/rtl/ipc_queue_writer.sv",
+    "build/ipc_950/src/rtl/ipc_mem_port.sv",
+    "build/ipc_950/src/rtl/ipc_match.sv",
+    "build/ipc_950/src/rtl/ipc_thread_rings.sv",
+    "build/ipc_950/src/rtl/ipc_ring_array.sv",
+    "build/ipc_950/src/rtl/ipc_tm_port.sv",
+    "build/ipc_950/src/rtl/ipc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -58,9 +58,9 @@
   "bench": {
     "top": "ipc_tb",
     "files": [
-      "build/eco/src/tb/ipc_sram_fault_pkg.sv",
-      "build/eco/src/tb/ipc_tb_pkg.sv",
-      "build/eco/src/tb/ipc_tb.sv"
+      "build/ipc_950/src/tb/ipc_sram_fault_pkg.sv",
+      "build/ipc_950/src/tb/ipc_tb_pkg.sv",
+      "build/ipc_950/src/tb/ipc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco/src/tb/ipc_tb_pkg.sv",
+  "model": "build/ipc_950/src/tb/ipc_tb_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -5,18 +5,36 @@
 GRADE_B := build/ipc_950
 GRADE_SDCS := constraints/ipc.sdc constraints/ipc_shift.sdc $(sort $(wildcard constraints/ipc_950/*.sdc))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(GRADE_B) DESIGN_FILE=ipc_950/design.json FLOW_DIR=flow/ipc_950 \
-  SYNTH_SCRIPT=tools/synth_950.tcl SDC_FILES="$(GRADE_SDCS)" ECO_B=$(GRADE_B)/unused-eco PWR_B=$(GRADE_B)/unused-pwr
+  SYNTH_SCRIPT=tools/synth_950.tcl SDC_FILES="$(GRADE_SDCS)" VIEW_MODE_SDC=constraints/ipc_950/ipc_950_func.sdc \
+  ECO_B=$(GRADE_B)/unused-eco PWR_B=$(GRADE_B)/unused-pwr
+GRADE_CHECKS = $(GRADE_MAKE) -o $(GRADE_B)/7_final.odb CHECK_SOURCE=$(GRADE_B) CHECKS=build/checks-950 CHECK_TREE=$(GRADE_SRC)
 
-.PHONY: grade grade-synth grade-place grade-clock grade-route
-grade-synth: eco-src
+# SOURCES
+# The 1.1 sources with one patch of the port's response gates (ipc_950/rtl.patch),
+# applied to a copy under $(GRADE_SRC).
+GRADE_SRC := $(GRADE_B)/src
+GRADE_PATCHES := ipc_950/rtl.patch
+$(GRADE_B)/src.sum: FORCE
+	$(call content_sum,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES),)
+
+$(GRADE_SRC)/design.json: $(GRADE_B)/src.sum | $(ECO_SRC)/design.json
+	@rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_B)
+	@cp -r $(ECO_SRC) $(GRADE_SRC)
+	@for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
+	@sed 's|$(GRADE_SRC)/||' ipc_950/design.json > $@
+	@echo "grade: sources of release 1.3 in $(GRADE_SRC) ($(GRADE_PATCHES) applied to those of 1.1)"
+
+.PHONY: grade-src grade grade-synth grade-place grade-clock grade-route
+grade-src: $(GRADE_SRC)/design.json
+grade-synth: grade-src
 	$(GRADE_MAKE) synth
-grade-place: eco-src
+grade-place: grade-src
 	$(GRADE_MAKE) place
-grade-clock: eco-src
+grade-clock: grade-src
 	$(GRADE_MAKE) clock
-grade-route: eco-src
+grade-route: grade-src
 	$(GRADE_MAKE) route
-grade: eco-src
+grade: grade-src
 	$(GRADE_MAKE) final
 
 # Standard-cell leakage at SS by flavour, stage by stage, against the budget
@@ -30,3 +48,35 @@ grade-leakage:
 	    found=1; $(PYTHON) ipc_950/leakage.py --def $(GRADE_B)/$$stage.def --platform $(PLATFORM_DIR) --stage $$stage --budget-mw $(GRADE_LEAKAGE_BUDGET) || status=1; \
 	  fi; \
 	done; test $$found -eq 1 || { echo "grade-leakage: no stage of $(GRADE_B) is built"; exit 1; }; exit $$status
+
+# VIEWS, CHECKS AND SIGN-OFF OF RELEASE 1.3
+.PHONY: grade-views grade-release-views grade-views-compare grade-floorplan-check grade-checks grade-lock grade-signoff grade-picture
+grade-views: grade
+	$(GRADE_MAKE) release-1.0-views
+
+grade-release-views: grade-views
+	$(GRADE_MAKE) release-views RELEASE_DIR=views/1.3
+
+# Port timing at 850 and 950 MHz side by side, for the integration notes.
+grade-views-compare: grade-views
+	$(PYTHON) eco/views_compare.py --release 1.1=$(ECO_B)/views/views_report.rst --release 1.3=$(GRADE_B)/views/views_report.rst > $(GRADE_B)/views/compare.rst
+	@tail -1 $(GRADE_B)/views/compare.rst
+
+grade-floorplan-check: grade
+	$(PYTHON) flow/floorplan_check.py --leave-out-fill --def $(GRADE_B)/7_final.def --chains $(GRADE_B)/scan_chains.txt --config signoff/ipc_950.toml > $(GRADE_B)/reports/floorplan_check.txt; \
+	  status=$$?; cat $(GRADE_B)/reports/floorplan_check.txt; exit $$status
+
+grade-checks: grade
+	$(GRADE_CHECKS) checks check-bad-cases
+
+grade-lock:
+	signoff run signoff/ipc_950.toml --only lock --out build/signoff/ipc_950_lock
+
+grade-picture: grade
+	$(KLAYOUT_PYTHON) flow/picture.py $(GRADE_B)/7_final.def doc/layout_1_3.png $(PICTURE_LEFS)
+
+grade-signoff: grade-views grade-floorplan-check grade-leakage
+	signoff run signoff/ipc_950.toml $(SIGNOFF_FLAGS)
+	$(GRADE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_950
+	$(GRADE_CHECKS) checks check-bad-cases
+	$(GRADE_MAKE) views-bad-case

@@ -145,3 +145,16 @@ pwr-leakage-check:
 	@if $(PYTHON) pwr/leakage_check.py --before build/checks-eco/power.json --after build/checks-eco/power.json --cut $(PWR_LEAKAGE_CUT) \
 	  --report $(PWR_B)/leakage_bad.txt > $(PWR_B)/leakage_bad.out; then echo "leakage bad case: passed, but must fail"; exit 1; fi; \
 	  grep -q 'SS 0.0% below 1.1' $(PWR_B)/leakage_bad.out && echo "leakage bad case: 1.1 against itself is refused, as it must be"
+
+# SRAM INPUT HOLD WITH THE CHECK DERATE
+# A timing run on the 1.2 layout, which it leaves as it is: SRAM input hold at
+# FF in each mode once the SRAM setup and hold checks carry the 10% derate of
+# their typical-only views, as the 950 MHz grade's constraints do.
+.PHONY: pwr-sram-hold
+pwr-sram-hold: $(PWR_B)/7_final.odb
+	@mkdir -p $(PWR_B)/reports
+	@for mode in $(PWR_MODES); do \
+	  BUILD_DIR=$(PWR_B) MODE_SDC=constraints/ipc_$$mode.sdc $(STA) -no_init -exit pwr/sram_hold.tcl > $(PWR_B)/reports/sram_hold_$$mode.txt 2>&1 \
+	    || { tail -20 $(PWR_B)/reports/sram_hold_$$mode.txt; exit 1; }; \
+	  grep '^sram hold:' $(PWR_B)/reports/sram_hold_$$mode.txt || { echo "pwr-sram-hold: no figure for $$mode"; exit 1; }; \
+	done

@@ -6,6 +6,19 @@ synth = "build/ipc/1_synth.v"
 def = "build/ipc/7_final.def"
 gds = "build/ipc/ipc.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ipc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipc_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ipc_mbist.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

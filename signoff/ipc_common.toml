@@ -1,20 +1,7 @@
-# Sections that every release of ipc shares: modes, scan, crossings, power
-# sources and the lists of reserved port bits. Each release's configuration
-# includes this file with the locked limits, and adds its own files, macros'
+# Sections that every release of ipc shares: scan, crossings, power sources
+# and the lists of reserved port bits. Each release's configuration includes
+# this file with the locked limits, and adds its own modes, files, macros'
 # models, frozen start, goals and released views.
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/ipc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ipc_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/ipc_mbist.sdc"]
 
 # SCAN
 [[inserted]]

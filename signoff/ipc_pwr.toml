@@ -11,6 +11,19 @@ synth = "build/eco/1_synth.v"
 def = "build/pwr/7_final.def"
 gds = "build/pwr/ipc.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ipc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ipc_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ipc_mbist.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -13,5 +13,5 @@ set apb_budget 5000
 set tap_in_budget [expr {$tck_period / 2}]
 set tap_out_budget [expr {$tck_period / 4}]
 
-source [file join [file dirname [info script]] .. ipc.sdc]
+source [file join [file dirname [info script]] ../ipc.sdc]
 source [file join [file dirname [info script]] ipc_950_sram.sdc]

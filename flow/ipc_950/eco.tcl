@@ -21,6 +21,7 @@ report_stage 7_routed
 # Hold misses that only the extracted wires show (mostly scan shift paths)
 # get delay cells; the new cells are legalized and their nets routed again.
 global_route -start_incremental
+set_opt_config -close_reachable 1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

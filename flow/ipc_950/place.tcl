@@ -66,6 +66,7 @@ buffer_ports
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design
+set_opt_config -close_reachable 1
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement

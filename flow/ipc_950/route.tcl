@@ -16,6 +16,7 @@ report_stage 6_global_route
 # Repairs on the global routes, then the routes of the cells they moved.
 global_route -start_incremental
 repair_design
+set_opt_config -close_reachable 1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 detailed_placement

@@ -34,8 +34,9 @@ foreach macro $macros {
 
 # Cells that stay out of every repair: sub-x1 drives, which crowd the pins, the
 # x4 flops without a scan twin, latches, the clock gates outside the RTL and
-# SLVT flops. Registers may go from RVT to LVT where a path needs it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DH* DL* ICG* *DFF*_SL SDF*_SL}
+# every SLVT cell, which leaks 5.4 times its LVT twin at SS. Registers may go
+# from RVT to LVT where a path needs it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DH* DL* ICG* *_ASAP7_75t_SL}
 
 proc load_design {stage} {
   global build platform
@@ -55,12 +56,14 @@ proc load_timing {} {
 }
 
 # Shift paths need hold repair too, so from the clock tree on the flow lets the
-# scan enable switch; sign-off holds it by case analysis in each mode. It is
-# static while the clocks run and reaches three domains, so its paths are
-# bounded to a core period rather than timed to one clock.
+# scan enable switch; sign-off holds it by case analysis in each mode. It
+# changes only between shift and capture at the 100 MHz shift clock and
+# reaches three domains, so its paths are bounded to a shift period. A core
+# period, as at 850 MHz, made its tree to 9,000 scan pins the worst paths of
+# every repair.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
-  set_max_delay -ignore_clock_latency -from [get_ports scan_en] 1052
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] 10000
 }
 
 proc save_stage {stage} {
