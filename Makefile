@@ -85,9 +85,9 @@ STA ?= sta
 
 .PHONY: release-views integration-tables views-bad-case
 # make views writes the views of every release; release-1.0-views those of
-# the build folder alone, which the 1.1 and 1.2 targets run on their own.
+# the build folder alone, which the 1.1, 1.2 and 1.3 targets run on their own.
 .PHONY: release-1.0-views
-views: release-1.0-views eco-views pwr-views
+views: release-1.0-views eco-views pwr-views grade-views
 
 release-1.0-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
@@ -176,7 +176,7 @@ early: $(B)/4_place.odb
 	signoff run signoff/ipc.toml --early $(B)/4_place.def
 
 # Each step runs whatever the one before gave; the last line counts them.
-CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock
+CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock grade-lock
 
 signoff-function:
 	signoff run signoff/ipc.toml --only lock,design,bench,coverage,mutants
@@ -202,6 +202,7 @@ signoff: release-1.0-views floorplan-check
 	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory pwr-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
 SIGNOFF_OUT ?= build/signoff/ipc

@@ -4,6 +4,8 @@ CHECK_PYTHON ?= python3
 CHECK_SNAPSHOT := $(CHECKS)/snapshot
 CHECK_CELL_MODELS := $(CHECKS)/sim/cells.v
 export CHECK_CELLS := $(abspath $(CHECK_CELL_MODELS))
+export CHECK_MODE_SDC ?= constraints/ipc_func.sdc
+export CHECK_PERIOD_NS ?= 1.176
 
 .PHONY: checks check-power check-gating check-vt check-scan check-xprop check-idle-sram check-floorplan-figures check-bad-cases
 

@@ -4,7 +4,7 @@ import re
 import subprocess
 import sys
 
-PERIOD_NS = 1.176
+PERIOD_NS = float(os.environ.get("CHECK_PERIOD_NS", "1.176"))
 
 
 def main():

@@ -13,7 +13,7 @@ import netlist
 
 RUNS = ["workload", "quarter", "idle"]
 LIMITS = {"idle": 0.15, "quarter": 0.40}
-PERIOD = "+period_ns=1.176"
+PERIOD = "+period_ns=" + os.environ.get("CHECK_PERIOD_NS", "1.176")
 SCOPE = "power_harness/bench/dut"
 MIN_ANNOTATED = 0.95
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"]

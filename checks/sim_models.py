@@ -45,6 +45,14 @@ def main():
         text = open(written).read()
 
     modules = {found[1]: found[0] for found in re.finditer(r"^module (\w+)\(.*?^endmodule\n", text, re.M | re.S)}
+
+    # Other drives and flavours of the clock gate, which the 950 MHz grade's
+    # layout takes, behave as the own model: each becomes a wrapper of it.
+    own_gates = sorted(cell for cell in own if cell.startswith("ICG"))
+    for cell in sorted(used):
+        if cell.startswith("ICG") and cell not in own and own_gates:
+            modules[cell] = (f"module {cell}(input CLK, input ENA, input SE, output GCLK);\n"
+                             f"  {own_gates[0]} gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
     missing = sorted(cell for cell in used if cell not in modules and cell not in own and cell not in physical)
     if missing:
         sys.exit(f"sim_models: no model for {', '.join(missing)}")

@@ -22,11 +22,24 @@ set ::clock_tree_built 1
 # and hold checks that the release's constraints leave out.
 set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
 set sdc $::env(MODE_SDC)
+set mode [file rootname [file tail $sdc]]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-set before [get_property [lindex [find_timing_paths -path_delay min -to $sram_inputs] 0] slack]
+# Path objects do not outlive a second read_sdc, so each slack is taken at once.
+proc worst_hold {pins} {
+  set path [lindex [find_timing_paths -path_delay min -to $pins] 0]
+  if {$path eq ""} {
+    return {}
+  }
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+set before [worst_hold $sram_inputs]
 read_sdc constraints/ipc_950/ipc_950_sram.sdc
-set path [lindex [find_timing_paths -path_delay min -to $sram_inputs] 0]
-puts [format "sram hold: %s at FF, worst %.1f ps with the check derate, %.1f ps without, at %s" \
-  [file rootname [file tail $sdc]] [get_property $path slack] $before [get_full_name [get_property $path endpoint]]]
-report_checks -path_delay min -to $sram_inputs -digits 1
+set after [worst_hold $sram_inputs]
+if {![llength $before] && ![llength $after]} {
+  puts "sram hold: $mode at FF, no hold check into the SRAMs is timed in this mode"
+} else {
+  puts [format "sram hold: %s at FF, worst %.1f ps with the check derate, %.1f ps without, at %s" \
+    $mode [lindex $after 0] [lindex $before 0] [lindex $after 1]]
+  report_checks -path_delay min -to $sram_inputs -digits 1
+}

@@ -44,3 +44,17 @@ model = ["build/ipc_950/src/tb/models/fakeram7_128x64.sv"]
 start = "build/ipc/7_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the 950 MHz grade drops into the place of ipc at the processor top"
+
+# HAND-OFF VIEWS OF RELEASE 1.3
+# Released beside the 850 MHz ones by make grade-release-views.
+[[rebuilt]]
+committed = "views/1.3/ipc.lef"
+built = "build/ipc_950/views/ipc.lef"
+
+[[rebuilt]]
+committed = "views/1.3/ipc_ss.lib"
+built = "build/ipc_950/views/ipc_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.3/ipc_ff.lib"
+built = "build/ipc_950/views/ipc_ff.lib"

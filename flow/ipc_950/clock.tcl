@@ -190,6 +190,7 @@ set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
+keep_synchronizers_lvt
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -224,15 +224,7 @@ foreach inst [$block getInsts] {
 # SYNCHRONIZERS
 # Synthesis maps every register to RVT. The synchronizer stages take their LVT
 # twins, which resolve a metastable state faster.
-set lvt_stages 0
-foreach inst [$block getInsts] {
-  if {![regexp {\.stage[12]} [$inst getName]]} continue
-  if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L lvt_name]} {
-    $inst swapMaster [[ord::get_db] findMaster $lvt_name]
-    incr lvt_stages
-  }
-}
-puts "synchronizers: $lvt_stages stages set to LVT"
+keep_synchronizers_lvt
 
 source [file dirname [info script]]/../scan_swap.tcl
 

@@ -68,6 +68,7 @@ estimate_parasitics -placement
 repair_design
 set_opt_config -close_reachable 1
 repair_timing -setup -repair_tns 100
+keep_synchronizers_lvt
 detailed_placement
 check_placement
 check_supplies

@@ -17,8 +17,9 @@ report_stage 6_global_route
 global_route -start_incremental
 repair_design
 set_opt_config -close_reachable 1
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 12 -repair_tns 100
 repair_timing -hold -hold_margin 5
+keep_synchronizers_lvt
 detailed_placement
 global_route -end_incremental
 repair_antennas

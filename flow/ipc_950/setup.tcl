@@ -66,6 +66,21 @@ proc free_scan_enable {} {
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] 10000
 }
 
+# Repair takes RVT twins of the reset synchronizers' flops to pad hold, which
+# lengthens their resolution. After every repair the synchronizer stages go
+# back to LVT, a twin of the same footprint.
+proc keep_synchronizers_lvt {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {\.stage[12]} [$inst getName]]} continue
+    if {[regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] _ASAP7_75t_L lvt_name]} {
+      $inst swapMaster [[ord::get_db] findMaster $lvt_name]
+      incr count
+    }
+  }
+  puts "synchronizers: $count stages set to LVT"
+}
+
 proc save_stage {stage} {
   global build
   write_db $build/$stage.odb
