@@ -194,15 +194,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # The whole sign-off, then the project's own checks of the targets that it
-# does not measure.
+# does not measure, for every release. The 950 MHz grade comes first, once the
+# 1.0 layout that its frozen check compares with is built.
 # SIGNOFF_FLAGS=--release applies the release bars, --record writes the figures.
 SIGNOFF_FLAGS ?=
-signoff: release-1.0-views floorplan-check
-	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
+.PHONY: ipc-signoff
+signoff:
+	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory ipc-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory pwr-signoff
-	$(MAKE) --no-print-directory grade-signoff
+
+ipc-signoff: release-1.0-views floorplan-check
+	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
 SIGNOFF_OUT ?= build/signoff/ipc

@@ -89,7 +89,7 @@ grade-picture: grade
 # The grade's first release run also records its figures:
 # make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS="--release --record".
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-grade-signoff: grade-views grade-floorplan-check grade-leakage grade-leakage-bad-case grade-synchronizers
+grade-signoff: $(B)/7_final.odb grade-views grade-floorplan-check grade-leakage grade-leakage-bad-case grade-synchronizers
 	signoff run signoff/ipc_950.toml $(GRADE_SIGNOFF_FLAGS)
 	$(GRADE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_950
 	$(GRADE_CHECKS) checks check-bad-cases
