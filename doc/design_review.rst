@@ -601,7 +601,10 @@ stopped at five serious faults (G6 to G10). Neither review ran a tool.
        resolution.
      - serious
      - The grade does not run the swap stage. The floorplan stage sets the
-       synchronizer stages to LVT, and the integration notes give each
-       ``clk`` synchronizer's resolution time at SS.
-     - the grade's final netlist (every ``*.stage1`` and ``*.stage2`` cell
-       is LVT); the integration notes
+       synchronizer stages to LVT, and every repair after it sets them back,
+       since setup repair at placement was seen to take RVT twins of ten
+       reset synchronizer flops. The integration notes give each ``clk``
+       synchronizer's resolution time at SS.
+     - ``make grade-synchronizers``: every ``*.stage1`` and ``*.stage2``
+       cell of the final netlist is LVT, and the all-RVT synthesized
+       netlist is refused; the resolution times in the integration notes

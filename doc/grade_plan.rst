@@ -106,20 +106,21 @@ and 40%. Both hold at SS while standard-cell leakage there stays under about
 0.27 mW. Per cell at SS, from the kit's state-independent values, an RVT
 cell leaks 2.0 nW on the mean (1.2's mix of logic and registers), an LVT one
 25 nW and an SLVT one 135 nW. Release 1.2 has 58,538 RVT cells, which take
-0.115 mW, so about 0.155 mW is left: roughly 6,000 LVT cells, or 3,500 LVT
-and 500 SLVT cells.
+0.115 mW. The LVT clock tree (about 900 cells) takes some 0.023 mW more, so
+about 0.13 mW is left: roughly 5,600 LVT cells. An SLVT cell costs as much as
+five LVT ones for about a tenth more speed, so the grade takes none, and it
+aims at 0.25 mW to keep the idle ratio at SS clear of 15%.
 
-* Synthesis reads every flavour, but with a leakage price of 0.3, so that a
-  low-threshold twin counts 30% larger than its RVT cell and is taken only
-  where a path needs it. Registers and clock gates are RVT from synthesis;
-  repair may take LVT flops. SLVT registers are barred.
-* The clock tree stays LVT, since its 924 or so cells leak little beside
-  the logic and its insertion delay sets the port timing.
+* Synthesis reads RVT and LVT only, with a leakage price of 0.3, so that an
+  LVT twin counts 30% larger than its RVT cell and is taken only where a path
+  needs it. Registers and clock gates are RVT from synthesis, and repair may
+  take LVT flops. SLVT is barred from synthesis and from every repair.
+* The clock tree stays LVT, since its insertion delay sets the port timing.
 * Each stage reports standard-cell leakage at SS by flavour from the kit's
-  values (``make grade-leakage``). A stage over 0.27 mW is read before the
-  next one starts.
-* The 1.2 swap stage may run last on the routed grade, to take back what
-  repair overspent. It cannot create the budget.
+  values, clock tree included (``make grade-leakage``), and the report fails
+  a stage over 0.27 mW.
+* The 1.2 swap stage is not run on the grade. It would turn the
+  synchronizer stages back to RVT first, and the budget holds without it.
 
 Utilization
 -----------
@@ -139,11 +140,17 @@ Thread management inputs into the clock gates
   clock gate from the RTL, and the tree builder hangs a buffered branch under
   each gate, so the gate's clock pin is 159 to 174 ps ahead of the port
   registers. At 1.052 ns that leaves about -89 ps. The gates' branches are
-  rebuilt after the tree: each gate drives its registers with no buffer
-  below it, and the tree delays the gate's clock pin instead, so the gate is
-  clocked about one gate delay (30 to 40 ps) ahead of its registers. That
-  gives back some 130 ps. The port registers stay within the 5% port-register
-  skew (52.6 ps).
+  rebuilt after the tree: each gate is cloned, one copy for every 16
+  registers, each copy drives its registers with no buffer below it, and
+  buffers in front of each copy bring its registers back to the mean
+  arrival, so the gate is clocked one gate delay (40 to 50 ps) ahead of its
+  registers. That gives back some 120 ps. The registers themselves keep
+  their arrival, so no slack moves between a register's input and output
+  paths, and the port registers stay within the 5% port-register skew
+  (52.6 ps). Should the enables of the response gates, which take
+  ``tm_rsp_ready``, still miss, the fallback is an RTL patch that holds the
+  response register through its data input and leaves the pin out of the
+  enables.
 
 ``tm_*`` outputs
   ``tm_req_ready`` takes 238 ps from the mean clock arrival to the pin
@@ -151,8 +158,11 @@ Thread management inputs into the clock gates
   buffer), against about 205 ps left after uncertainty, derate and the
   reference register's early arrival, so about -34 ps. The ready logic and
   its flops are placed by the north pins, in LVT where needed, and repair
-  sizes the port buffers. The flops may be clocked early within the 5%
-  port-register skew.
+  sizes the port buffers. The port reset synchronizer's last stage, which
+  gates ``tm_req_ready`` and ``tm_rsp_valid``, may be clocked from its leaf
+  buffer's input, about 25 ps early, since its own input has most of a
+  period to spare. The ``ready`` flop is not moved, since it also captures
+  ``tm_req_valid``.
 
 Descriptor and fill address adders
   At 1.176 ns synthesis built the 40-bit sum of base and offset as a ripple
@@ -184,16 +194,17 @@ Static drop
   At 850 MHz the drop was 2.06% on VDD against 2.4%. Standard-cell and SRAM
   power both scale by about 1.12 (SRAMs 1.68 and 0.90 mW), so the same grid
   gives about 2.31%. Most of the drop lies in the thin M8/M9 mesh between
-  the bumps and the SRAM row. The grade adds M8/M9 straps between the
-  existing pairs, which keep their places, so the bump feed points stay
-  those of 1.0.
+  the bumps and the SRAM row. The grade keeps 1.0's grid and bump feed
+  points, and adds M8/M9 straps between the existing pairs only if sign-off
+  reads more than 2.4% on a layout of the grade.
 
 Synchronizer resolution
   At 1.052 ns a two-flop synchronizer into ``clk`` has the period less the
   first stage's clock-to-output, the wire and the second stage's setup to
   resolve, about 0.95 ns at SS against 1.07 ns at 1.176 ns. Synthesis maps
   every register to RVT, so the floorplan stage sets the synchronizer stages
-  to their LVT twins, whose resolution time constant is shorter. The resolution time of each ``clk`` synchronizer is read
+  to their LVT twins, whose resolution time constant is shorter, and every
+  repair after it sets them back if it has changed them. The resolution time of each ``clk`` synchronizer is read
   from the grade's routed layout at SS and given in the integration notes.
 
 Macro places

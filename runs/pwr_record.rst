@@ -559,3 +559,37 @@ the 1.2 configuration. The commits after it change documents only.
             cell_area_um2=8543.5 wire_length_um=4.4908e+05 power_mw=30.328 period_ns=1.176
             setup_slack_ns=0.015004 hold_slack_ns=0.010239 timed_endpoints=59072 ...
    SIGNOFF PASS ipc_pwr: 31 passed; not applicable: antenna, levels, faults
+
+SRAM input hold with the check derate
+-------------------------------------
+
+The 850 MHz constraints derate the typical-only SRAM views on their access
+time only, so sign-off times SRAM input hold against 50 ps of library hold
+time, not the 55 ps that a 10% derate of the check gives. ``make
+pwr-sram-hold`` times the 1.2 layout as it is, at FF, in each mode, first
+with the release's constraints and then with the 950 MHz grade's SRAM check
+derates added (``constraints/ipc_950/ipc_950_sram.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Worst SRAM input hold, release constraints (ps)
+     - With the check derated (ps)
+     - Endpoint
+   * - ``func``
+     - +21.5
+     - +16.5
+     - ``u_qd0.u_macro/wd_in[53]``
+   * - ``mbist``
+     - +21.5
+     - +16.5
+     - ``u_qd0.u_macro/wd_in[53]``
+   * - ``shift``
+     - none timed
+     - none timed
+     -
+
+So 1.2 keeps its SRAM input hold at FF with 16.5 ps to spare once the check
+is derated. The layout and the released views are unchanged; the run is a
+timer session only, and 1.0 and 1.1 were not timed this way.
