@@ -4,8 +4,9 @@ Integration notes
 The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
 120.69 um, signed off at its own level and released as version 1.0 (run
 record *Sign-off from a clean checkout*), as version 1.1, which adds one
-register (Release 1.1 below), and as version 1.2, which cuts its leakage by
-threshold swaps on the 1.1 layout (Release 1.2 below). These notes give what
+register (Release 1.1 below), as version 1.2, which cuts its leakage by
+threshold swaps on the 1.1 layout (Release 1.2 below), and as version 1.3, a
+950 MHz grade of the 1.1 function in the same place (Release 1.3 below). These notes give what
 the top needs to place, route, time and test it, and what we did not check
 here.
 
@@ -295,9 +296,186 @@ full load, is the same in both):
      - 0.716
      - 0.229
 
+Release 1.3: the 950 MHz grade
+------------------------------
+
+Release 1.3 is a faster grade of the same block, with ``clk`` at 1.052 ns
+in ``func`` and ``mbist``, built anew from the 1.1 function with one RTL
+patch of the thread management port's response gates (run record *Release
+1.3*). It drops into the place of ``ipc``:
+
+* The outline, pins, pin layers and pin order are those of 1.0, which
+  sign-off's frozen check holds on the grade.
+* The M8/M9 supply straps and the bump feed points are those of 1.0, and
+  the 1.3 abstract (``views/1.3/ipc.lef``) is byte for byte the 1.0, 1.1
+  and 1.2 abstract.
+* The port budgets are the same times. What changes for the top is the clock
+  that it sends, the timing models and the power.
+
+The grade's own constraints are ``constraints/ipc_950``: the 850 MHz
+constraints at 1.052 ns, with the SRAM setup and hold checks derated by 10%
+as their access time is. ``make grade-views`` writes the views under
+``build/ipc_950``, ``make grade-release-views`` releases the abstract and
+both timing models into ``views/1.3/``, and ``make grade-views-compare``
+prints the port timing of 1.1 at 1.176 ns and 1.3 at 1.052 ns side by side:
+
+.. Printed by eco/views_compare.py from the views reports of releases 1.1, 1.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - 1.1 at SS (ps)
+     - 1.3 at SS (ps)
+     - 1.1 at FF (ps)
+     - 1.3 at FF (ps)
+     - Budget (ps)
+   * - thread management
+     - input, setup
+     - 57.6
+     - -29.4
+     - 32.3
+     - -35.3
+     - 765
+   * - thread management
+     - output, clock to output
+     - 495.0
+     - 451.5
+     - 279.3
+     - 254.5
+     - 765
+   * - exception lines
+     - output, clock to output
+     - 543.1
+     - 500.2
+     - 292.9
+     - 262.7
+     - 650
+   * - notification
+     - input, setup
+     - 150.4
+     - 101.1
+     - 63.5
+     - 40.5
+     - 470
+   * - notification
+     - output, clock to output
+     - 606.0
+     - 558.8
+     - 325.1
+     - 295.7
+     - 470
+   * - memory
+     - input, setup
+     - 177.1
+     - 141.2
+     - 93.1
+     - 65.7
+     - 530
+   * - memory
+     - output, clock to output
+     - 574.2
+     - 553.6
+     - 322.8
+     - 303.6
+     - 530
+   * - APB
+     - input, setup
+     - 247.9
+     - 257.2
+     - 111.7
+     - 115.5
+     - 5000
+   * - APB
+     - output, clock to output
+     - 368.5
+     - 380.5
+     - 191.7
+     - 180.2
+     - 5000
+   * - TAP
+     - input, setup
+     - 174.7
+     - 198.3
+     - 73.5
+     - 90.1
+     - 10000
+   * - TAP
+     - output, clock to output
+     - 337.4
+     - 360.1
+     - 171.6
+     - 174.7
+     - 5000
+
+Largest change of a worst pin's figure from 1.1 to 1.3: 87.0 ps.
+
+The input setup times at the block's clock pin fall in 1.3, and go below
+zero on the thread management port. The mean clock arrival is the same as
+in 1.1 (256 ps against 258 ps at SS, sign-off's figures), but the port's
+registers behind the cloned gates are clocked after it, by up to the
+port-register skew that sign-off reports (33.2 ps at SS, within
+its 52.6 ps). The budgets count from the mean arrival, as before, and
+sign-off times them in every mode.
+
+Standard-cell power from the power check on the grade's final netlist, with
+the testbench activity at 1.052 ns (mW; the SRAMs' estimate is 25.3 mW at
+full load):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1.3 at TT
+     - 1.3 at SS
+   * - full load
+     - 3.568
+     - 3.023
+   * - quarter load
+     - 1.183
+     - 1.133
+   * - idle
+     - 0.290
+     - 0.431
+   * - of which leakage, full load
+     - 0.017
+     - 0.198
+
+Sign-off's power of the workload at TT is 33.49 mW for 1.3 at 1.052 ns
+against 30.41 mW for 1.1 at 1.176 ns, of which leakage 1.306 mW against
+1.380 mW; the SRAMs' estimate is most of both. Its static drop, with the
+SRAMs at 1.68 and 0.90 mW, is 2.27% on VDD and 1.91% on VSS, against the
+block's share of 2.4%; the top's drop adds to it.
+
+Each clock-domain crossing into the grade's ``clk`` goes through a two-flop
+synchronizer, whose stages are LVT. The time that a metastable first stage
+has to resolve is the setup slack of its path to the second stage, at SS
+with the 35 ps uncertainty taken off (``make grade-synchronizers``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer into ``clk``
+     - Time to resolve at SS (ps)
+   * - north and south port reset (``rst_n``), last stage clocked early
+     - 880.8, 883.9
+   * - core reset (``rst_n``)
+     - 886.2
+   * - APB request toggle and reset flags (``u_apb_regs.u_core_sync``)
+     - 901.4 to 904.9
+   * - BIST start from the TAP (``u_mbist.u_request_sync``)
+     - 905.5
+
+At 1.176 ns each has about 124 ps more. The kit gives no resolution time
+constant, so no failure rate is computed here. Synchronizers into ``pclk``
+and ``tck`` keep more than 9.8 ns.
+
 Everything below holds for every release, with the 1.1 files under
-``build/eco`` and ``views/1.1/``, and the 1.2 files under ``build/pwr`` and
-``views/1.2/``, in place of the 1.0 ones.
+``build/eco`` and ``views/1.1/``, the 1.2 files under ``build/pwr`` and
+``views/1.2/``, and the 1.3 files under ``build/ipc_950`` and ``views/1.3/``,
+in place of the 1.0 ones. For 1.3, read 1.052 ns wherever the core clock's
+period is given.
 
 Views
 -----

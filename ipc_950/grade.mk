@@ -86,11 +86,8 @@ grade-lock:
 grade-picture: grade
 	$(KLAYOUT_PYTHON) flow/picture.py $(GRADE_B)/7_final.def doc/layout_1_3.png $(PICTURE_LEFS)
 
-# The grade's first release run also records its figures:
-# make signoff SIGNOFF_FLAGS=--release GRADE_SIGNOFF_FLAGS="--release --record".
-GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 grade-signoff: $(B)/7_final.odb grade-views grade-floorplan-check grade-leakage grade-leakage-bad-case grade-synchronizers
-	signoff run signoff/ipc_950.toml $(GRADE_SIGNOFF_FLAGS)
+	signoff run signoff/ipc_950.toml $(SIGNOFF_FLAGS)
 	$(GRADE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_950
 	$(GRADE_CHECKS) checks check-bad-cases
 	$(GRADE_MAKE) views-bad-case

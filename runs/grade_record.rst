@@ -112,11 +112,44 @@ Third attempt: the response gates' enables
 No layout held the response gates' enables, so the RTL patch
 ``ipc_950/rtl.patch`` takes ``tm_rsp_ready`` out of them and holds the
 output register through its data input (``ipc_950/rtl_patch.rst``). The
-locked testbench passes on the patched sources at 1.052 ns. Run 7 met
-timing at +5.4 ps. The worst ends were ``tm_rsp_valid`` from the north
-port reset synchronizer and ``tm_req_data`` into the head register, all
-above 0. The repairs after routing then aimed at 12 ps of setup (run 8),
-since sign-off wants 10 ps in every mode.
+locked testbench passes on the patched sources at 1.052 ns (sign-off's lock,
+design and bench groups, 17 of 17 runs, 2.0 cycles a notification). Run 7
+met timing at +5.4 ps. The worst ends were ``tm_rsp_valid`` from the north
+port reset synchronizer and ``tm_req_data`` into the head register. The
+repairs after routing then aimed at 12 ps of setup (run 8, +11.0 ps), since
+sign-off wants 10 ps in every mode.
+
+A partial sign-off of run 8 (slack, electrical) failed one item::
+
+  FAIL  electrical   18 of 19 items passed
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: tm_req_data[46]
+
+Setup repair after routing had removed that input's buffer. The timing ECO
+now puts a buffer back behind any input that lost it, and repairs setup
+again without removing buffers (run 9 restored the buffer and lost 21 ps on
+that input; run 10 repaired it, +11.1 ps). Run 10 went through a whole
+sign-off, which passed every check but the record, which has no row for a
+new level until a run records one:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       4 of 4 items passed
+   figures: setup_slack_ns=0.014688 hold_slack_ns=0.008042 ir_drop_pct=2.2764 port_skew_ns=0.047502
+            power_mw=33.569 synth_cells=52288 placed_cells=59832 utilisation_pct=60.68
+   SIGNOFF FAIL ipc_950 (not signed off): 29 passed; failed: record
+
+The synchronizer check then found 10 of the 12 reset synchronizer flops RVT
+in run 10: setup repair at placement had taken their RVT twins. The flow
+now sets every synchronizer stage back to LVT after each repair, and run 11,
+the released layout, has all 63 stages LVT. It met timing at +7.6 ps in the
+router's timer, against 12 ps aimed at; sign-off read run 10 3.6 ps above
+the router's timer. Its worst ends are ``tm_req_data`` into the head and
+skid registers.
 
 .. list-table::
    :header-rows: 1
@@ -124,28 +157,114 @@ since sign-off wants 10 ps in every mode.
    * -
      - Run 1
      - Run 4
-     - Run 8
+     - Run 10
+     - Run 11
    * - Setup after routing (ps)
      - -74.6
      - -2.2
-     - +11.0
+     - +11.1
+     - +7.6
    * - TNS (ps)
      - -290.3
      - -3.2
+     - 0
      - 0
    * - Hold after routing (ps)
      - +11.1
      - +8.8
      - +9.4
+     - +10.7
    * - LVT / RVT / SLVT cells
      - 3,649 / 54,955 / 4,568
      - 5,261 / 54,782 / 0
      - 5,700 / 53,683 / 0
-   * - Leakage at SS (mW)
+     - 5,497 / 53,981 / 0
+   * - Leakage at SS, kit values (mW)
      - 0.786
      - 0.202
-     - 0.205
-   * - Utilization, placed / final
-     -
-     -
-     - 59% / 61% (the placer's, taps in); 60.6% final without fill
+     - 0.208
+     - 0.203
+
+Global routing of run 11 left four gcells over capacity by one or two
+tracks, all at the south edge between x = 136.2 and 137.4 um, where the
+memory port's pins enter between the macro groups::
+
+  violation type: Horizontal congestion
+  	comment: capacity:25 usage:27 congestion:2
+  	bbox = (136.8000, 0.0000) - (137.3700, 0.5700) on Layer -
+
+The detailed router closed them with no violation.
+
+Sign-off of the released layout
+-------------------------------
+
+A clean checkout of ``f891979`` built the 1.0 layout and then the grade, and
+its layout came out as run 11 in the development folder: the final DEF and
+netlist are byte for byte the same, and the rebuilt check found its views
+equal to ``views/1.3``. A release run that also recorded its figures was refused::
+
+  SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so the figures were recorded by a run of their own on that build:
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rebuilt      3 of 3 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: bench_notify_cycles=2 synth_cells=52288 die_area_um2=23169 cell_area_um2=8235.6
+            power_mw=33.49 period_ns=1.052 setup_slack_ns=0.007726 hold_slack_ns=0.010406
+   SIGNOFF PASS ipc_950: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (development)
+     - Run 11 (released)
+   * - setup at SS, ``func`` and ``mbist``
+     - +14.7 ps
+     - +7.7 ps
+   * - hold at FF; at SS
+     - +8.0 ps; +25.8 ps
+     - +10.4 ps; +21.3 ps
+   * - port-register skew at SS
+     - 47.5 ps
+     - 33.2 ps
+   * - drop, VDD
+     - 2.28%
+     - 2.27%
+   * - power of the workload (TT)
+     - 33.57 mW
+     - 33.49 mW
+   * - reset synchronizer flops in LVT
+     - 2 of 12
+     - 12 of 12
+
+Setup at SS is under the +10 ps floor by 2.3 ps, on ``tm_req_data[56]``
+into ``u_tm_port.head[28]``. The sign-off timer read the released layout 0.1
+ps above the router's, where it had read run 10 3.6 ps above, so the 12 ps
+aimed at by repair did not carry the floor. No further layout was made.
+
+The project's checks passed on the released layout as built in the
+development folder (``make grade-checks``): power at TT (idle
+8.1%, quarter 33.2%) and at SS (14.3%, 37.5%), gating 99.1%, SLVT 0.0%,
+scan 16 of 16 chains, four-state 11 of 11 outputs known, no idle SRAM
+enable in 2,500 cycles, and the floorplan figures (54.3% at the start), with
+15 of 15 bad inputs refused. Standard-cell leakage at SS is 0.198 mW at
+full load (LVT 0.089, RVT 0.109 mW).
+
+Not checked
+-----------
+
+* The four-state check's harness runs its clock at 1.176 ns. Its netlist
+  run has no delays, so the period does not change what it shows, but it
+  was not run at 1.052 ns.
+* The kit gives no resolution time constant for its flops, so the
+  synchronizers' failure rates are not computed; their resolution times are
+  in the integration notes.
+* The M8/M9 mesh was not strengthened, and no alternative grid was tried,
+  since the drop stayed under its limit.

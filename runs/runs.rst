@@ -154,3 +154,35 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8514, 8544 and 8544 (sign-off's, without fill and taps)
+   * - `Release 1.3, run 1: 1.0's design, RVT first <grade_record.rst>`_
+     - 950 MHz grade routed
+     - -74.6
+     - -290.3
+     - +11.1
+     - 
+     - 
+     - not kept
+   * - `Release 1.3, runs 2 to 6: port gates rebuilt, SLVT barred <grade_record.rst>`_
+     - routed, five runs
+     - -2.2 to -65.5
+     - -3.2 to -312.0
+     - +8.5 to +11.1
+     - 
+     - 
+     - not kept
+   * - `Release 1.3, runs 7 to 10: response-gate patch <grade_record.rst>`_
+     - routed; run 10 through a whole sign-off, all passed but the record
+     - +5.4 to +11.1 (flow), +14.7 (sign-off, run 10)
+     - 0
+     - +9.4 to +10.8 (flow), +8.0 (sign-off, FF, run 10)
+     - 
+     - 0 (sign-off, run 10)
+     - 8269 (sign-off's, run 10)
+   * - `Release 1.3, run 11: synchronizers held LVT <grade_record.rst>`_
+     - the released layout; recording sign-off PASS from a clean checkout
+     - +7.6 (flow), +7.7 (sign-off)
+     - 0
+     - +10.7 (flow), +10.4 (sign-off, FF)
+     - 
+     - 
+     - 8236 (sign-off's, without fill and taps)

@@ -16,6 +16,23 @@ ipc,setup_slack_ns,0.035129
 ipc,synth_cells,51862
 ipc,timed_endpoints,58866
 ipc,wire_length_um,445608
+ipc_950,bench_notify_cycles,2
+ipc_950,bench_quarter_notify_cycles,8.0214
+ipc_950,bench_window_end_ns,11807.1
+ipc_950,bench_window_start_ns,7599.1
+ipc_950,cell_area_um2,8235.57
+ipc_950,core_area_um2,22498.2
+ipc_950,die_area_um2,23168.9
+ipc_950,excepted_endpoints,10650
+ipc_950,exceptions,15
+ipc_950,hold_slack_ns,0.010406
+ipc_950,max_delays_ns,31.052
+ipc_950,period_ns,1.052
+ipc_950,power_mw,33.4897
+ipc_950,setup_slack_ns,0.007726
+ipc_950,synth_cells,52288
+ipc_950,timed_endpoints,59082
+ipc_950,wire_length_um,440601
 ipc_eco,bench_notify_cycles,2
 ipc_eco,bench_quarter_notify_cycles,8
 ipc_eco,bench_window_end_ns,13057.7
