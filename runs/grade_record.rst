@@ -244,6 +244,55 @@ so the figures were recorded by a run of their own on that build:
      - 2 of 12
      - 12 of 12
 
+Worst paths by class in the release sign-off (``make worst-paths``), and
+the least margin at each interface in ``func``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst
+     - Slack (ps)
+     - Limited by
+   * - setup, ``func`` and ``mbist``, SS
+     - ``tm_req_data[56]`` to ``u_tm_port.head[28]``, then ``tm_req_data``
+       into the skid register
+     - +7.7, +7.8
+     - input budget, six cells of which five are buffers
+   * - hold, FF
+     - ``apb_wdata[14]`` to ``u_apb_regs.held_wdata[14]``
+     - +10.4
+     - input budget, two buffers
+   * - hold, FF, register to register
+     - ``u_mbist.bist_fail[0]`` to ``u_mbist.bist_wdata[1]``
+     - +10.9
+     - scan hop with no logic
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - thread management
+     - +7.7 (``tm_req_data[56]``)
+     - +12.0 (``tm_rsp_ready``)
+   * - exception lines
+     - +116.7
+     - +59.8
+   * - notification
+     - +169.2
+     - +33.0
+   * - memory
+     - +60.9
+     - +26.6
+   * - APB
+     - +4,596.5
+     - +10.4
+   * - test access port
+     - +4,699.2
+     - +28.5
+
 Setup at SS is under the +10 ps floor by 2.3 ps, on ``tm_req_data[56]``
 into ``u_tm_port.head[28]``. The sign-off timer read the released layout 0.1
 ps above the router's, where it had read run 10 3.6 ps above, so the 12 ps
