@@ -562,7 +562,7 @@ stopped at five serious faults (G6 to G10). Neither review ran a tool.
        early are the port reset synchronizers' last stages, whose input is
        the first stage with most of a period to spare. The response gates'
        enables leave ``tm_rsp_ready`` out (``ipc_950/rtl.patch``), since
-       three layouts left those enables 23 to 65 ps short.
+       three of four layouts left those enables 23 to 65 ps short.
      - setup of the head register's input and acknowledge paths, and of
        ``tm_req_ready``, in the grade's sign-off
    * - G7

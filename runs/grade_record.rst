@@ -306,6 +306,13 @@ enable in 2,500 cycles, and the floorplan figures (54.3% at the start), with
 15 of 15 bad inputs refused. Standard-cell leakage at SS is 0.198 mW at
 full load (LVT 0.089, RVT 0.109 mW).
 
+.. image:: ../doc/layout_1_3.png
+   :width: 600
+
+The released layout (``make grade-picture``): thread rings in blue, the
+management port in pink at the north pins, the macro row of 1.0 along the
+south edge.
+
 Not checked
 -----------
 
