@@ -186,3 +186,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 
      - 
      - 8236 (sign-off's, without fill and taps)
+   * - `Clean checkout, releases 1.3, 1.0, 1.1 and 1.2 <grade_record.rst>`_
+     - release sign-off PASS of all four, and the project's checks
+     - +7.7, +35.1, +35.1 and +15.0 (sign-off)
+     - 0
+     - +10.4, +9.7, +9.7 and +10.2 (sign-off, FF)
+     - 0
+     - 0
+     - 8236, 8514, 8544 and 8544 (sign-off's, without fill and taps)
