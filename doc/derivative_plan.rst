@@ -59,10 +59,10 @@ A 1.1 block ignored ``ntf_data[13]`` and bit 13 of the APB source fields,
 so a notification or command for a source from 8192 to 16383 acted on the
 source 8192 lower, with that source's state and assignment, and its queue
 entry carried the lower number. The derivative treats them as distinct
-sources. A sender that leaves junk in bit 13 of a 1.1 notification would
-therefore reach another source, but the interface specification has always
-asked for reserved bits to be written as zero. The IDCODE, the register map
-and every counter are unchanged.
+sources. Reserved bits are ignored on input, so a sender that set bit 13
+on a 1.1 block was served as if it were clear, and reaches another source on
+the derivative. The IDCODE, the register map and every counter are
+unchanged.
 
 Event-state mapping
   The word of source ``S`` is row ``S[11:4]`` of macro ``S[13:12]``, and its

@@ -16,7 +16,8 @@ input and driven as zero on output.
 This note describes release 1.1. Release 1.1 differs from release 1.0 in one
 register only, ``CNT_DROP_THREAD`` at offset 0x05C, which release 1.0 does not
 have (see APB registers). Ports, timing and everything else are the same in
-both releases.
+both releases. The derivative ``ipc_16k`` (release 2.0) differs in its
+source width only, as the last section lists.
 
 Ports
 -----
@@ -728,3 +729,57 @@ Requests that meet
        and a pull and an acknowledge never meet on one ring in one cycle.
    * - acknowledge and escalation to one hypervisor ring in one cycle
      - both take effect, as for a presentation
+
+Release 2.0: 16,384 sources
+---------------------------
+
+The derivative ``ipc_16k`` (release 2.0) has 16,384 sources. Its source
+number ``S`` is 14 bits, and everything not listed here is as described
+above for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - notification source, ``ntf_data``
+     - ``[12:0]``, ``[15:13]`` reserved
+     - ``[13:0]``, ``[15:14]`` reserved
+   * - queue entry's source field
+     - ``[44:32]``
+     - ``[45:32]``
+   * - source field of ``SRC_STATE``, ``SRC_QUERY`` and ``ASN_INVAL``
+     - ``[12:0]``
+     - ``[13:0]``
+   * - assignment table, ``ASN_BASE + 8*S``
+     - 64 KiB
+     - 128 KiB
+   * - assignment cache
+     - 256 sets of 4 ways, set ``S[7:0]``, tag ``S[12:8]``
+     - 256 sets of 4 ways, set ``S[7:0]``, tag ``S[13:8]``
+   * - event-state SRAMs
+     - ``u_es0`` (sources 0 to 4095), ``u_es1`` (4096 to 8191)
+     - ``u_es0`` to ``u_es3``
+   * - ``BIST_STATUS[15:14]``
+     - zero
+     - fail flags of ``u_es2`` and ``u_es3``
+
+Sources ``S`` and ``S + 8192`` are distinct: each has its own state,
+assignment, cache entry and queue entry. A release 1.1 block ignored bit 13,
+so a notification or command naming a source from 8192 to 16383 acted on the
+source 8192 lower, and its queue entry carried that lower number.
+
+The event state of source ``S`` is held in row ``S[11:4]`` of SRAM
+``S[13:12]`` (``u_es0`` for sources 0 to 4095, ``u_es1`` for 4096 to 8191,
+``u_es2`` for 8192 to 12287, ``u_es3`` for 12288 to 16383), in bits
+``2*S[3:0]+1`` and ``2*S[3:0]``. The table of states and the ordering rules
+are unchanged, so notifications to sources in one word, or to ``S`` and
+``S + 8192`` back to back, are processed in arrival order, each seeing the
+state that the one before left. ``ES_FILL`` and the initialization after a
+core reset write all four event-state SRAMs in parallel and still take 256
+cycles. The BIST tests all 12 SRAMs, and its fail flags are in the order
+``u_asn_data0`` to ``u_asn_data3``, ``u_asn_tag``, ``u_es0``, ``u_es1``,
+``u_qd0``, ``u_qd1``, ``u_vpb``, ``u_es2``, ``u_es3``, from bit 4 of
+``BIST_STATUS`` up. The IDCODE, the register map and the counters are those
+of release 1.1.
