@@ -220,6 +220,7 @@ include checks/checks.mk
 include eco/eco.mk
 include pwr/pwr.mk
 include ipc_950/grade.mk
+include ipc_16k/derivative.mk
 
 clean-flow:
 	rm -rf $(B)

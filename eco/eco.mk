@@ -6,7 +6,7 @@
 ECO_B := build/eco
 ECO_SRC := $(ECO_B)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_SOURCES := $(shell find rtl tb constraints -path constraints/ipc_950 -prune -o -type f -print | sort) design.json eco/design.json tools/synth.tcl
+ECO_SOURCES := $(shell find rtl tb constraints \( -path constraints/ipc_950 -o -path constraints/ipc_16k \) -prune -o -type f -print | sort) design.json eco/design.json tools/synth.tcl
 
 .PHONY: eco-src eco-bench
 # The copy is redone only when a source or a patch has changed.
