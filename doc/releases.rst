@@ -1,0 +1,320 @@
+Release notes
+=============
+
+``ipc`` has four signed-off releases. Release 1.0 is the frozen design.
+Release 1.1 adds one register by a functional ECO on the 1.0 routed layout,
+release 1.2 cuts the standard-cell leakage by threshold swaps on the 1.1
+routed layout, and release 1.3 is a 950 MHz grade of the 1.1 function in the
+same place at the top. The figures of every release against the targets
+are tabled in the README, and its open list holds the weaknesses of each.
+
+Release 1.0
+-----------
+
+Version 1.0 is the design of commit ``bd02c13``, on which the release
+sign-off ran. Its figures are the 1.0 column of the targets table in the
+README. Later commits change the documents, the run records, the
+integration notes' tables and the worst-path report, add the mode
+constraints at FF to ``make views``, and add release 1.1 beside 1.0. None of
+them changes the 1.0 RTL, testbench, constraints, layout or released views.
+The clean-checkout run of ``2a022ea`` signed 1.0 off again with the release
+bars (``SIGNOFF PASS ipc: 30 passed``), its ``record`` check holding every
+figure to the 1.0 record and its ``rebuilt`` check the released views to the
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off, ``--release``
+     - ``SIGNOFF PASS``: 30 passed, not applicable frozen, antenna, levels
+       and faults; nothing open
+   * - project checks
+     - 8 of 8 pass, 12 of 12 bad inputs refused, both floorplan bad cases and
+       the mode-constraint bad case refused
+   * - released views, in ``views/``
+     - abstract ``ipc.lef``, timing models ``ipc_ss.lib`` and ``ipc_ff.lib``
+   * - built views, by ``make views`` (``make release-1.0-views``) under
+       ``build/ipc``
+     - ``ipc.gds``, ``7_final.v``, ``7_final.spef``,
+       ``views/ipc_func.sdc``, ``views/ipc_shift.sdc``, ``views/ipc_mbist.sdc``
+       and the same at FF (``views/ipc_func_ff.sdc`` and so on)
+
+``make release-views`` copies newly built abstracts into ``views/``, and
+sign-off's ``rebuilt`` check fails while the copies differ from the build.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only counter, ``CNT_DROP_THREAD`` at APB offset
+0x05C. It counts the events dropped because a direct presentation's thread,
+or an escalation's thread, is ``NUM_THREADS`` or more. ``CNT_DROP`` counts
+those drops together with reserved operations, invalid assignments and
+disabled queues, so at bring-up a misprogrammed assignment target or
+escalation thread could not be told from the other causes. ``CNT_DROP``
+still counts every event that the new counter counts, so software written for
+1.0 is unaffected. An access to 0x05C no longer ends in ``apb_slverr``. The
+interface specification gives the release of each register.
+
+The change was made as a late functional change on the signed-off layout
+(*Release 1.1: plan of the functional ECO*, run record *ECO of release
+1.1*). The frozen 1.0 sources stay as they are; ``eco/rtl.patch`` and
+``eco/tb.patch`` are applied to a copy under ``build/eco/src``. The patched
+copy is synthesized with the 1.0 script and settings, and a scripted ECO
+stage patches the 1.0 routed database: the changed registers' cones and the
+new registers, scan flops in chain 0, a clock gate hung beside its
+neighbours', placement beside the APB register file with every 1.0 cell
+held, incremental routing and repair on new logic only, fill and GDS. Its
+own sign-off configuration, ``signoff/ipc_eco.toml``, includes the same
+locked limits, holds ports, pins, pin order, outline, placement and clock
+tree to the 1.0 layout with the patch's exceptions, and sets the ECO's goals.
+
+Release 1.1 is the design of commit ``2a022ea``. A clean checkout of it ran
+``make signoff SIGNOFF_FLAGS=--release``, which rebuilt and signed off 1.0
+with its recorded figures and then built and signed off 1.1 (run record *ECO
+of release 1.1*, Clean checkout). That run stopped before the ECO's project
+checks on a date check of copied views; after the fix (``f39ed69``) the ECO
+stage ran again in the same folder with byte-identical results, and the
+checks passed. The figures below come from that run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - sign-off of release 1.1, ``--release``
+     - ``SIGNOFF PASS``: 31 passed, not applicable antenna, levels and faults;
+       nothing open; ``frozen`` found no change of ports, pins, pin order,
+       outline, placement or clock tree beyond the patch's exceptions
+   * - cells added, removed, resized, moved; nets rerouted
+     - 434, 216, 0, 0; 1,191 (goals at most 480, 216, 0, 0; 1,800)
+   * - setup, hold (SS, FF); drop VDD, VSS; power
+     - +35.1 ps; +27.9 ps, +9.7 ps; 2.06%, 1.73%; 30.4 mW
+   * - cells synthesized and placed; utilization (cells, taps and macros)
+     - 52,007 and 63,168; 61.9%
+   * - coverage, lines and branches; mutants, default draw
+     - 99.8%, 98.8%; 30 of 30 and 18 of 20 in control logic
+   * - project checks on the 1.1 netlist
+     - 8 of 8 pass (scan: 16 of 16 chains, the 34 new flops in chain 0),
+       12 of 12 bad inputs refused; the floorplan check and the mode
+       constraints' check pass, and the mode-constraint bad case is refused
+   * - released views, in ``views/1.1/``
+     - abstract ``ipc.lef`` (the 1.0 abstract apart from its first line),
+       timing models ``ipc_ss.lib`` and ``ipc_ff.lib``
+   * - built views, by ``make views`` (``make eco-views``) under
+       ``build/eco``
+     - as for 1.0: ``ipc.gds``, ``7_final.v``, ``7_final.spef`` and the
+       mode constraints at SS and FF
+
+.. image:: layout_1_1.png
+   :width: 600
+
+The 1.1 layout, with the cells of the patch in red beside the APB register
+file on the west edge (``make eco-picture``).
+
+For the top, release 1.1 is a new register only: pins, outline and bump
+sites are unchanged, and the port timing of the models moves by at most
+2.7 ps (*Integration notes*, Release 1.1).
+
+Release 1.2
+-----------
+
+Release 1.2 gives back leakage that timing no longer needs, on the signed-off
+1.1 routed layout. Repair chose LVT and SLVT cells before routing, against the
+slack of that moment, and the flow keeps every register LVT, so in 1.1 the
+standard cells leak 0.716 mW at SS (0.63 V, 100 C), eight times their TT
+figure. At SS the idle block draws 26.9% and the quarter-loaded block 47.6%
+of the full-load standard-cell power, over the 15% and 40% that hold at TT.
+
+A scripted stage (*Release 1.2: plan of the leakage recovery*, run record
+*Release 1.2*) moves cells with slack to spare to the next higher flavour of
+the same footprint, SLVT to LVT and LVT to RVT, best saving per picosecond
+first. A move is kept only if every pin through the cell keeps a setup floor
+at SS and hold stays above 1.1's worst, and every mode and corner is checked
+after. The clock tree, its clock gates and the synchronizers are left alone.
+Fill cells that a swap would leave as threshold-implant slivers are retyped to
+RVT. No cell is added, removed or moved, and no wire or via changes, which
+sign-off's frozen check shows. Its configuration is ``signoff/ipc_pwr.toml``,
+and the sections that all three releases share are in
+``signoff/ipc_common.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.1
+     - 1.2
+   * - cells swapped (sign-off's ``cells_resized``)
+     - none
+     - 9,329: 6,395 registers and 518 other cells LVT to RVT, 2,316 SLVT
+       to RVT, 100 SLVT to LVT; and 512 fill cells to RVT
+   * - LVT, RVT, SLVT share of the logic cells
+     - 18.1%, 78.1%, 3.9%
+     - 7.3%, 92.7%, 0.1%
+   * - standard-cell leakage at SS, full load
+     - 0.716 mW
+     - 0.229 mW (68.1% less; target at least 64.2%)
+   * - standard-cell leakage at TT, full load
+     - 0.090 mW
+     - 0.021 mW (77.0% less)
+   * - idle and quarter-load ratios at TT (limits 15%, 40%)
+     - 8.9%, 34.8%
+     - 7.0%, 33.5%
+   * - idle and quarter-load ratios at SS (reported)
+     - 26.9%, 47.6%
+     - 14.4%, 38.8%
+   * - sign-off's ``leakage_power_mw`` and ``power_mw`` (TT)
+     - 1.3798 mW, 30.41 mW
+     - 1.3098 mW (goal at most 1.3121), 30.33 mW
+   * - setup at SS; hold at SS and FF
+     - +35.1 ps; +27.9 ps, +9.7 ps
+     - +15.0 ps (floor +10 ps); +30.0 ps, +10.2 ps
+   * - endpoints within 20 ps of the floor (stage's timer, func at SS)
+     - 2
+     - 76
+
+Release 1.2 is the layout of commit ``09e8f31``. A clean checkout of it,
+fast-forwarded before its 1.2 part to ``b844280`` (which adds the released
+views, the record of main figures and make-rule fixes of 1.2 only), ran
+``make signoff SIGNOFF_FLAGS=--release``: ``SIGNOFF PASS`` for 1.0 (30
+passed) and 1.1 (31 passed), both with ``record`` holding their recorded
+figures, and ``SIGNOFF PASS ipc_pwr: 31 passed``, not applicable antenna,
+levels and faults, with ``frozen``, ``goals``, ``record`` and ``rebuilt``
+passed (run record *Release 1.2*, Clean checkout). The project's checks, the
+implant check and the leakage check passed on the 1.2 netlist. The figures
+above come from that run.
+
+The release's floor is +10 ps of setup slack at SS in every mode at
+sign-off; the stage works to 15 ps in its own timer, which read at most 1.7 ps
+above sign-off on 1.1's paths. For the top, the pins, outline, bump sites and
+abstract are those of 1.1, and the timing models change on the port paths that
+were swapped, by up to 73 ps at SS; sign-off times the port budgets in every
+mode, and the floor holds on those paths (*Integration notes*, Release 1.2).
+
+.. image:: layout_1_2.png
+   :width: 600
+
+The 1.2 layout with the swapped logic cells in red (``make pwr-picture``).
+The queue writer's registers in the south-east keep LVT, since their paths
+have no slack to give.
+
+Release 1.3: the 950 MHz grade
+------------------------------
+
+Release 1.3 is a second speed grade of the block, ``ipc_950``, with ``clk``
+at 1.052 ns in ``func`` and ``mbist``. It has the function of release 1.1
+and drops into the place of ``ipc`` at the top: the same outline, pins, pin
+order, bump feed points and abstract. Synthesis, the clock tree, placement
+and repair were done again for the shorter period in ``build/ipc_950``, with
+the grade's own constraints (``constraints/ipc_950``), layout scripts
+(``flow/ipc_950``) and sign-off configuration (``signoff/ipc_950.toml``), so
+the 850 MHz releases keep their builds and stamps (*Release 1.3: plan of the
+950 MHz grade*, run record *Release 1.3*).
+
+* Registers and logic are RVT first, and SLVT is barred, since at 950 MHz the
+  power ratios hold at SS only while standard-cell leakage there stays under
+  about 0.27 mW. Repair takes LVT where a path needs it.
+* The port's clock gates are cloned, one copy for every 16 registers, and
+  clocked one gate delay ahead of their registers instead of 160 to 175 ps.
+* One RTL patch (``ipc_950/rtl.patch``, with its report) takes
+  ``tm_rsp_ready`` out of the response gates' enables, which three of the
+  four layouts with rebuilt gates left 23 to 65 ps short. The locked testbench passes on the patched sources.
+* SRAM setup and hold checks carry the 10% derate of their typical-only views
+  in the grade's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - By
+   * - notification rate on cache hits
+     - at most 2.0 cycles each
+     - 2.0
+     - sign-off, workload run at 1.052 ns
+   * - setup slack, SS, every mode
+     - at least 0 (release floor +10 ps)
+     - +7.7 ps (``func`` and ``mbist``), under the +10 ps floor; +4.54 ns (``shift``)
+     - sign-off
+   * - hold slack, SS and FF, SRAM checks derated
+     - at least 0
+     - +10.4 ps (FF), +21.3 ps (SS)
+     - sign-off
+   * - port-register skew, SS
+     - within 5% (52.6 ps) of the mean
+     - 33.2 ps
+     - sign-off
+   * - static IR drop (SRAMs at 1.68 and 0.90 mW)
+     - 2.4%
+     - 2.27% (VDD), 1.91% (VSS), estimate
+     - sign-off
+   * - idle and quarter-load standard-cell power, TT
+     - at most 15% and 40%
+     - 8.1%, 33.2%
+     - ``make grade-checks``
+   * - the same ratios at SS
+     - at most 15% and 40%
+     - 14.3%, 37.5%
+     - ``make grade-checks``
+   * - standard-cell leakage at SS, full load
+     - about 0.27 mW (budget)
+     - 0.198 mW (5,497 LVT, 53,981 RVT, no SLVT cells)
+     - ``make grade-checks``
+   * - flops behind clock gates
+     - at least 90%
+     - 99.1%
+     - ``make grade-checks``
+   * - SRAM enabled in an idle cycle
+     - never
+     - 0 enables in 2,500 idle cycles
+     - ``make grade-checks``
+   * - SLVT cells
+     - at most 25%
+     - 0.0%
+     - ``make grade-checks``
+   * - die outline, width and height
+     - 191.97 x 120.69 um (23,100 to 23,240 um2)
+     - 191.97 x 120.69 um, 23,169 um2; pins, order and outline as 1.0
+     - sign-off goals and frozen
+   * - starting utilization
+     - reported against 1.0's 54.0%
+     - 54.3% (52,288 synthesized cells against 51,862 for 1.0)
+     - ``make grade-checks``
+   * - scan chains, four-state reset
+     - every chain shifts, no unknown control output
+     - 16 of 16 chains; 11 of 11 outputs known
+     - ``make grade-checks``
+   * - synchronizer stages
+     - LVT, resolution time reported
+     - 63 of 63 LVT; 881 ps or more to resolve into ``clk`` at SS
+     - ``make grade-synchronizers``
+   * - MBIST and TAP on the final netlist at 950 MHz
+     - shown by simulation
+     - every testbench run on the final netlist at 1.052 ns, ``final/test=bist`` and ``final/test=reset_tap`` among them, from three random starts and all ones
+     - sign-off, ``gatesim``
+
+Release 1.3 is the layout of commit ``f891979``. A clean checkout of it
+built the grade and recorded its figures in a sign-off run of their own,
+since a release run may not record. Fast-forwarded to ``e7b68d8``, which
+adds the record and documents only but for one flag variable of the grade's
+sign-off rule, it ran ``make signoff SIGNOFF_FLAGS=--release``: ``SIGNOFF
+PASS ipc_950: 31 passed``, not applicable antenna, levels and faults, with
+``frozen`` (ports, pins, pin order and outline against 1.0), ``goals``,
+``rebuilt`` and ``record`` passed, and then ``SIGNOFF PASS`` for 1.0 (30
+passed), 1.1 (31) and 1.2 (31), each holding its 19 recorded figures (run
+record *Release 1.3*). The project's checks passed on each release's
+build. The figures above come from that run and the checks on its
+netlist. Setup slack at SS is +7.7 ps, 2.3 ps under the +10 ps floor that
+the grade was to keep, on ``tm_req_data`` into the port's head register;
+this is on the open list in the README. The grade's synthesized netlist has 52,288 cells and
+its final layout 59,478 placed cells, against 51,862 and 62,950 for 1.0.
+
+.. image:: layout_1_3.png
+   :width: 600
+
+The 1.3 layout (``make grade-picture``). The macro row, pins and grid are
+those of 1.0; the thread rings (blue) fill the north, the port's logic
+(pink) stands at the north pins.
+
