@@ -54,6 +54,12 @@ release 1.1.
    * - ``ES_FILL`` and the post-reset initialization
      - both event-state SRAMs, 256 cycles
      - all four in parallel, 256 cycles
+   * - ``ID`` register (APB 0x000)
+     - 0x4950_4301
+     - 0x4950_4302
+   * - TAP ``IDCODE``
+     - 0x11C7_0001
+     - 0x21C7_0001 (version 2)
 
 A 1.1 block ignored ``ntf_data[13]`` and bit 13 of the APB source fields,
 so a notification or command for a source from 8192 to 16383 acted on the
@@ -61,8 +67,16 @@ source 8192 lower, with that source's state and assignment, and its queue
 entry carried the lower number. The derivative treats them as distinct
 sources. Reserved bits are ignored on input, so a sender that set bit 13
 on a 1.1 block was served as if it were clear, and reaches another source on
-the derivative. The IDCODE, the register map and every counter are
-unchanged.
+the derivative. Software and test programs tell the derivative apart by
+its ``ID`` register and its ``IDCODE``, whose version fields change, since
+a 1.1 block would otherwise pass the same identity check and read
+``BIST_STATUS[15:14]`` as two passing SRAMs that it does not have. Register
+addresses, access types and every counter are unchanged.
+
+The assignment table needs no alignment beyond 8 bytes: the fill address is
+the full 40-bit sum ``ASN_BASE + 8*S``, so a base at an odd multiple of
+64 KiB with ``S`` from 8192 up carries into bit 16 and above, which a test
+must cover.
 
 Event-state mapping
   The word of source ``S`` is row ``S[11:4]`` of macro ``S[13:12]``, and its
@@ -140,16 +154,21 @@ notification pins:
      - ``u_qd1`` on ``u_qd0`` (43.2 um tall), ``u_vpb``
      -
 
-The macros take 5 x 16.72 + 5 x 8.36 + 16.72 = 142.1 um of the row, the
-four channels 28.1 um, the five back gaps of four rows 5.4 um, and the pin
-window 10.8 um, so the row needs 186.4 um against about 195 um of core.
-A facing pair sends 200 to 270 nets north through its channel on M3, M5 and
-M7, 64 tracks a micron together, so half of them give 6 to 8 um; 7.02 um is
-kept. Soft blockages keep the placer's logic out of the channels, and repair
-may still put hold buffers there. Should the row not fit the outline that
-the first synthesis gives, the descriptor stack and the backlog stand at the
-east edge above the row as one facing pair, which the floorplan script does
-when the row is longer than the core.
+``u_vpb`` is mirrored, so its pins face east into a channel of its own
+between it and the core edge. The macros take 5 x 16.72 + 5 x 8.36 + 16.72
+= 142.1 um of the row, the five channels (four pairs and ``u_vpb``'s)
+35.1 um, the five back gaps of four rows 5.4 um, and the pin window 10.8 um,
+so the row needs 193.4 um against about 195 um of core. A facing pair sends
+200 to 276 nets north through its channel on M3, M5 and M7, 64 tracks a
+micron together. At half of those tracks the assignment-data pairs would
+need 8.6 um, but the same pairs routed without overflow or DRC errors
+through 7.02 um channels in every 1.x layout, so 7.02 um is kept and the
+derivative's congestion map at global route is the test. Soft blockages
+keep the placer's logic out of the channels, and repair may still put hold
+buffers there. Should the row, ``u_vpb``'s channel included, not fit the
+core that the first synthesis gives, the descriptor stack and the backlog
+stand at the east edge above the row as one facing pair, which the
+floorplan script does when the row is longer than the core.
 
 Pins keep the 1.0 edges and order, spread over the new edges:
 
@@ -188,20 +207,23 @@ core and the macros, M7 straps, and an M8/M9 mesh under the bumps, with the
 new outline with 1.0's offset to the core, VDD and VSS alternating, and each
 feeds its rail at three points on its M9 strap under the pad. The die is
 about 5 um wider and 3.4 um taller than ``ipc``'s, which keeps four bump
-columns and three rows, 24 bumps, as in ``ipc``.
+columns and three rows, 12 bumps with six on each rail, as in ``ipc``.
 
 IR budget
 ---------
 
 The limit stays 3% at 1.25 times full-load power, 2.4% at the workload's
-power, which sign-off computes. The stated SRAM power is 13.1 mW (five
-256x64 macros at 1.5 mW, seven smaller ones at 0.8 mW), against 11.5 mW in
-``ipc``. It counts every event-state macro at one access per cycle, although
-a notification reaches only one of them. With standard-cell power as in 1.0
-(about 19 mW) the workload's power is near 32 mW on 24,500 um2, 7% denser
-than 1.0's 30.5 mW on 23,169 um2, so 1.0's 2.06% would become about 2.2%.
-Most of 1.0's drop lay in the M8/M9 mesh between the bumps and the SRAM row,
-which now holds 0.8 mW more on the same number of bumps. If sign-off reads
+power, which sign-off computes. Sign-off counts every macro at its stated
+power, 13.1 mW in all (five 256x64 macros at 1.5 mW, seven smaller ones at
+0.8 mW), against 11.5 mW in ``ipc``. That counts each of the four
+event-state macros at one access per cycle, although the workload reaches
+one of them at a time, so the two new macros add 1.6 mW that the workload
+does not draw. With standard-cell power as in 1.0 (about 19 mW) the
+workload's power is near 32 mW on 24,500 um2, about the density of 1.0
+(30.5 mW on 23,169 um2). Most of 1.0's drop lay in the M8/M9 mesh between
+the bumps and the SRAM row, which now holds 1.6 mW more on the same six
+bumps a rail, so if the drop follows the row's power, 1.0's 2.06% becomes
+2.26 to 2.35%, close to the line. The first sign-off reads it. If it reads
 more than 2.4%, M8/M9 straps are added between the existing pairs over the
 row, with the feed points unchanged.
 
@@ -236,11 +258,16 @@ port registers. Release 1.3 showed that the tree builder hangs a buffered
 branch under each gate, and that cloning each gate after the tree, one copy
 for every 16 registers, clocked one gate delay ahead of its registers, gives
 back about 120 ps without moving the registers from the mean arrival. With
-RVT first the derivative loses part of 1.0's margin, so its clock stage
-clones the port gates as in 1.3, and clocks the last stage of each port
-reset synchronizer from its leaf buffer's input. The 1.3 RTL change of the
-response gates is not taken: it was made for 124 ps less period. The port
-registers stay within 5% of the period of the mean arrival (58.8 ps).
+RVT first the derivative loses part of 1.0's margin. The port gates sit on
+the ungated trunk by design, since they capture a transfer while every root
+gate is closed, but cloning has a cost in idle: the buffers that feed the
+clones toggle every cycle, where the branch under one gate toggled only when
+it was enabled. The clock stage therefore builds the tree first and times
+the enables, and the gates are cloned as in 1.3 only if those paths miss.
+The 1.3 RTL change of the response gates is not taken: it was made for
+124 ps less period. The port registers stay within 5% of the period of the
+mean arrival (58.8 ps), and the idle ratio at SS is measured on the final
+netlist with whichever tree was built.
 
 Constraints
 -----------
@@ -252,6 +279,28 @@ setup and hold checks carry a 10% derate (``-cell_check`` beside
 the TAP's 25% output budget: it leaves a falling-edge flop at 5 ns of the
 10 ns shift clock and must arrive 2.5 ns before the next rising edge, so the
 1.x false path on it in ``shift`` is not carried over.
+
+Tests of the derivative
+-----------------------
+
+Each difference gets a testbench run that a 13-bit block would fail:
+
+* sources from 8192 to 16383 in every run class that names a source
+  (trigger, end-of-interrupt, assignment fill and invalidate, ``SRC_STATE``,
+  ``SRC_QUERY``, ``ES_FILL``, the queue entry), the workload included, so
+  that its activity reaches all four event-state macros,
+* ``S`` and ``S+8192`` back to back in both orders, with different
+  assignments cached together and an invalidate of one that leaves the other
+  cached,
+* ``ES_FILL`` followed by a query of source 16383, and an assignment base
+  at an odd multiple of 64 KiB with sources from 8192 up,
+* each reset alone in mid-traffic with sources above 8191, among them an APB
+  reset while a ``SRC_STATE`` of such a source crosses into the core, and an
+  access in the first cycle after each reset ends,
+* faults planted in ``u_es2`` and ``u_es3`` and found through the TAP, then
+  a core reset, with notifications refused until the initialization is done
+  and the first one after it seeing the initial state,
+* the ``ID`` register and ``IDCODE`` of the derivative.
 
 Attempts and freeze
 -------------------

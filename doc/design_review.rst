@@ -608,3 +608,120 @@ stopped at five serious faults (G6 to G10). Neither review ran a tool.
      - ``make grade-synchronizers``: every ``*.stage1`` and ``*.stage2``
        cell of the final netlist is LVT, and the all-RVT synthesized
        netlist is refused; the resolution times in the integration notes
+
+Review of the 16,384-source derivative
+--------------------------------------
+
+Release 2.0 is the derivative ``ipc_16k`` (Release 2.0: plan of the
+16,384-source derivative). D1 to D4 come from the review of the
+derivative's section of the architecture, its proposed limits and the
+earlier records. D5 to D10 come from a second review that read only the
+requirements and the plan, before the RTL patch was written, and worked its
+cases by hand and by arithmetic. Neither review ran a tool. The plan was
+fixed after both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative's locked limits hold only the notification rate among
+       the power and gating targets, so a netlist with 1.1's threshold mix
+       passes every locked entry.
+     - serious
+     - Not changed in the limits: sign-off measures one workload's power
+       and none of these figures. The project's checks (power at TT and SS,
+       gating, idle SRAM enables, threshold share) and the testbench's
+       latency assertions run in ``make signoff`` and fail on a miss.
+     - the project's checks on the derivative's final netlist, each
+       refusing its bad input
+   * - D2
+     - ``tap_tdo`` in ``shift`` fell to the 50% rule: it leaves a
+       falling-edge flop at 5.0 ns of the 10 ns shift clock, so a 50%
+       output delay leaves nothing, and the 1.x shift constraints cut it
+       with a false path.
+     - serious
+     - The derivative's limits bind the TAP rule in ``shift`` too (25%
+       out), and its shift constraints time ``tap_tdo`` with no false path.
+     - shift-mode slack in the derivative's sign-off
+   * - D3
+     - Spare cells would be cells with no function, and a combinational set
+       could not have added 1.1's counter register in metal only.
+     - serious
+     - No spare cells. A later function change is a scripted ECO on the
+       routed database, as in 1.1.
+     - the structure check of the derivative's sign-off
+   * - D4
+     - A leakage budget under 0.22 mW at SS would refuse a layout that
+       meets the idle ratio and push RVT onto the acknowledge paths.
+     - minor
+     - The plan gives 0.24 mW as where the idle ratio at SS reaches 15% at
+       850 MHz, and keeps the ratios as the target.
+     - the leakage report at each stage; the power check at SS
+   * - D5
+     - Cloning the port clock gates, as 1.3 does, puts the buffers that
+       feed the clones on the ungated trunk. They toggle in every idle
+       cycle, where the branch under one gate did not, which costs an
+       estimated 0.05 to 0.08 mW at SS and lowers the leakage line for
+       15% idle at SS.
+     - serious
+     - The port gates stay on the ungated trunk by design (they capture a
+       transfer while the root gates are closed), so no root gate is lost.
+       The clock stage builds the tree first and times the enables, and
+       clones the gates only if those paths miss.
+     - the port gate enables' slack after the tree; the idle ratio at SS on
+       the final netlist
+   * - D6
+     - The 128 KiB table at ``ASN_BASE + 8*S`` has no alignment rule. With
+       a base of 0x0001_0000 and ``S`` = 8192, a concatenated address would
+       read source 0's entry.
+     - serious if the address were concatenated
+     - The fill address is the full 40-bit sum in 1.1 already, so any
+       8-byte aligned base serves. The specification says so, and a test
+       uses a base at an odd multiple of 64 KiB.
+     - the derivative's testbench runs with sources from 8192 up
+   * - D7
+     - The IR estimate added 0.8 mW of SRAM power for the two new macros,
+       called the die 7% denser and counted 24 bumps; the two macros add
+       1.6 mW, the density is about 1.0's, and there are 12 bumps. If the
+       drop follows the row's power it comes to 2.26 to 2.35%.
+     - minor
+     - The plan's figures are corrected, and it states that sign-off counts
+       every macro at its stated power. M8/M9 straps over the row are the
+       fix if the drop passes 2.4%.
+     - the IR check of the derivative's first sign-off
+   * - D8
+     - ``u_vpb`` is mirrored and its pins face east into space that the
+       row's fit test did not count, so a core under about 188.8 um would
+       pass the test with no channel for them.
+     - minor
+     - ``u_vpb``'s channel counts in the row (193.4 um), and the east group
+       moves to the east edge when the row does not fit. The 7.02 um
+       channels are kept since the same pairs routed clean in every 1.x
+       layout.
+     - the floorplan check (every macro's pins face a channel of at least
+       6 um); congestion at global route
+   * - D9
+     - An unchanged ``IDCODE`` and ``ID`` let a 1.1 block pass the
+       derivative's identity check and read ``BIST_STATUS[15:14]`` as two
+       passing SRAMs that it does not have.
+     - minor
+     - The derivative's ``ID`` reads 0x4950_4302 and its ``IDCODE``
+       0x21C7_0001.
+     - the testbench's register and TAP runs on the derivative
+   * - D10
+     - Only one new test was named. Initialization or ``ES_FILL`` covering
+       two macros, ``BIST_STATUS[15:14]`` tied to zero, or a 5-bit tag
+       compare would pass it.
+     - minor
+     - The plan lists the derivative's runs: sources above 8191 in every
+       run class, ``S`` and ``S+8192`` with both cached and one
+       invalidated, ``ES_FILL`` then a query of 16383, BIST faults in
+       ``u_es2`` and ``u_es3`` then a core reset, each reset alone with
+       such sources.
+     - the derivative's testbench runs, each failing on the 1.1 RTL

@@ -764,6 +764,12 @@ above for release 1.1.
    * - ``BIST_STATUS[15:14]``
      - zero
      - fail flags of ``u_es2`` and ``u_es3``
+   * - ``ID`` (APB 0x000)
+     - 0x4950_4301
+     - 0x4950_4302
+   * - TAP ``IDCODE``
+     - 0x11C7_0001
+     - 0x21C7_0001
 
 Sources ``S`` and ``S + 8192`` are distinct: each has its own state,
 assignment, cache entry and queue entry. A release 1.1 block ignored bit 13,
@@ -781,5 +787,7 @@ core reset write all four event-state SRAMs in parallel and still take 256
 cycles. The BIST tests all 12 SRAMs, and its fail flags are in the order
 ``u_asn_data0`` to ``u_asn_data3``, ``u_asn_tag``, ``u_es0``, ``u_es1``,
 ``u_qd0``, ``u_qd1``, ``u_vpb``, ``u_es2``, ``u_es3``, from bit 4 of
-``BIST_STATUS`` up. The IDCODE, the register map and the counters are those
-of release 1.1.
+``BIST_STATUS`` up. Apart from the fields above, the registers, their
+offsets and the counters are those of release 1.1. The assignment table
+needs no alignment beyond 8 bytes, since the fill address is the full sum
+``ASN_BASE + 8*S``.
