@@ -195,7 +195,8 @@ ci:
 
 # The whole sign-off, then the project's own checks of the targets that it
 # does not measure, for every release. The 950 MHz grade comes first, once the
-# 1.0 layout that its frozen check compares with is built.
+# 1.0 layout that its frozen check compares with is built; the derivative,
+# not yet signed off, comes last.
 # SIGNOFF_FLAGS=--release applies the release bars, --record writes the figures.
 SIGNOFF_FLAGS ?=
 .PHONY: ipc-signoff
@@ -204,6 +205,7 @@ signoff:
 	$(MAKE) --no-print-directory ipc-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory pwr-signoff
+	$(MAKE) --no-print-directory derivative-signoff
 
 ipc-signoff: release-1.0-views floorplan-check
 	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)

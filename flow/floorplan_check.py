@@ -151,7 +151,7 @@ def bump_sources(layout):
     return sources
 
 
-def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False):
+def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False, die_box=DIE, core_box=CORE):
     misses = []
     core = layout.core
     core_width, core_height = core[2] - core[0], core[3] - core[1]
@@ -162,16 +162,16 @@ def check(layout, chains_path, config_path, flow_dir, leave_out_fill=False):
     def text(box):
         return "(" + " ".join(f"{v:.2f}" for v in box) + ")"
     settings = open(os.path.join(flow_dir, "floorplan.tcl")).read()
-    for name, frozen in (("die_box", DIE), ("core_box", CORE)):
+    for name, frozen in (("die_box", die_box), ("core_box", core_box)):
         stated = re.search(rf"^set {name} {{([^}}]*)}}", settings, re.M)
         if not stated:
             misses.append(f"outline: the floorplan script states no {name}")
         elif differs([float(v) for v in stated[1].split()], frozen):
             misses.append(f"outline: the floorplan script's {name} {{{stated[1]}}} is not the frozen {text(frozen)}")
-    if differs(layout.die, DIE):
-        misses.append(f"outline: the die is {text(layout.die)}, not the frozen {text(DIE)}")
-    if differs(core, CORE):
-        misses.append(f"outline: the core is {text(core)}, not the frozen {text(CORE)}")
+    if differs(layout.die, die_box):
+        misses.append(f"outline: the die is {text(layout.die)}, not the frozen {text(die_box)}")
+    if differs(core, core_box):
+        misses.append(f"outline: the core is {text(core)}, not the frozen {text(core_box)}")
     used = sum(layout.sizes[m][0] * layout.sizes[m][1] for m, *_ in layout.components.values()
                if m in layout.sizes and not (leave_out_fill and re.match(r"(FILLER|DECAP)", m)))
     placed = used / (core_width * core_height)
@@ -328,6 +328,8 @@ def main():
     parser.add_argument("--config")
     parser.add_argument("--flow", default=FLOW)
     parser.add_argument("--print-sources", action="store_true")
+    parser.add_argument("--die", type=float, nargs=4, default=DIE, help="frozen die box of another outline (the derivative's)")
+    parser.add_argument("--core", type=float, nargs=4, default=CORE, help="frozen core box of another outline")
     parser.add_argument("--leave-out-fill", action="store_true", help="for a filled DEF: utilization without fill and decap cells")
     args = parser.parse_args()
     layout = Layout(args.def_path, lef_files())
@@ -335,7 +337,7 @@ def main():
         for net, points in bump_sources(layout).items():
             print(f"sources.{net} = [" + ", ".join(f'["{layer}", {x}, {y}]' for layer, x, y in points) + "]")
         return 0
-    misses, placed, width, height, macros, lengths = check(layout, args.chains, args.config, args.flow, args.leave_out_fill)
+    misses, placed, width, height, macros, lengths = check(layout, args.chains, args.config, args.flow, args.leave_out_fill, tuple(args.die), tuple(args.core))
     print(f"floorplan: core {width:.2f} x {height:.2f} um ({width / height:.2f}:1), utilization {placed:.1%}, "
           f"{macros} macros, chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     for miss in misses:

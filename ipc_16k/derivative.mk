@@ -35,3 +35,70 @@ derivative-bench: derivative-src
 
 derivative-lock:
 	signoff run signoff/ipc_16k.toml --only lock --out build/signoff/ipc_16k_lock
+
+# LAYOUT
+.PHONY: derivative derivative-synth derivative-floorplan derivative-place derivative-clock derivative-route derivative-power-sources
+derivative-synth: derivative-src
+	$(DERIVATIVE_MAKE) synth
+derivative-floorplan: derivative-src
+	$(DERIVATIVE_MAKE) floorplan
+derivative-place: derivative-src
+	$(DERIVATIVE_MAKE) place
+derivative-clock: derivative-src
+	$(DERIVATIVE_MAKE) clock
+derivative-route: derivative-src
+	$(DERIVATIVE_MAKE) route
+derivative: derivative-src
+	$(DERIVATIVE_MAKE) final
+
+# Bump feed points of the derivative's grid, for its sign-off configuration.
+derivative-power-sources: derivative-src
+	$(DERIVATIVE_MAKE) power
+	$(PYTHON) flow/floorplan_check.py --def $(DERIVATIVE_B)/3_power.def --print-sources $(DERIVATIVE_OUTLINE)
+
+# CHECKS OF THE DERIVATIVE
+# The floorplan check holds the derivative's own outline; the project's checks
+# run on its final netlist at 1.176 ns with its functional constraints.
+DERIVATIVE_OUTLINE := --die $(DERIVATIVE_DIE) --core $(DERIVATIVE_CORE)
+DERIVATIVE_CHECKS = $(DERIVATIVE_MAKE) -o $(DERIVATIVE_B)/7_final.odb CHECK_SOURCE=$(DERIVATIVE_B) CHECKS=build/checks-16k CHECK_TREE=$(DERIVATIVE_SRC) \
+  CHECK_MODE_SDC=constraints/ipc_16k/ipc_16k_func.sdc CHECK_PERIOD_NS=1.176
+DERIVATIVE_LEAKAGE_BUDGET := 0.24
+
+.PHONY: derivative-floorplan-check derivative-checks derivative-leakage derivative-synchronizers derivative-picture derivative-signoff
+derivative-floorplan-check: derivative
+	$(PYTHON) flow/floorplan_check.py --leave-out-fill --def $(DERIVATIVE_B)/7_final.def --chains $(DERIVATIVE_B)/scan_chains.txt \
+	  --config signoff/ipc_16k.toml --flow flow/ipc_16k $(DERIVATIVE_OUTLINE) > $(DERIVATIVE_B)/reports/floorplan_check.txt; \
+	  status=$$?; cat $(DERIVATIVE_B)/reports/floorplan_check.txt; exit $$status
+
+derivative-checks: derivative
+	$(DERIVATIVE_CHECKS) checks check-bad-cases
+
+# Standard-cell leakage at SS by flavour, stage by stage, against the line at
+# which the idle ratio at SS reaches 15% at 850 MHz.
+derivative-leakage:
+	@status=0; found=0; for stage in $(GRADE_STAGES); do \
+	  if [ -f $(DERIVATIVE_B)/$$stage.def ]; then \
+	    found=1; $(PYTHON) ipc_950/leakage.py --def $(DERIVATIVE_B)/$$stage.def --platform $(PLATFORM_DIR) --stage $$stage --budget-mw $(DERIVATIVE_LEAKAGE_BUDGET) || status=1; \
+	  fi; \
+	done; test $$found -eq 1 || { echo "derivative-leakage: no stage of $(DERIVATIVE_B) is built"; exit 1; }; exit $$status
+
+# Every synchronizer stage LVT on the final netlist; the all-RVT synthesized
+# netlist is the bad case.
+derivative-synchronizers: derivative
+	$(PYTHON) ipc_950/synchronizers.py --netlist $(DERIVATIVE_B)/7_final.v
+	@if $(PYTHON) ipc_950/synchronizers.py --netlist $(DERIVATIVE_B)/1_synth.v > $(DERIVATIVE_B)/reports/synchronizers_bad.txt; then \
+	  echo "synchronizer bad case: passed, but must fail"; exit 1; fi; \
+	  echo "synchronizer bad case: refused, $$(tail -1 $(DERIVATIVE_B)/reports/synchronizers_bad.txt)"
+
+derivative-picture: derivative
+	$(KLAYOUT_PYTHON) flow/picture.py $(DERIVATIVE_B)/7_final.def doc/layout_2_0.png $(PICTURE_LEFS)
+
+# The derivative's whole sign-off, then its worst paths and the project's
+# checks on its final netlist.
+derivative-signoff: derivative-src $(DERIVATIVE_B)/ipc.gds derivative-floorplan-check derivative-leakage derivative-synchronizers
+	signoff run signoff/ipc_16k.toml $(SIGNOFF_FLAGS)
+	$(DERIVATIVE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_16k
+	$(DERIVATIVE_CHECKS) checks check-bad-cases
+
+$(DERIVATIVE_B)/ipc.gds: derivative
+	$(DERIVATIVE_MAKE) gds
