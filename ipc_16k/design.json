@@ -77,7 +77,8 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=alias"
     ]
   },
   "spec": "doc/interface.rst",
