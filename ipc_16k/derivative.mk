@@ -95,10 +95,11 @@ derivative-picture: derivative
 
 # The derivative's whole sign-off, then its worst paths and the project's
 # checks on its final netlist.
-derivative-signoff: derivative-src $(DERIVATIVE_B)/ipc.gds derivative-floorplan-check derivative-leakage derivative-synchronizers
+derivative-signoff: derivative-gds derivative-floorplan-check derivative-leakage derivative-synchronizers
 	signoff run signoff/ipc_16k.toml $(SIGNOFF_FLAGS)
 	$(DERIVATIVE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_16k
 	$(DERIVATIVE_CHECKS) checks check-bad-cases
 
-$(DERIVATIVE_B)/ipc.gds: derivative
+.PHONY: derivative-gds
+derivative-gds: derivative
 	$(DERIVATIVE_MAKE) gds
