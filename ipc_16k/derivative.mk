@@ -59,7 +59,7 @@ derivative-power-sources: derivative-src
 # CHECKS OF THE DERIVATIVE
 # The floorplan check holds the derivative's own outline; the project's checks
 # run on its final netlist at 1.176 ns with its functional constraints.
-DERIVATIVE_OUTLINE := --die $(DERIVATIVE_DIE) --core $(DERIVATIVE_CORE)
+DERIVATIVE_OUTLINE := --die 0 0 197.748 124.47 --core 1.08 1.08 196.668 123.39
 DERIVATIVE_CHECKS = $(DERIVATIVE_MAKE) -o $(DERIVATIVE_B)/7_final.odb CHECK_SOURCE=$(DERIVATIVE_B) CHECKS=build/checks-16k CHECK_TREE=$(DERIVATIVE_SRC) \
   CHECK_MODE_SDC=constraints/ipc_16k/ipc_16k_func.sdc CHECK_PERIOD_NS=1.176
 DERIVATIVE_LEAKAGE_BUDGET := 0.24
