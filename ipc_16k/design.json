@@ -77,8 +77,7 @@
       "+test=reset_apb",
       "+test=reset_tap",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=alias"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,6 +97,8 @@ reason = "BIST status, synchronized into the TAP clock"
 # strap under the pad (make derivative-power-sources).
 [power]
 workload = "test=workload"
+sources.VDD = [["M9", 23.0, 4.0], ["M9", 23.0, 10.0], ["M9", 23.0, 16.0], ["M9", 23.0, 104.0], ["M9", 23.0, 110.0], ["M9", 23.0, 116.0], ["M9", 73.0, 54.0], ["M9", 73.0, 60.0], ["M9", 73.0, 66.0], ["M9", 123.0, 4.0], ["M9", 123.0, 10.0], ["M9", 123.0, 16.0], ["M9", 123.0, 104.0], ["M9", 123.0, 110.0], ["M9", 123.0, 116.0], ["M9", 173.0, 54.0], ["M9", 173.0, 60.0], ["M9", 173.0, 66.0]]
+sources.VSS = [["M9", 17.0, 54.0], ["M9", 17.0, 60.0], ["M9", 17.0, 66.0], ["M9", 67.0, 4.0], ["M9", 67.0, 10.0], ["M9", 67.0, 16.0], ["M9", 67.0, 104.0], ["M9", 67.0, 110.0], ["M9", 67.0, 116.0], ["M9", 117.0, 54.0], ["M9", 117.0, 60.0], ["M9", 117.0, 66.0], ["M9", 167.0, 4.0], ["M9", 167.0, 10.0], ["M9", 167.0, 16.0], ["M9", 167.0, 104.0], ["M9", 167.0, 110.0], ["M9", 167.0, 116.0]]
 
 # STRUCTURE
 # Reserved fields of the port formats. The block drives them as zero and
