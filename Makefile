@@ -176,7 +176,7 @@ early: $(B)/4_place.odb
 	signoff run signoff/ipc.toml --early $(B)/4_place.def
 
 # Each step runs whatever the one before gave; the last line counts them.
-CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock grade-lock
+CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock grade-lock derivative-bench derivative-early
 
 signoff-function:
 	signoff run signoff/ipc.toml --only lock,design,bench,coverage,mutants

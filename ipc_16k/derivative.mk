@@ -36,6 +36,13 @@ derivative-bench: derivative-src
 derivative-lock:
 	signoff run signoff/ipc_16k.toml --only lock --out build/signoff/ipc_16k_lock
 
+# CI does not place the derivative: its constraints are held to the limits on
+# the synthesized netlist, without the tap rule.
+.PHONY: derivative-early
+derivative-early: derivative-src
+	$(DERIVATIVE_MAKE) synth
+	signoff run signoff/ipc_16k.toml --early $(DERIVATIVE_B)/1_synth.v
+
 # LAYOUT
 .PHONY: derivative derivative-synth derivative-floorplan derivative-place derivative-clock derivative-route derivative-power-sources
 derivative-synth: derivative-src
