@@ -46,6 +46,17 @@ if {$m8_offset < 0} {
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m8_offset -extend_to_core_ring
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $pair_pitch -offset $m9_offset -extend_to_core_ring
 
+# The checkerboard puts a VSS bump over the descriptor stack at the east end
+# of the macro row, and the nearest VDD bumps stand 47 um away, so VDD dropped
+# 2.72% there with the pairs alone. One more VDD strap stands in the middle of
+# the 4.5 um gap between pairs on both layers. At 0.96 um it stays in the
+# narrow width class, so the router of the grid keeps it; straps of 1.2 um and
+# more, or two in one gap, were left out. M8 and M9 carry no signals.
+set gap_width 0.96
+set gap_centre [expr {($strap_width + $strap_spacing + $pair_pitch) / 2}]
+add_pdn_stripe -grid core -layer M8 -nets VDD -width $gap_width -spacing 0 -pitch $pair_pitch -offset [expr {fmod($m8_offset + $gap_centre, $pair_pitch)}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer M9 -nets VDD -width $gap_width -spacing 0 -pitch $pair_pitch -offset [expr {fmod($m9_offset + $gap_centre, $pair_pitch)}] -extend_to_core_ring
+
 # Via arrays: M6-M7 and M8-M9 cuts at the pitches the layout rules need.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
