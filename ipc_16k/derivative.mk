@@ -11,15 +11,17 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(DERIVATIVE_B) DESIGN_
 
 # SOURCES
 # The 1.1 sources with the derivative's RTL and testbench patches, applied to
-# a copy under $(DERIVATIVE_SRC).
+# a copy under $(DERIVATIVE_SRC), and the constraints of the work tree.
 DERIVATIVE_SRC := $(DERIVATIVE_B)/src
 DERIVATIVE_PATCHES := ipc_16k/rtl.patch ipc_16k/tb.patch
+DERIVATIVE_CONSTRAINTS := $(sort $(wildcard constraints/ipc_16k/*.sdc))
 $(DERIVATIVE_B)/src.sum: FORCE
-	$(call content_sum,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(DERIVATIVE_PATCHES) ipc_16k/design.json,)
+	$(call content_sum,$@,$(ECO_SOURCES) $(ECO_PATCHES) $(DERIVATIVE_PATCHES) $(DERIVATIVE_CONSTRAINTS) ipc_16k/design.json,)
 
 $(DERIVATIVE_SRC)/design.json: $(DERIVATIVE_B)/src.sum | $(ECO_SRC)/design.json
 	@rm -rf $(DERIVATIVE_SRC) && mkdir -p $(DERIVATIVE_B)
 	@cp -r $(ECO_SRC) $(DERIVATIVE_SRC)
+	@rm -rf $(DERIVATIVE_SRC)/constraints && cp -r constraints $(DERIVATIVE_SRC)/
 	@for patch in $(DERIVATIVE_PATCHES); do \
 	  if [ -s $$patch ]; then patch -s -p1 -d $(DERIVATIVE_SRC) --no-backup-if-mismatch < $$patch || exit 1; fi; \
 	done
