@@ -6,6 +6,7 @@ CHECK_CELL_MODELS := $(CHECKS)/sim/cells.v
 export CHECK_CELLS := $(abspath $(CHECK_CELL_MODELS))
 export CHECK_MODE_SDC ?= constraints/ipc_func.sdc
 export CHECK_PERIOD_NS ?= 1.176
+CHECK_XHARNESS ?= checks/xcheck_harness.sv
 
 .PHONY: checks check-power check-gating check-vt check-scan check-xprop check-idle-sram check-floorplan-figures check-bad-cases
 
@@ -39,7 +40,7 @@ check-scan: $(CHECK_CELL_MODELS)
 	@$(CHECK_PYTHON) checks/scan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/scan --report $(CHECKS)/scan.txt
 
 check-xprop: $(CHECK_SNAPSHOT)/sums.txt
-	@tools/xcheck.sh --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/xprop --report $(CHECKS)/xprop.txt
+	@tools/xcheck.sh --snapshot $(CHECK_SNAPSHOT) --harness $(CHECK_XHARNESS) --work $(CHECKS)/xprop --report $(CHECKS)/xprop.txt
 
 check-floorplan-figures: $(CHECK_SNAPSHOT)/sums.txt
 	@$(CHECK_PYTHON) checks/floorplan.py --snapshot $(CHECK_SNAPSHOT) --work $(CHECKS)/floorplan --report $(CHECKS)/floorplan.txt
@@ -97,9 +98,9 @@ check-bad-cases: $(CHECK_CELL_MODELS)
 	  --work $(CHECK_BAD)/scan_unlisted --report $(CHECK_BAD)/scan_chain_unlisted.txt,chain 15: wired in the netlist)
 	$(call bad_snapshot,xprop_lost_reset,7_final.v)
 	@cp -r $(CHECK_SNAPSHOT)/src $(CHECK_BAD)/xprop_lost_reset/src && patch -s -p1 -d $(CHECK_BAD)/xprop_lost_reset/src < tests/cases/xprop_lost_reset.patch
-	$(call bad_case,xprop_lost_reset,tools/xcheck.sh --snapshot $(CHECK_BAD)/xprop_lost_reset --work $(CHECK_BAD)/xprop_lost_reset/work --report $(CHECK_BAD)/xprop_lost_reset.txt,unknown exc_hv)
+	$(call bad_case,xprop_lost_reset,tools/xcheck.sh --snapshot $(CHECK_BAD)/xprop_lost_reset --harness $(CHECK_XHARNESS) --work $(CHECK_BAD)/xprop_lost_reset/work --report $(CHECK_BAD)/xprop_lost_reset.txt,unknown exc_hv)
 	$(call bad_snapshot,xprop_epoch_unset,7_final.v src)
-	@sed -f tests/cases/xprop_epoch_unset.sed checks/xcheck_harness.sv > $(CHECK_BAD)/xprop_epoch_unset/xcheck_harness.sv
+	@sed -f tests/cases/xprop_epoch_unset.sed $(CHECK_XHARNESS) > $(CHECK_BAD)/xprop_epoch_unset/xcheck_harness.sv
 	$(call bad_case,xprop_epoch_unset,tools/xcheck.sh --snapshot $(CHECK_BAD)/xprop_epoch_unset --harness $(CHECK_BAD)/xprop_epoch_unset/xcheck_harness.sv \
 	  --work $(CHECK_BAD)/xprop_epoch_unset/work --report $(CHECK_BAD)/xprop_epoch_unset.txt,unknown mem_req_valid)
 	$(call bad_snapshot,floorplan_square,1_synth.v 2_floorplan.def 4_place.def 7_final.v)

@@ -70,7 +70,7 @@ derivative-power-sources: derivative-src
 # run on its final netlist at 1.176 ns with its functional constraints.
 DERIVATIVE_OUTLINE := --die 0 0 197.748 124.47 --core 1.08 1.08 196.668 123.39
 DERIVATIVE_CHECKS = $(DERIVATIVE_MAKE) -o $(DERIVATIVE_B)/7_final.odb CHECK_SOURCE=$(DERIVATIVE_B) CHECKS=build/checks-16k CHECK_TREE=$(DERIVATIVE_SRC) \
-  CHECK_MODE_SDC=constraints/ipc_16k/ipc_16k_func.sdc CHECK_PERIOD_NS=1.176
+  CHECK_MODE_SDC=constraints/ipc_16k/ipc_16k_func.sdc CHECK_PERIOD_NS=1.176 CHECK_XHARNESS=$(DERIVATIVE_XHARNESS)
 DERIVATIVE_LEAKAGE_BUDGET := 0.24
 
 .PHONY: derivative-floorplan-check derivative-checks derivative-leakage derivative-synchronizers derivative-picture derivative-signoff
@@ -79,7 +79,15 @@ derivative-floorplan-check: derivative
 	  --config signoff/ipc_16k.toml --flow flow/ipc_16k $(DERIVATIVE_OUTLINE) > $(DERIVATIVE_B)/reports/floorplan_check.txt; \
 	  status=$$?; cat $(DERIVATIVE_B)/reports/floorplan_check.txt; exit $$status
 
-derivative-checks: derivative
+# The four-state harness with 14-bit sources, the derivative's ID and IDCODE,
+# and one source in u_es2.
+DERIVATIVE_XHARNESS := $(DERIVATIVE_B)/checks/xcheck_harness.sv
+$(DERIVATIVE_XHARNESS): checks/xcheck_harness.sv ipc_16k/xcheck_harness.patch
+	@rm -rf $(DERIVATIVE_B)/checks && mkdir -p $(DERIVATIVE_B)/checks
+	@cp checks/xcheck_harness.sv $@
+	patch -s -p1 -d $(DERIVATIVE_B) --no-backup-if-mismatch < ipc_16k/xcheck_harness.patch
+
+derivative-checks: derivative $(DERIVATIVE_XHARNESS)
 	$(DERIVATIVE_CHECKS) checks check-bad-cases
 
 # Standard-cell leakage at SS by flavour, stage by stage, against the line at
