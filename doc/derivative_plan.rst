@@ -302,13 +302,44 @@ Each difference gets a testbench run that a 13-bit block would fail:
   and the first one after it seeing the initial state,
 * the ``ID`` register and ``IDCODE`` of the derivative.
 
-Attempts and freeze
--------------------
+First pass
+----------
 
-The first whole pass runs synthesis, floorplan, scan, placement, the clock
-tree, routing, fill and GDS, and then a whole sign-off, however dirty, with
-the project's checks on its final netlist. Long paths found at placement are
-fixed in the RTL patch before the freeze, while that is cheap. The RTL
-freeze follows, with the commit, the cell count and the outline below.
-After it, an RTL change needs a reason from a report, a review or a failing
-test.
+The first pass ran synthesis, floorplan, scan, placement, the clock tree,
+routing, fill and GDS, and then a whole sign-off, however dirty, with the
+project's checks on its final netlist (run record *Release 2.0: first pass
+of the 16,384-source derivative*). Placed timing at SS was +32.7 ps with no
+failing endpoint, so no long path called for an RTL change. After the tree
+three of the four port gates missed on their enables, so all four were
+cloned as in 1.3. The first sign-off read 2.72% of drop on VDD at the
+descriptor stack, which now sits under a VSS bump, and one more VDD strap in
+every gap between the M8 and M9 pairs brought it to 1.56%.
+
+RTL freeze
+----------
+
+The derivative's RTL is frozen with ``ipc_16k/rtl.patch`` as committed in
+``23ebaec``, on the 1.1 sources. Its first synthesis gave 52,089 cells
+(52,077 in sign-off's count), and the outline that 54% starting utilization
+gives at 1.6:1 is fixed with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 0 0 197.748 124.47 (197.748 x 124.47 um, 24,614 um2)
+   * - core
+     - 1.08 1.08 196.668 123.39 (195.588 x 122.31 um, 23,922 um2, 1.60:1)
+   * - macros
+     - 5,989 um2, twelve in one row along the south edge
+   * - utilization
+     - 54.0% of the core at the floorplan (12,910 um2 of cells and macros),
+       59.5% final (the floorplan figures of the project's checks)
+
+The floorplan script (``flow/ipc_16k/floorplan.tcl``) states these boxes as
+numbers, and the derivative's floorplan check refuses any other outline.
+From here on an RTL change needs a reason from a report, a review or a
+failing test. The outline joins the locked limits as die area, width and
+height goals before closure.

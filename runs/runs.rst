@@ -194,3 +194,27 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 0
      - 0
      - 8236, 8514, 8544 and 8544 (sign-off's, without fill and taps)
+   * - `Release 2.0: first placement of the derivative <derivative_record.rst>`_
+     - placed, 54.0% at the floorplan
+     - +32.7
+     - 0
+     - -4.9 (ideal clocks)
+     - 
+     - 
+     - 7970
+   * - `Release 2.0, run 1: first whole sign-off <derivative_record.rst>`_
+     - routed and signed off; failed ir (2.72% on VDD) and record
+     - +47.9 (sign-off)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 2 edges by 2 tracks
+     - 0
+     - 8253 (sign-off's, without fill and taps)
+   * - `Release 2.0, run 2: VDD gap straps <derivative_record.rst>`_
+     - routed and signed off; failed only record, now pending
+     - +33.0 (flow), +29.7 (sign-off)
+     - 0
+     - +9.1 (flow), +9.0 (sign-off, FF)
+     - 2 edges by 2 tracks
+     - 0
+     - 8242 (sign-off's, without fill and taps)
