@@ -318,3 +318,104 @@ The 1.3 layout (``make grade-picture``). The macro row, pins and grid are
 those of 1.0; the thread rings (blue) fill the north, the port's logic
 (pink) stands at the north pins.
 
+What each release closed
+------------------------
+
+Release 1.3:
+
+- A 950 MHz grade, ``ipc_950``, of the 1.1 function in the place of
+  ``ipc``: its own synthesis, clock tree, placement and repair at 1.052 ns,
+  with 1.0's outline, pins, pin order, bump feed points and abstract. The
+  power ratios hold at TT and at SS, and its standard-cell leakage at SS is
+  0.198 mW.
+- The port's clock gates cloned and clocked one gate delay ahead of their
+  registers, and one RTL patch of the response gates, each with the paths
+  that called for it (run record *Release 1.3*).
+- The plan of the grade and its review (*Design review*, Review of the 950
+  MHz grade, G1 to G10).
+- The 1.3 views released in ``views/1.3/``; the abstract is 1.0's.
+- SRAM input hold at FF on the 1.2 layout with the SRAM check derate, +16.5
+  ps (open list below).
+
+Release 1.2:
+
+- Leakage at the slow corner, which the power check now measures beside TT:
+  the standard cells leak 68.1% less at SS at full load (0.716 to 0.229 mW),
+  and the idle and quarter-load ratios at SS, 26.9% and 47.6% in 1.1, are
+  14.4% and 38.8%. Setup keeps at least +10 ps at SS in every mode (+15.0
+  ps), and hold is no worse than 1.1's at SS and FF.
+- The 1.2 views released in ``views/1.2/``; the abstract is 1.1's.
+- The sign-off sections that the three releases share are in one file,
+  ``signoff/ipc_common.toml``, and 1.0 and 1.1 still give their recorded
+  figures.
+
+Release 1.1:
+
+- ``CNT_DROP_THREAD`` at APB offset 0x05C, specified in the interface
+  specification with the release of each register, tested by a testbench
+  patch, reviewed by reading before the layout was taken as final
+  (*Design review*, Review of release 1.1), and laid in by a scripted ECO
+  that keeps the ports, pins, outline, placement and clock tree of 1.0.
+- The 1.1 views released beside the 1.0 ones, in ``views/1.1/``.
+- The records now say what each of the three utilization figures counts
+  (run record *ECO of release 1.1*, Utilization figures). Sign-off's figure,
+  61.8% for 1.0 and 61.9% for 1.1, is the final core utilization.
+
+Open items and weaknesses
+-------------------------
+
+These are the items that the README's open list names, in full.
+
+- The 950 MHz grade keeps +7.7 ps of setup slack at SS in ``func`` and
+  ``mbist``, 2.3 ps under the +10 ps floor that it was to keep. The worst
+  paths are ``tm_req_data`` into the port's head and skid registers, which
+  the port-register skew (33.2 ps of 52.6 ps at SS) leaves little room to
+  clock later. The router's timer read +7.6 ps on the same layout, after
+  repair had aimed at 12 ps (run record *Release 1.3*).
+- The grade's hold slack at FF is +10.4 ps, and its drop 2.27% against
+  2.4%, with 1.0's grid and the scaled SRAM power (an estimate).
+- The grade's four-state check runs its harness clock at 1.176 ns (a netlist
+  run with no delays), and no failure rate is computed for its synchronizers,
+  since the kit gives no resolution time constant.
+- The grade's mutants were drawn once (default draw: 100%, control logic
+  85%, three control survivors in the queue writer and a ring's update); the
+  second draw was not run on the patched sources.
+- SRAM timing, power and drop rest on typical-only views and the stated SRAM
+  power, and are estimates. The drop counts the typical views' power and the
+  stated power together, so it is pessimistic by the first.
+- The 850 MHz constraints derate the SRAM views' access time but not their
+  setup and hold checks. Timed with the checks derated by 10%, as the 950
+  MHz grade's constraints do, SRAM input hold at FF on the 1.2 layout falls
+  from +21.5 to +16.5 ps in ``func`` and ``mbist`` (``make pwr-sram-hold``;
+  run record *Release 1.2*, SRAM input hold with the check derate). 1.0 and
+  1.1 were not timed this way, and no 850 MHz release was changed.
+- Hold slack at FF is +9.7 ps in 1.0 and 1.1 and +10.2 ps in 1.2. The five
+  worst paths of 1.0 are scan hops with no logic whose ends share their
+  unit's tree (run record *Sign-off from a clean checkout*, Worst paths). No
+  delay was added on them.
+- In 1.2, 76 endpoints lie within 20 ps of the +10 ps floor in the stage's
+  own timer (2 in 1.1), and setup slack at SS is +15.0 ps, against +35.1 ps
+  in 1.1; the slack was given up for leakage.
+- The 1.2 estimate did not bound the stage: the first run kept 11,423 cells
+  and cut 71.2% of the SS leakage (state-independent values), and the stage
+  now stops at the goal's 9,865 cells with a cut of 66.4% on the same
+  measure. The synchronizer stages stay LVT on reasoning, with no resolution
+  time computed, and ``leakage_power_mw`` is 0.002 mW inside its goal
+  (run record *Release 1.2*).
+- Two control mutants survive in the default draw and change nothing at the
+  ports. A second draw (``--seed 2``) catches 25 of 30, under the bar of 26,
+  in 1.0 and 1.1 (1.2 has 1.1's sources); its survivors change nothing that
+  the specification lets the ports show (*Testbench*, Mutation results, and
+  its release 1.1 section).
+- The new counter's incrementer keeps its resynthesized cells and has +57 ps
+  of setup slack at sign-off, against +251 ps on its neighbour in the same
+  layout (run record *ECO of release 1.1*). Chain 0 is 34 flops longer than
+  the other clk chains.
+- The ports cannot show a counter that loses an event arriving in the cycle
+  of its clearing write; the testbench's sweep catches it only under two
+  assumptions that it states (*Testbench*, release 1.1).
+- The timing models leave out paths under ``-to`` and ``-through``
+  exceptions, and no check compares the abstract with the GDS (*Integration
+  notes*, Left to the top).
+- The four-state check covers one reset sequence and one traffic pattern
+  (*Tools*, Four-state check).
