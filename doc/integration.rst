@@ -477,6 +477,29 @@ Everything below holds for every release, with the 1.1 files under
 in place of the 1.0 ones. For 1.3, read 1.052 ns wherever the core clock's
 period is given.
 
+Release 2.0: the 16,384-source derivative
+-----------------------------------------
+
+Release 2.0, ``ipc_16k``, is a derivative for a processor variant with
+16,384 sources, at 850 MHz. It is not signed off and has no released views
+yet; what follows is fixed at its RTL freeze and is what the top can plan
+with (*Release 2.0: plan of the 16,384-source derivative*, RTL freeze).
+
+* The top module is ``ipc`` with the port list, budgets and clocks of
+  release 1.1. ``ntf_data[13]`` and bit 13 of the APB source fields now
+  carry the source's top bit, and the ``ID`` register and ``IDCODE`` read
+  0x4950_4302 and 0x21C7_0001 (*Interface of the interrupt presentation
+  controller*, Release 2.0).
+* The outline is new: die 197.748 x 124.47 um against 191.97 x 120.69 um
+  for ``ipc``. Pins keep the 1.0 edges, layers and order, spread over the
+  longer edges.
+* The bumps keep the 50 um checkerboard with its first column at 20 um and
+  first row at 10 um from the die's lower-left corner, 12 bumps as for
+  ``ipc``, with the feed points of ``ipc`` under them. The grid below has
+  one more VDD strap on M8 and M9 between each pair of straps.
+* Its first layout draws 34.97 mW at the workload with the stated SRAM
+  power of twelve macros (13.1 mW), an estimate.
+
 Views
 -----
 
