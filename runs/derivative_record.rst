@@ -197,8 +197,12 @@ grid; the layout scripts are otherwise those of the first run)::
   ERROR record       0 of 1 items passed, 0 s
 
 The record check fails because the derivative has no recorded figures yet.
-It stands in ``signoff/pending`` until the release, so the same layout now
-reads ``SIGNOFF OPEN``.
+It stands in ``signoff/pending`` until the release. ``make
+derivative-signoff`` at commit ``56fb4da`` then ran the whole rule on the
+same layout in 35 minutes: the floorplan, leakage and synchronizer checks,
+``SIGNOFF OPEN ipc_16k (not signed off): 28 passed; open: record`` with the
+same figures to the last digit, the worst paths, and the project's checks
+(8 of 8 passed, 15 of 15 bad inputs refused).
 
 .. list-table::
    :header-rows: 1
