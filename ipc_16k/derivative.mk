@@ -99,6 +99,19 @@ derivative-leakage:
 	  fi; \
 	done; test $$found -eq 1 || { echo "derivative-leakage: no stage of $(DERIVATIVE_B) is built"; exit 1; }; exit $$status
 
+# The bad cases: the 1.0 layout, whose LVT registers and SLVT cells leak far
+# over the line, and the derivative's layout held to 1.0's outline.
+.PHONY: derivative-bad-cases
+derivative-bad-cases: derivative $(B)/7_final.odb
+	@if $(PYTHON) ipc_950/leakage.py --def $(B)/7_final.def --platform $(PLATFORM_DIR) --stage "1.0 final" --budget-mw $(DERIVATIVE_LEAKAGE_BUDGET) > $(DERIVATIVE_B)/reports/leakage_bad.txt; then \
+	  cat $(DERIVATIVE_B)/reports/leakage_bad.txt; echo "derivative leakage bad case: passed, but must fail"; exit 1; fi; \
+	  grep -q 'OVER the budget' $(DERIVATIVE_B)/reports/leakage_bad.txt && tail -1 $(DERIVATIVE_B)/reports/leakage_bad.txt && echo "derivative leakage bad case: refused, as it must be"
+	@if $(PYTHON) flow/floorplan_check.py --leave-out-fill --def $(DERIVATIVE_B)/7_final.def --chains $(DERIVATIVE_B)/scan_chains.txt \
+	  --config signoff/ipc_16k.toml --flow flow/ipc_16k > $(DERIVATIVE_B)/reports/floorplan_bad.txt; then \
+	  cat $(DERIVATIVE_B)/reports/floorplan_bad.txt; echo "derivative floorplan bad case: passed, but must fail"; exit 1; fi; \
+	  grep -q "the die is (0.00 0.00 197.75 124.47), not the frozen (0.00 0.00 191.97 120.69)" $(DERIVATIVE_B)/reports/floorplan_bad.txt \
+	    && echo "derivative floorplan bad case: refused, as it must be"
+
 # Every synchronizer stage LVT on the final netlist; the all-RVT synthesized
 # netlist is the bad case.
 derivative-synchronizers: derivative
@@ -112,7 +125,7 @@ derivative-picture: derivative
 
 # The derivative's whole sign-off, then its worst paths and the project's
 # checks on its final netlist.
-derivative-signoff: derivative-gds derivative-floorplan-check derivative-leakage derivative-synchronizers
+derivative-signoff: derivative-gds derivative-floorplan-check derivative-leakage derivative-synchronizers derivative-bad-cases
 	signoff run signoff/ipc_16k.toml $(SIGNOFF_FLAGS)
 	$(DERIVATIVE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_16k
 	$(DERIVATIVE_CHECKS) checks check-bad-cases

@@ -310,6 +310,10 @@ case was refused (15 of 15):
        layers
    * - synchronizers
      - 65 of 65 stages LVT; the synthesized netlist is refused
+   * - bad cases of the derivative's own reports
+     - the leakage report refuses the 1.0 layout (0.697 mW at SS, over
+       0.24 mW), and the floorplan check refuses the derivative's layout
+       held to 1.0's outline (``make derivative-bad-cases``)
 
 The four-state check needed a harness of its own: the project's harness
 leaves the reserved bits of ``ntf_data`` unknown, and bit 13 is now a source
