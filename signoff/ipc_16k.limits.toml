@@ -93,3 +93,18 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_notify_cycles"  # cycles per accepted notification at full load, on cache hits
 max = 2.0
+
+[[goal]]
+figure = "die_area_um2"         # outline fixed at the derivative's RTL freeze: 197.748 x 124.47 um, 1.6:1 at 54% starting utilization
+min = 24540.0
+max = 24690.0
+
+[[goal]]
+figure = "die_width_um"         # the same outline edge by edge, so that the top can plan the derivative's place
+min = 197.74
+max = 197.76
+
+[[goal]]
+figure = "die_height_um"
+min = 124.46
+max = 124.48
