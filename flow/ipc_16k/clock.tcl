@@ -195,6 +195,9 @@ foreach stage {u_north_port_reset_sync.stage2 u_south_port_reset_sync.stage2} {
 # Setup at SS; hold at SS and FF with a small margin for routing. Repair goes
 # on past an end that it cannot close, so that one port path does not leave
 # the rest unrepaired.
+# Hold from tm_req_data is repaired in the ECO stage, once the port gates
+# that clock its registers are balanced on extracted wires.
+set_false_path -hold -from [get_ports tm_req_data*]
 set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup -repair_tns 100

@@ -17,6 +17,72 @@ proc extract_and_read {stage} {
 extract_and_read 6_route
 report_stage 7_routed
 
+# PORT GATE BALANCE
+# The delay buffers in front of the port gates' copies were chosen on
+# placement estimates, which price the long trunk wires slower than
+# extraction does, so the copies' registers came out 10 to 41 ps after the
+# mean arrival. Hold repair on global routes then padded tm_req_data into
+# the head and skid registers, and the head registers paid it in setup. On
+# the extracted wires, the buffer next to each copy is taken out while that
+# brings the copy's registers nearer to 8 ps before the mean arrival, the aim
+# of the clock stage. The first buffer, which takes the long tap wire, stays.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+set block [ord::get_db_block]
+set mean [mean_arrival [register_clock_pins]]
+puts [format "port gates: mean clk arrival at the registers %.1f ps" $mean]
+set copies {}
+foreach inst [$block getInsts] {
+  if {[string match u_tm_port.u_*_gate.u_icg* [$inst getName]] && [string match port_gate_delay* [[[[[$inst findITerm CLK] getNet] getFirstOutput] getInst] getName]]} {
+    lappend copies [$inst getName]
+  }
+}
+foreach name [lsort $copies] {
+  set copy [$block findInst $name]
+  set registers {}
+  foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set arrival [mean_arrival $registers]
+  set removed 0
+  while 1 {
+    set clock_net [[$copy findITerm CLK] getNet]
+    set buffer [[$clock_net getFirstOutput] getInst]
+    if {![string match port_gate_delay* [$buffer getName]] || [llength [$clock_net getITerms]] != 2} break
+    set above [[$buffer findITerm A] getNet]
+    set feeder [$above getFirstOutput]
+    if {$feeder eq "NULL" || ![string match port_gate_delay* [[$feeder getInst] getName]]} break
+    set saving [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    if {abs($arrival - $saving - ($mean - 8)) >= abs($arrival - ($mean - 8))} break
+    [$copy findITerm CLK] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $clock_net
+    [$copy findITerm CLK] connect $above
+    set arrival [expr {$arrival - $saving}]
+    incr removed
+  }
+  puts [format "port gates: %s drives %d registers at %.1f ps, %d delay buffers taken out" $name [llength $registers] $arrival $removed]
+}
+
 # TIMING ECO
 # Hold misses that only the extracted wires show (mostly scan shift paths)
 # get delay cells; the new cells are legalized and their nets routed again.
@@ -33,7 +99,6 @@ keep_synchronizers_lvt
 # switches must meet a buffer first, so an input whose net reaches anything
 # else gets a buffer back beside its pin. scan_en and test_mode are held by
 # case analysis and keep their nets, as at placement.
-set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set restored 0
 foreach bterm [$block getBTerms] {

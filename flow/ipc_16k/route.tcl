@@ -14,6 +14,9 @@ estimate_parasitics -global_routing
 report_stage 6_global_route
 
 # Repairs on the global routes, then the routes of the cells they moved.
+# Hold from tm_req_data is repaired in the ECO stage, once the port gates
+# that clock its registers are balanced on extracted wires.
+set_false_path -hold -from [get_ports tm_req_data*]
 global_route -start_incremental
 repair_design
 set_opt_config -close_reachable 1
