@@ -112,13 +112,27 @@ derivative-bad-cases: derivative $(B)/7_final.odb
 	  grep -q "the die is (0.00 0.00 197.75 124.47), not the frozen (0.00 0.00 191.97 120.69)" $(DERIVATIVE_B)/reports/floorplan_bad.txt \
 	    && echo "derivative floorplan bad case: refused, as it must be"
 
-# Every synchronizer stage LVT on the final netlist; the all-RVT synthesized
-# netlist is the bad case.
+# Every synchronizer stage LVT on the final netlist (the all-RVT synthesized
+# netlist is the bad case), and the time that each first stage leaves to
+# resolve at SS in the functional and BIST modes.
 derivative-synchronizers: derivative
 	$(PYTHON) ipc_950/synchronizers.py --netlist $(DERIVATIVE_B)/7_final.v
 	@if $(PYTHON) ipc_950/synchronizers.py --netlist $(DERIVATIVE_B)/1_synth.v > $(DERIVATIVE_B)/reports/synchronizers_bad.txt; then \
 	  echo "synchronizer bad case: passed, but must fail"; exit 1; fi; \
 	  echo "synchronizer bad case: refused, $$(tail -1 $(DERIVATIVE_B)/reports/synchronizers_bad.txt)"
+	@for mode in func mbist; do \
+	  BUILD_DIR=$(DERIVATIVE_B) SYNC_MODE=$$mode SYNC_REPORT=$(DERIVATIVE_B)/reports/sync_resolution_$$mode.txt $(STA) -no_init -exit ipc_16k/sync_resolution.tcl \
+	    > $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log 2>&1 || { tail -20 $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log; exit 1; }; \
+	  tail -1 $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log; sort -k3 -n $(DERIVATIVE_B)/reports/sync_resolution_$$mode.txt | head -3; \
+	done
+
+# HAND-OFF VIEWS
+.PHONY: derivative-views derivative-release-views
+derivative-views: derivative
+	$(DERIVATIVE_MAKE) release-1.0-views
+
+derivative-release-views: derivative-views
+	$(DERIVATIVE_MAKE) release-views RELEASE_DIR=views/2.0
 
 derivative-picture: derivative
 	$(KLAYOUT_PYTHON) flow/picture.py $(DERIVATIVE_B)/7_final.def doc/layout_2_0.png $(PICTURE_LEFS)
