@@ -133,3 +133,28 @@ derivative-signoff: derivative-gds derivative-floorplan-check derivative-leakage
 .PHONY: derivative-gds
 derivative-gds: derivative
 	$(DERIVATIVE_MAKE) gds
+
+# IDLE CLOCK GATES
+# The idle run on the derivative's RTL in the simulator, where the project's
+# clock gate model reports every enable that is high or unknown while the
+# testbench holds an idle window.
+DERIVATIVE_IDLE_GATES := $(DERIVATIVE_B)/idle_gates
+.PHONY: derivative-idle-gates derivative-idle-gates-bad-case
+derivative-idle-gates: derivative-src
+	@mkdir -p $(DERIVATIVE_IDLE_GATES)
+	@$(PYTHON) checks/idle_gates.py --source $(DERIVATIVE_SRC) --log $(DERIVATIVE_IDLE_GATES)/idle.log --report $(DERIVATIVE_IDLE_GATES)/idle_gates.txt
+
+# The bad case: a copy of the sources with mutant 94 of the second draw, which
+# must be refused for thread 68's privileged-ring gate alone.
+IDLE_GATES_BAD := $(DERIVATIVE_IDLE_GATES)/mutant94
+derivative-idle-gates-bad-case: derivative-src
+	@rm -rf $(IDLE_GATES_BAD) && mkdir -p $(IDLE_GATES_BAD)
+	@cp -r $(DERIVATIVE_SRC)/rtl $(DERIVATIVE_SRC)/tb $(DERIVATIVE_SRC)/design.json $(IDLE_GATES_BAD)/
+	@sed -i -f tests/cases/idle_gates_mutant94.sed $(IDLE_GATES_BAD)/rtl/ipc_thread_rings.sv
+	@if cmp -s $(DERIVATIVE_SRC)/rtl/ipc_thread_rings.sv $(IDLE_GATES_BAD)/rtl/ipc_thread_rings.sv; then \
+	  echo "idle gates bad case: the mutant's sed script changed nothing"; exit 1; fi
+	@if $(PYTHON) checks/idle_gates.py --source $(IDLE_GATES_BAD) --log $(IDLE_GATES_BAD)/idle.log --report $(IDLE_GATES_BAD)/idle_gates.txt \
+	  > $(IDLE_GATES_BAD)/check.out; then cat $(IDLE_GATES_BAD)/check.out; echo "idle gates bad case: passed, but must fail"; exit 1; fi; \
+	  if ! grep -q '^CHECK idle-gates FAIL .*open: u_ring_array\.g_thread\[68\]\.u_rings\.u_privileged_gate$$' $(IDLE_GATES_BAD)/check.out; then \
+	    cat $(IDLE_GATES_BAD)/check.out; echo "idle gates bad case: failed, but not for thread 68's privileged-ring gate alone"; exit 1; fi; \
+	  echo "idle gates bad case: refused, $$(cat $(IDLE_GATES_BAD)/check.out)"
