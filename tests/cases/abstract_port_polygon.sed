@@ -1,0 +1,1 @@
+/^  PIN tm_req_valid$/,/^  END tm_req_valid$/s/^\( *\)RECT /\1POLYGON /
