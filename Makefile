@@ -210,6 +210,7 @@ signoff:
 ipc-signoff: release-1.0-views floorplan-check
 	signoff run signoff/ipc.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory worst-paths checks check-bad-cases views-bad-case
+	$(MAKE) --no-print-directory abstract-check abstract-check-bad-case ABSTRACT_RELEASE=1.0
 
 # The worst paths and port margins of the last whole sign-off, for its run record.
 SIGNOFF_OUT ?= build/signoff/ipc
@@ -223,6 +224,7 @@ include eco/eco.mk
 include pwr/pwr.mk
 include ipc_950/grade.mk
 include ipc_16k/derivative.mk
+include flow/abstract.mk
 
 clean-flow:
 	rm -rf $(B)

@@ -100,5 +100,6 @@ eco-signoff: eco-frozen-current eco-views eco-floorplan-check
 	$(ECO_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_eco
 	$(ECO_CHECKS) checks check-bad-cases
 	$(ECO_MAKE) views-bad-case
+	$(MAKE) --no-print-directory abstract-check abstract-check-bad-case ABSTRACT_RELEASE=1.1
 
 include tools/eco.mk

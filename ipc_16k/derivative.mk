@@ -139,10 +139,13 @@ derivative-picture: derivative
 
 # The derivative's whole sign-off, then its worst paths and the project's
 # checks on its final netlist.
-derivative-signoff: derivative-gds derivative-floorplan-check derivative-leakage derivative-synchronizers derivative-bad-cases
+derivative-signoff: derivative-views derivative-floorplan-check derivative-leakage derivative-synchronizers derivative-bad-cases
 	signoff run signoff/ipc_16k.toml $(SIGNOFF_FLAGS)
 	$(DERIVATIVE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_16k
 	$(DERIVATIVE_CHECKS) checks check-bad-cases
+	$(DERIVATIVE_MAKE) views-bad-case
+	$(MAKE) --no-print-directory derivative-idle-gates derivative-idle-gates-bad-case
+	$(MAKE) --no-print-directory abstract-check abstract-check-bad-case ABSTRACT_RELEASE=2.0
 
 .PHONY: derivative-gds
 derivative-gds: derivative

@@ -91,6 +91,7 @@ grade-signoff: $(B)/7_final.odb grade-views grade-floorplan-check grade-leakage 
 	$(GRADE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_950
 	$(GRADE_CHECKS) checks check-bad-cases
 	$(GRADE_MAKE) views-bad-case
+	$(MAKE) --no-print-directory abstract-check abstract-check-bad-case ABSTRACT_RELEASE=1.3
 
 # SYNCHRONIZERS
 # Every stage LVT on the final netlist (the synthesized one, all RVT, is the

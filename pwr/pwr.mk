@@ -114,6 +114,7 @@ pwr-signoff: pwr-views pwr-floorplan-check
 	$(PWR_CHECKS) checks check-bad-cases
 	$(PWR_MAKE) views-bad-case
 	$(MAKE) --no-print-directory pwr-implant-check pwr-leakage-check pwr-views-compare
+	$(MAKE) --no-print-directory abstract-check abstract-check-bad-case ABSTRACT_RELEASE=1.2
 
 include tools/pwr.mk
 
