@@ -13,6 +13,21 @@ synth = "build/ipc_16k/1_synth.v"
 def = "build/ipc_16k/7_final.def"
 gds = "build/ipc_16k/ipc.gds"
 
+# HAND-OFF VIEWS
+# The released abstract and timing models, as make derivative-views rebuilds
+# them from the layout.
+[[rebuilt]]
+committed = "views/2.0/ipc.lef"
+built = "build/ipc_16k/views/ipc.lef"
+
+[[rebuilt]]
+committed = "views/2.0/ipc_ss.lib"
+built = "build/ipc_16k/views/ipc_ss.lib"
+
+[[rebuilt]]
+committed = "views/2.0/ipc_ff.lib"
+built = "build/ipc_16k/views/ipc_ff.lib"
+
 # MODES
 [[mode]]
 name = "func"
