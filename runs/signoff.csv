@@ -16,6 +16,23 @@ ipc,setup_slack_ns,0.035129
 ipc,synth_cells,51862
 ipc,timed_endpoints,58866
 ipc,wire_length_um,445608
+ipc_16k,bench_notify_cycles,2
+ipc_16k,bench_quarter_notify_cycles,8
+ipc_16k,bench_window_end_ns,13534
+ipc_16k,bench_window_start_ns,8830
+ipc_16k,cell_area_um2,8253.27
+ipc_16k,core_area_um2,23922.4
+ipc_16k,die_area_um2,24613.7
+ipc_16k,excepted_endpoints,10677
+ipc_16k,exceptions,14
+ipc_16k,hold_slack_ns,0.009551
+ipc_16k,max_delays_ns,31.176
+ipc_16k,period_ns,1.176
+ipc_16k,power_mw,34.9716
+ipc_16k,setup_slack_ns,0.070961
+ipc_16k,synth_cells,52077
+ipc_16k,timed_endpoints,59494
+ipc_16k,wire_length_um,450546
 ipc_950,bench_notify_cycles,2
 ipc_950,bench_quarter_notify_cycles,8.0214
 ipc_950,bench_window_end_ns,11807.1
