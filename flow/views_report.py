@@ -216,7 +216,11 @@ def lef_pins(path):
         use = re.search(r"USE (\S+) ;", body)
         found[name] = (use.group(1) if use else "SIGNAL", shapes)
     obstructions = re.search(r"\n  OBS\n(.*?)\n  END\n", text, re.S)
-    blocked = re.findall(r"LAYER (\S+) ;", obstructions.group(1)) if obstructions else []
+    blocked = {}
+    if obstructions:
+        for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s*RECT[^\n]*\n?)*)", obstructions.group(1)):
+            boxes = [tuple(float(value) for value in box) for box in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", rects)]
+            blocked[layer] = boxes
     return width, height, found, blocked
 
 
@@ -334,8 +338,10 @@ def pin_table(lef_path):
 
     pins_rst = list_table(["Pins", "Count", "Side", "Layers", "Span along the edge (um)"], rows)
     supply_rst = list_table(["Supply", "Layer", "Straps", "Direction", "Width (um)", "Centres (um)"], supplies)
-    outline = (f"The abstract is {width:.2f} x {height:.2f} um, blocked on {', '.join(blocked)} "
-               f"over the whole die.")
+    whole = [layer for layer, boxes in blocked.items() if boxes == [(0.0, 0.0, width, height)]]
+    partly = [f"{layer} in {len(boxes)} rectangles" for layer, boxes in blocked.items() if layer not in whole]
+    outline = f"The abstract is {width:.2f} x {height:.2f} um, blocked on {', '.join(whole)} over the whole die"
+    outline += f", and on {', '.join(partly)}." if partly else "."
     return f"{outline}\n\n{pins_rst}\n\n{supply_rst}"
 
 

@@ -1,7 +1,8 @@
 # ABSTRACT
 # Signal layers M1 to M7 are blocked over the whole die. M8 and M9 hold only
-# the supply mesh, whose straps all become pins of VDD and VSS, so the top's
-# bumps and grid can land on them; implant layers are left out.
+# the supply mesh. The M9 straps are the layout's supply pins, as in the GDS,
+# and become the pins of VDD and VSS on which the top's bumps land; the M8
+# straps below them are blocked strap by strap. Implant layers are left out.
 set abstract $build/views/ipc.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 set channel [open $abstract]
@@ -10,6 +11,7 @@ close $channel
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+set straps_m8 {}
 foreach net {VDD VSS} {
   set shapes {M8 {} M9 {}}
   foreach swire [[$block findNet $net] getSWires] {
@@ -22,13 +24,13 @@ foreach net {VDD VSS} {
         [expr {[$wire xMax] / double($dbu)}] [expr {[$wire yMax] / double($dbu)}]]
     }
   }
-  set port {}
   dict for {layer rects} $shapes {
     if {![llength $rects]} {
       error "abstract: $net has no strap on $layer"
     }
-    lappend port "      LAYER $layer ;" {*}[lsort -dictionary $rects]
   }
+  lappend straps_m8 {*}[dict get $shapes M8]
+  set port [list "      LAYER M9 ;" {*}[lsort -dictionary [dict get $shapes M9]]]
   set use [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
   set pin [join [list "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT" {*}$port "    END" "  END $net"] \n]
   if {![regexp "  PIN $net\n.*?\n  END $net" $text written]} {
@@ -47,6 +49,7 @@ foreach group [regexp -all -inline {    LAYER \S+ ;\n(?:     RECT[^\n]*\n?)+} "$
 if {[llength $kept] != 7} {
   error "abstract: [llength $kept] of the signal layers M1 to M7 are blocked"
 }
+lappend kept [join [list "    LAYER M8 ;" {*}[lsort -dictionary [string map {"        RECT" "     RECT"} $straps_m8]]] \n]
 set text [string map [list $whole "\n  OBS\n[join $kept \n]\n  END\n"] $text]
 
 set channel [open $abstract w]
