@@ -480,25 +480,420 @@ period is given.
 Release 2.0: the 16,384-source derivative
 -----------------------------------------
 
-Release 2.0, ``ipc_16k``, is a derivative for a processor variant with
-16,384 sources, at 850 MHz. It is not signed off and has no released views
-yet; what follows is fixed at its RTL freeze and is what the top can plan
-with (*Release 2.0: plan of the 16,384-source derivative*, RTL freeze).
+Release 2.0, ``ipc_16k``, is the block for a processor variant with 16,384
+sources, at 850 MHz. The top swaps it for ``ipc`` of release 1.1: the module
+name, the port list, the clocks and the port budgets are the same, and what
+changes is the meaning of a few bits, the outline and the views. The
+derivative's own plan is *Release 2.0: plan of the 16,384-source
+derivative*, and its layout and closure are in the run records *Release 2.0:
+first pass of the 16,384-source derivative* and *Release 2.0: closure of the
+16,384-source derivative*.
 
-* The top module is ``ipc`` with the port list, budgets and clocks of
-  release 1.1. ``ntf_data[13]`` and bit 13 of the APB source fields now
-  carry the source's top bit, and the ``ID`` register and ``IDCODE`` read
-  0x4950_4302 and 0x21C7_0001 (*Interface of the interrupt presentation
-  controller*, Release 2.0).
-* The outline is new: die 197.748 x 124.47 um against 191.97 x 120.69 um
-  for ``ipc``. Pins keep the 1.0 edges, layers and order, spread over the
-  longer edges.
-* The bumps keep the 50 um checkerboard with its first column at 20 um and
-  first row at 10 um from the die's lower-left corner, 12 bumps as for
-  ``ipc``, with the feed points of ``ipc`` under them. The grid below has
-  one more VDD strap on M8 and M9 between each pair of straps.
-* Its first layout draws 34.97 mW at the workload with the stated SRAM
-  power of twelve macros (13.1 mW), an estimate.
+Ports and formats
+~~~~~~~~~~~~~~~~~
+
+Every port keeps its name, width, direction and budget. These fields change
+(*Interface of the interrupt presentation controller*, Release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - source in ``ntf_data``
+     - ``[12:0]``, ``[15:13]`` reserved
+     - ``[13:0]``, ``[15:14]`` reserved
+   * - source field of a queue entry
+     - ``[44:32]``
+     - ``[45:32]``
+   * - source field of ``SRC_STATE``, ``SRC_QUERY`` and ``ASN_INVAL``
+     - ``[12:0]``
+     - ``[13:0]``
+   * - assignment table at ``ASN_BASE + 8*S``
+     - 64 KiB
+     - 128 KiB, any 8-byte aligned base
+   * - ``BIST_STATUS[15:14]``
+     - zero
+     - fail flags of ``u_es2`` and ``u_es3``
+   * - ``ID`` (APB 0x000)
+     - 0x4950_4301
+     - 0x4950_4302
+   * - TAP ``IDCODE``
+     - 0x11C7_0001
+     - 0x21C7_0001
+
+Software that reads ``ID`` can tell the two blocks apart. A 1.1 block
+ignores source bit 13, so a top that drives sources above 8191 needs the
+derivative; below 8192 the two behave the same at the ports, apart from the
+two registers above and ``BIST_STATUS[15:14]``. The memory side must map the
+whole 128 KiB assignment table. The BIST tests 12 SRAMs, and its pass reads
+0x0000 in ``BIST_STATUS[15:4]`` as before.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 197.748 x 124.47 um (24,614 um2), 5.8 um wider and 3.8 um taller
+than ``ipc`` (191.97 x 120.69 um), and sign-off holds it to that outline. The
+pins keep 1.0's edges, layers and order, spread over the longer edges, so
+the top's channels to them keep their sides but not their positions. The
+abstract blocks M1 to M7 over the whole die and M8 strap by strap; its
+supply pins are the M9 straps, which the GDS marks as pins too.
+
+.. Printed by flow/views_report.py (make derivative-views): pins
+
+Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+
+The abstract is 197.75 x 124.47 um, blocked on M1, M2, M3, M4, M5, M6, M7, M8 over the whole die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - Side
+     - Layers
+     - Span along the edge (um)
+   * - ``exc_*``
+     - 207
+     - north
+     - M5
+     - 1.54 to 196.20
+   * - ``tm_*``
+     - 132
+     - north
+     - M7
+     - 66.50 to 131.23
+   * - ``ntf_*``
+     - 66
+     - south
+     - M5, M7
+     - 123.41 to 136.42
+   * - ``mem_*``
+     - 260
+     - south
+     - M5, M7
+     - 136.61 to 188.45
+   * - ``apb_*``
+     - 81
+     - west
+     - M4, M6
+     - 75.78 to 123.10
+   * - ``pclk``
+     - 1
+     - west
+     - M4
+     - 75.22 to 75.24
+   * - ``presetn``
+     - 1
+     - west
+     - M6
+     - 74.62 to 74.66
+   * - ``clk``
+     - 1
+     - west
+     - M4
+     - 74.02 to 74.04
+   * - ``rst_n``
+     - 1
+     - west
+     - M6
+     - 73.41 to 73.44
+   * - ``tck``
+     - 1
+     - west
+     - M4
+     - 72.86 to 72.89
+   * - ``trst_n``
+     - 1
+     - west
+     - M6
+     - 72.26 to 72.29
+   * - ``tap_*``
+     - 3
+     - west
+     - M4, M6
+     - 70.46 to 71.69
+   * - ``test_mode``
+     - 1
+     - west
+     - M6
+     - 69.89 to 69.92
+   * - ``scan_*``
+     - 33
+     - west
+     - M4, M6
+     - 50.40 to 69.34
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Straps
+     - Direction
+     - Width (um)
+     - Centres (um)
+   * - ``VDD``
+     - M9
+     - 31
+     - vertical
+     - 0.96
+     - 1.25 to 188.75
+   * - ``VSS``
+     - M9
+     - 16
+     - vertical
+     - 2.00
+     - 4.50 to 192.00
+
+.. End of the printed table
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The grid has 1.0's layers: M1/M2 followpins, M5/M6 straps over the core and
+the macros, M7 straps, and an M8/M9 mesh under the bumps, with one more
+0.96 um VDD strap on M8 and M9 between each pair of straps (derivative run
+record, first whole sign-off). The bumps keep the 50 um checkerboard of the
+Bumps section below, counted from the derivative's own lower-left corner:
+x = 20, 70, 120 and 170 um and y = 10, 60 and 110 um, VDD where (x - 20) / 50
++ (y - 10) / 50 is even, 12 bumps with six on each rail. Sign-off feeds each
+rail at three points, 6 um apart, on its M9 strap under every bump of that
+net. The drop figure below holds only with the top's bumps on these sites.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The figures come from the release sign-off of the closed layout and the
+project's checks on its final netlist (run record *Release 2.0: closure of
+the 16,384-source derivative*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Rests on
+   * - power at the workload, TT (sign-off)
+     - 34.97 mW, of which 33.21 mW in the 12 SRAM macros
+     - the typical-only SRAM views with the stated SRAM power (13.1 mW) on
+       top: an estimate
+   * - standard-cell power at full load, TT (``make derivative-checks``)
+     - 3.28 mW
+     - the workload run's activity
+   * - idle and quarter load, TT
+     - 7.3% and 32.3% of full load (limits 15% and 40%)
+     - standard cells only
+   * - idle and quarter load, SS
+     - 12.8% and 36.3% of full load
+     - standard cells only
+   * - standard-cell leakage, SS (``make derivative-leakage``)
+     - 0.166 mW
+     - the kit's state-independent leakage values
+   * - static drop at the workload's power (sign-off)
+     - 1.56% on VDD (10.9 mV at ``u_qd1``), 1.97% on VSS (13.8 mV at
+       ``u_es2``), limit 2.4%
+     - the SRAM power above, with each of the four event-state macros at one
+       access per cycle although the workload reaches one at a time
+
+The drop is pessimistic by the typical views' share of the macro power and
+by the three event-state macros that the workload does not use in a cycle.
+It holds only with the top's bumps on the sites above, and the top's own
+drop adds to it.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make derivative-views`` writes the derivative's views under
+``build/ipc_16k`` as the Views section below describes for ``ipc``: the GDS,
+the final netlist and parasitics, the mode constraints at SS and FF, the
+abstract, and the timing models, each model in a session with one corner
+loaded. ``make derivative-release-views`` releases the abstract and both
+models into ``views/2.0/``, and sign-off's ``rebuilt`` check holds them equal
+to the build. The models have the limits given under Left to the top: paths
+under ``-to`` or ``-through`` exceptions are left out, and every figure on a
+path into or out of an SRAM rests on the typical-only SRAM views.
+
+.. Printed by flow/views_report.py (make derivative-views): port timing
+
+Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Worst pin
+     - SS (ps)
+     - FF (ps)
+     - Budget (ps)
+     - Margin at SS from the mean arrival (ps)
+   * - thread management
+     - input, setup
+     - ``tm_req_data[63]``
+     - 36.9
+     - -3.7
+     - 765
+     - 89.6
+   * - thread management
+     - output, clock to output
+     - ``tm_rsp_data[6]``
+     - 494.3
+     - 261.9
+     - 765
+     - 131.2
+   * - exception lines
+     - output, clock to output
+     - ``exc_usr[67]``
+     - 611.1
+     - 305.9
+     - 650
+     - 129.4
+   * - notification
+     - input, setup
+     - ``ntf_valid``
+     - 155.1
+     - 66.4
+     - 470
+     - 266.4
+   * - notification
+     - output, clock to output
+     - ``ntf_ready``
+     - 584.9
+     - 304.7
+     - 470
+     - 335.6
+   * - memory
+     - input, setup
+     - ``mem_req_ready``
+     - 198.5
+     - 76.5
+     - 530
+     - 163.0
+   * - memory
+     - output, clock to output
+     - ``mem_rsp_ready``
+     - 625.6
+     - 332.5
+     - 530
+     - 234.9
+   * - APB
+     - input, setup
+     - ``apb_sel``
+     - 246.5
+     - 110.2
+     - 5000
+     - 4605.3
+   * - APB
+     - output, clock to output
+     - ``apb_rdata[0]``
+     - 381.0
+     - 179.9
+     - 5000
+     - 4697.2
+   * - TAP
+     - input, setup
+     - ``tap_tms``
+     - 202.0
+     - 87.9
+     - 10000
+     - 9648.8
+   * - TAP
+     - output, clock to output
+     - ``tap_tdo`` (falling ``tck``)
+     - 364.5
+     - 179.9
+     - 5000
+     - 4714.6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - Tree path at SS (ps)
+     - Tree path at FF (ps)
+   * - ``clk``
+     - 249.5
+     - 219.7 to 284.4
+     - 128.5 to 161.8
+   * - ``pclk``
+     - 113.2
+     - 103.7 to 119.5
+     - 58.9 to 66.6
+   * - ``tck``
+     - 114.1
+     - 105.8 to 121.2
+     - 60.8 to 71.3
+
+.. End of the printed table
+
+.. Printed by flow/views_report.py (make derivative-views): mode constraints
+
+Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, sign-off constraints (ps)
+     - Setup, written (ps)
+     - Hold, sign-off constraints (ps)
+     - Hold, written (ps)
+     - Port groups
+     - Largest difference (ps)
+   * - ``func``
+     - SS
+     - 61.996
+     - 61.996
+     - 29.968
+     - 29.968
+     - 17
+     - 0.001
+   * - ``shift``
+     - SS
+     - 2197.927
+     - 2197.927
+     - 40.229
+     - 40.229
+     - 17
+     - 0.001
+   * - ``mbist``
+     - SS
+     - 61.996
+     - 61.996
+     - 29.968
+     - 29.968
+     - 17
+     - 0.001
+   * - ``func``
+     - FF
+     - 224.175
+     - 224.176
+     - 9.950
+     - 9.950
+     - 17
+     - 0.002
+   * - ``shift``
+     - FF
+     - 2347.023
+     - 2347.023
+     - 14.461
+     - 14.461
+     - 17
+     - 0.001
+   * - ``mbist``
+     - FF
+     - 224.175
+     - 224.176
+     - 9.950
+     - 9.950
+     - 17
+     - 0.002
+
+.. End of the printed table
 
 Views
 -----
@@ -776,10 +1171,12 @@ Outline and pins
 ----------------
 
 Every signal pin of the abstract stands on the die edge. M8 and M9 carry
-only the supply mesh, and every one of its straps is a pin of ``VDD`` or
-``VSS``, so the top's bumps and grid can land on any of them. Spans count
-from the lower left corner of the die, along x on the north and south edges
-and along y on the west edge.
+only the supply mesh. Its M9 straps are the layout's supply pins, marked as
+pins in the GDS too, and are the pins of ``VDD`` and ``VSS`` in the abstract,
+on which the top's bumps land. The M8 straps are blocked strap by strap,
+and the gaps between them are left open. Spans count from the lower left
+corner of the die, along x on the north and south edges and along y on the
+west edge.
 
 .. Printed by flow/views_report.py: pins
 
@@ -1113,8 +1510,8 @@ These were not checked at this level:
 * Paths of the timing models under exceptions with ``-to`` or ``-through``,
   which the model writer leaves out. The reset inputs, for one, appear as
   setup arcs to their clocks, which is tighter than their bound.
-* The abstract against the GDS. The router reads the abstract, and the
-  released copy equals the build, but no check compares its pins and
-  obstructions with the layout.
+* The abstract's obstructions against the GDS. ``make abstract-check``
+  compares each release's outline, pin names, pin layers and pin shapes with
+  its GDS, but not the blocked areas.
 * The SRAMs' layout. The kit ships no GDS for them, so they stay abstract in
   ``ipc.gds``.

@@ -277,8 +277,11 @@ input skid buffer (``ntf_``, ``tm_req_``, ``mem_rsp_``) hangs on a leaf gate
 fed from the ungated trunk and enabled by the pin's valid AND ready, so a
 transfer that arrives while every root gate is closed is still captured.
 Every gate enable is ORed with its domain's synchronized reset, so the
-synchronous reset reaches every flop. Idle means every root gate closed, and
-no SRAM is enabled in an idle cycle.
+synchronous reset reaches every flop, except where the gated registers hold
+data with no reset: the APB request, capture and command words and the TAP's
+data register. The APB response gate is held closed in a core reset, so that
+the word the APB side may be sampling never changes under it. Idle means
+every root gate closed, and no SRAM is enabled in an idle cycle.
 
 Modes
 -----

@@ -1,11 +1,12 @@
 Release notes
 =============
 
-``ipc`` has four signed-off releases. Release 1.0 is the frozen design.
-Release 1.1 adds one register by a functional ECO on the 1.0 routed layout,
-release 1.2 cuts the standard-cell leakage by threshold swaps on the 1.1
-routed layout, and release 1.3 is a 950 MHz grade of the 1.1 function in the
-same place at the top. The figures of every release against the targets
+``ipc`` has five releases. Release 1.0 is the frozen design. Release 1.1
+adds one register by a functional ECO on the 1.0 routed layout, release 1.2
+cuts the standard-cell leakage by threshold swaps on the 1.1 routed layout,
+release 1.3 is a 950 MHz grade of the 1.1 function in the same place at the
+top, and release 2.0 is a derivative with 16,384 sources in an outline of
+its own. The figures of every release against the targets
 are tabled in the README, and its open list holds the weaknesses of each.
 
 Release 1.0
@@ -318,8 +319,135 @@ The 1.3 layout (``make grade-picture``). The macro row, pins and grid are
 those of 1.0; the thread rings (blue) fill the north, the port's logic
 (pink) stands at the north pins.
 
+Release 2.0: the 16,384-source derivative
+-----------------------------------------
+
+Release 2.0, ``ipc_16k``, is the block for a processor variant with 16,384
+sources: the 1.1 function with 14-bit source numbers and four event-state
+SRAMs, at 850 MHz, in an outline of its own (197.748 x 124.47 um). The top
+swaps it for ``ipc`` with the same module, ports, budgets and clocks; the
+changed fields, outline, pins, bumps, power and views are in the
+*Integration notes*, Release 2.0. Its plan, review and RTL freeze are in
+*Release 2.0: plan of the 16,384-source derivative* and the *Design review*
+(D1 to D10), its first layout in the run record *Release 2.0: first pass of
+the 16,384-source derivative*, and its closure and record in the run record
+*Release 2.0: closure of the 16,384-source derivative*.
+
+* The RTL is ``ipc_16k/rtl.patch`` on the 1.1 sources, frozen at its first
+  layout and unchanged since. Its testbench patch was written from the
+  specification by another author.
+* Registers and logic are RVT first and SLVT is barred, as for 1.3, so the
+  power ratios hold at SS too.
+* The grid has one more VDD strap on M8 and M9 between each pair, which the
+  first sign-off's drop called for.
+* Hold from ``tm_req_data`` is repaired once, after extraction, when the
+  port gate copies' delay buffers have been set on extracted wires. This
+  took the worst setup slack from +29.7 to +71.0 ps.
+* The abstract's supply pins are the M9 straps, with the M8 straps blocked,
+  as in the GDS. The abstracts of 1.0 to 1.3 were rewritten the same way
+  from their unchanged layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - By
+   * - notification rate on cache hits
+     - at most 2.0 cycles each
+     - 2.0
+     - sign-off, workload run
+   * - setup slack, SS, every mode
+     - at least 0 (aim +20 ps in ``func`` and ``mbist``)
+     - +71.0 ps (``func`` and ``mbist``); ``tap_tdo`` in ``shift`` timed
+     - sign-off
+   * - hold slack, SS and FF, SRAM checks derated
+     - at least 0 (aim at least the first pass's +9.0 ps)
+     - +9.55 ps (FF)
+     - sign-off
+   * - static IR drop at the workload's power
+     - 2.4% (aim under 2.2%)
+     - 1.56% (VDD), 1.97% (VSS), estimate, 12 SRAMs at their stated power
+     - sign-off
+   * - idle and quarter-load standard-cell power, TT
+     - at most 15% and 40%
+     - 7.3%, 32.3%
+     - ``make derivative-checks``
+   * - the same ratios at SS
+     - at most 15% and 40%
+     - 12.8%, 36.3%
+     - ``make derivative-checks``
+   * - standard-cell leakage at SS, full load
+     - at most 0.24 mW (the line for 15% idle at SS)
+     - 0.166 mW (1,778 LVT, 57,566 RVT, no SLVT cells)
+     - ``make derivative-leakage``
+   * - flops behind clock gates
+     - at least 90%
+     - 99.0%
+     - ``make derivative-checks``
+   * - clock gates closed in idle cycles
+     - every gate the plan closes in idle
+     - 306 of 306 watched gates closed through 3,300 idle cycles
+     - ``make derivative-idle-gates``
+   * - SRAM enabled in an idle cycle
+     - never
+     - 0 enables in 2,501 idle cycles
+     - ``make derivative-checks``
+   * - SLVT cells
+     - at most 25%
+     - 0.0%
+     - ``make derivative-checks``
+   * - die outline, width and height
+     - 24,540 to 24,690 um2, 197.74 to 197.76 um, 124.46 to 124.48 um
+     - 24,614 um2, 197.75 x 124.47 um
+     - sign-off goals, ``make derivative-floorplan-check``
+   * - starting utilization, outline
+     - about 54%, 1.6:1
+     - 54.0%, 1.60:1
+     - ``make derivative-checks``
+   * - cells
+     - about 52,000
+     - 52,077 synthesized, 59,344 placed without fill, decap and taps
+     - sign-off
+   * - scan chains, four-state reset
+     - every chain shifts, no unknown control output
+     - 16 of 16 chains; 11 of 11 outputs known (the derivative's harness)
+     - ``make derivative-checks``
+   * - synchronizer stages
+     - LVT, resolution time reported
+     - 65 of 65 LVT; 1,007 ps or more to resolve into ``clk`` at SS
+     - ``make derivative-synchronizers``
+   * - MBIST and TAP on the final netlist
+     - shown by simulation
+     - every testbench run on the final netlist, ``final/test=bist`` with
+       faults in ``u_es2`` and ``u_es3`` among them
+     - sign-off, ``gatesim``
+
+The figures above are from ``signoff run signoff/ipc_16k.toml --record`` on
+the closed layout, which wrote the derivative's recorded figures, and from
+the project's checks on the same netlist.
+
 What each release closed
 ------------------------
+
+Release 2.0:
+
+- A 16,384-source derivative, ``ipc_16k``, specified, reviewed, patched and
+  laid out in its own outline, closed with +71.0 ps of setup slack at SS,
+  and recorded. Its outline is a locked goal.
+- The trace of the port's input paths: the port gate copies' delay buffers
+  were set on placement estimates, and hold repair on global routes then
+  padded the pins ahead of the head registers. The derivative repairs that
+  hold after extraction (run record *Release 2.0: closure*, Trace).
+- The idle clock-gate check, which refuses the derivative's new mutant
+  survivor and one inherited from 1.0.
+- The derivative's synchronizer resolution times, and its views released
+  in ``views/2.0/``.
+- A check of the abstract against the GDS for every release with views
+  (``make abstract-check``). It found the M8 straps listed as supply pins
+  in every abstract while the layout's pins are on M9 only, and the
+  abstracts of 1.0 to 1.3 were rewritten from their layouts.
 
 Release 1.3:
 
@@ -371,7 +499,13 @@ These are the items that the README's open list names, in full.
   paths are ``tm_req_data`` into the port's head and skid registers, which
   the port-register skew (33.2 ps of 52.6 ps at SS) leaves little room to
   clock later. The router's timer read +7.6 ps on the same layout, after
-  repair had aimed at 12 ps (run record *Release 1.3*).
+  repair had aimed at 12 ps (run record *Release 1.3*). The derivative's
+  trace found the cause on this class of path: the worst 1.3 path,
+  ``tm_req_data[51]`` into ``head[24]``, carries three hold buffers (123 ps
+  of its 208 ps from the pin), put there by hold repair on global routes for
+  port registers whose clock copies hang behind delay buffers set on
+  placement estimates (run record *Release 2.0: closure*, Trace). Release
+  1.3 was not changed.
 - The grade's hold slack at FF is +10.4 ps, and its drop 2.27% against
   2.4%, with 1.0's grid and the scaled SRAM power (an estimate).
 - The grade's four-state check runs its harness clock at 1.176 ns (a netlist
@@ -404,9 +538,11 @@ These are the items that the README's open list names, in full.
   (run record *Release 1.2*).
 - Two control mutants survive in the default draw and change nothing at the
   ports. A second draw (``--seed 2``) catches 25 of 30, under the bar of 26,
-  in 1.0 and 1.1 (1.2 has 1.1's sources); its survivors change nothing that
-  the specification lets the ports show (*Testbench*, Mutation results, and
-  its release 1.1 section).
+  in 1.0, 1.1 and 2.0 (1.2 has 1.1's sources); its survivors change nothing
+  that the specification lets the ports show (*Testbench*, Mutation results,
+  and its release 1.1 section). In 2.0, survivors 23 and 94, which leave a
+  clock gate open, are refused by the idle clock-gate check, which sign-off's
+  draw does not count; the others stay listed with their reasons.
 - The new counter's incrementer keeps its resynthesized cells and has +57 ps
   of setup slack at sign-off, against +251 ps on its neighbour in the same
   layout (run record *ECO of release 1.1*). Chain 0 is 34 flops longer than
@@ -415,7 +551,22 @@ These are the items that the README's open list names, in full.
   of its clearing write; the testbench's sweep catches it only under two
   assumptions that it states (*Testbench*, release 1.1).
 - The timing models leave out paths under ``-to`` and ``-through``
-  exceptions, and no check compares the abstract with the GDS (*Integration
-  notes*, Left to the top).
+  exceptions, and the abstract check compares outline, pin names, layers and
+  shapes but not the obstructions (*Integration notes*, Left to the top).
+- The abstracts of 1.0 to 1.3 were rewritten after their release, when the
+  abstract check found their M8 straps listed as supply pins that the GDS
+  does not mark. Their layouts, GDS and timing models are unchanged.
 - The four-state check covers one reset sequence and one traffic pattern
   (*Tools*, Four-state check).
+- 2.0's hold slack at FF is +9.55 ps, on ``pclk`` inputs into the APB held
+  request, set by the ECO stage's 5 ps hold margin in the router's timer and
+  one buffer's step.
+- 2.0's drop counts each of the four event-state SRAMs at one access per
+  cycle, although the workload reaches one at a time, and every SRAM figure
+  rests on typical-only views and stated power.
+- 2.0's port gate copies still hang on the tap that the tree builder gave
+  the original gates, beside the clock pin, 130 um from the copies; only
+  their delay buffers are set on extracted wires. The final netlist holds
+  3,184 hold buffers, 1,968 of them on scan shift paths alone.
+- 2.0's idle clock-gate check runs on the RTL only, and leaves out the TAP's
+  data gate, whose enable is undefined until ``tck`` has run.
