@@ -196,7 +196,7 @@ ci:
 # The whole sign-off, then the project's own checks of the targets that it
 # does not measure, for every release. The 950 MHz grade comes first, once the
 # 1.0 layout that its frozen check compares with is built; the derivative,
-# not yet signed off, comes last.
+# in a build folder of its own, comes last.
 # SIGNOFF_FLAGS=--release applies the release bars, --record writes the figures.
 SIGNOFF_FLAGS ?=
 .PHONY: ipc-signoff

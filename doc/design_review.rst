@@ -725,3 +725,114 @@ fixed after both.
        ``u_es2`` and ``u_es3`` then a core reset, each reset alone with
        such sources.
      - the derivative's testbench runs, each failing on the 1.1 RTL
+
+Review of the closed derivative
+-------------------------------
+
+Before the release run, a reviewer who had not worked on the derivative read
+its closed layout as a chip integrator would: the plan and run records, the
+constraints, the layout scripts, the worst paths in sign-off's reports, the
+layout picture, the views and the integration notes. The reviewer ran static
+timing sessions at SS and FF on the final netlist with the written mode
+constraints, wrote a timing model with and without the derate, and scanned
+the layout, but ran no sign-off. R1 is the one serious finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The released abstract ``views/2.0/ipc.lef`` had been written by an
+       uncommitted abstract script, which also changes the 1.0 to 1.3
+       abstracts, so no commit rebuilt it.
+     - serious
+     - The script was committed with the abstracts of every release written
+       again (``dd9a16f``); the 1.x re-release is listed in the release
+       notes.
+     - ``rebuilt`` in every release's sign-off, and the abstract check, in
+       the release run of a clean checkout
+   * - R2
+     - The integration notes called the timing models nominal, while their
+       input arcs, minimum period and pulse widths carry the 5% OCV derate
+       (``tm_req_data[63]`` setup 36.9 ps, 14.3 ps without it).
+     - moderate
+     - The notes now say which arcs carry the derate. The models were not
+       rewritten.
+     - listed in the release notes' open items
+   * - R3
+     - The derivative's notes lacked its scan chains, BIST readings,
+       synchronizer times and hold, and the general sections gave 1.0's.
+     - moderate
+     - A section of the derivative's own for test, scan, synchronizers and
+       what is left to the top.
+     - *Integration notes*, Release 2.0
+   * - R4
+     - The notes did not say how the 2.4% drop is shared with the top.
+     - moderate
+     - The notes give what the block uses (1.97% on VSS, 1.56% on VDD) and
+       what is left at the workload's power.
+     - *Integration notes*, Release 2.0
+   * - R5
+     - The port gate copies hang on the tree's taps beside the clock pin,
+       130 um from the port, behind delay buffers that toggle in idle; the
+       capture clocks share only the first buffer with the reference
+       register's, so the derate costs about 24 ps on each side.
+     - moderate
+     - Not changed. Clocking the copies from the nearest leaf of the
+       ungated trunk was tried and dropped at the clock stage (run record
+       *Release 2.0: closure*, Fix).
+     - listed in the release notes' open items
+   * - R6
+     - 3,184 hold buffers, 1,968 of them on scan shift paths alone; 105
+       endpoints under 15 ps of hold at FF.
+     - minor
+     - Not changed; listed, with the figure at FF in the notes.
+     - open items
+   * - R7
+     - Output budgets count from the reference register's late arrival,
+       23 ps after the mean at SS.
+     - minor
+     - Stated in the notes; the port table's margins count from the mean.
+     - *Integration notes*, Release 2.0
+   * - R8
+     - 2.17 um of ``u_vpb``'s east channel, beside the core edge, holds
+       about 310 cells outside the soft blockage.
+     - minor
+     - Not changed: the channel routed with no violation.
+     - sign-off ``routing``
+   * - R9
+     - The printed pin table said M8 is blocked over the whole die, and
+       gave one width for VDD straps of two widths.
+     - minor
+     - The views report prints whole-die and partial blockages apart, and
+       the straps of each width.
+     - the reprinted tables
+   * - R10
+     - The timing models give the cells' and macros' area (14,101 um2), not
+       the outline's.
+     - minor
+     - Not changed; the abstract holds the outline.
+     - none
+   * - R11
+     - The committed picture was of the first pass.
+     - minor
+     - Drawn again from the closed layout, with its caption in the release
+       notes.
+     - ``make derivative-picture``
+   * - R12
+     - ``scan_en`` and ``test_mode`` are held by case analysis in every
+       mode, so sign-off times neither.
+     - minor
+     - The notes give the tester's settling requirement.
+     - *Integration notes*, Release 2.0
+   * - R13
+     - The record run ended FAIL on its pending row, and DRC ran on 52 of
+       the die's 260 windows, which the record did not say.
+     - minor
+     - The closure record states both.
+     - run record *Release 2.0: closure*

@@ -471,11 +471,12 @@ At 1.176 ns each has about 124 ps more. The kit gives no resolution time
 constant, so no failure rate is computed here. Synchronizers into ``pclk``
 and ``tck`` keep more than 9.8 ns.
 
-Everything below holds for every release, with the 1.1 files under
-``build/eco`` and ``views/1.1/``, the 1.2 files under ``build/pwr`` and
-``views/1.2/``, and the 1.3 files under ``build/ipc_950`` and ``views/1.3/``,
+Everything after the 2.0 section holds for every release, with the 1.1
+files under ``build/eco`` and ``views/1.1/``, the 1.2 files under
+``build/pwr`` and ``views/1.2/``, the 1.3 files under ``build/ipc_950`` and
+``views/1.3/``, and the 2.0 files under ``build/ipc_16k`` and ``views/2.0/``,
 in place of the 1.0 ones. For 1.3, read 1.052 ns wherever the core clock's
-period is given.
+period is given. For 2.0, the section below replaces the figures it gives.
 
 Release 2.0: the 16,384-source derivative
 -----------------------------------------
@@ -542,9 +543,9 @@ supply pins are the M9 straps, which the GDS marks as pins too.
 
 .. Printed by flow/views_report.py (make derivative-views): pins
 
-Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+Printed by make views from the layout of commit df9071f (layout input sum 88a896cd4ef3).
 
-The abstract is 197.75 x 124.47 um, blocked on M1, M2, M3, M4, M5, M6, M7, M8 over the whole die.
+The abstract is 197.75 x 124.47 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die, and on M8 in 29 rectangles.
 
 .. list-table::
    :header-rows: 1
@@ -632,19 +633,19 @@ The abstract is 197.75 x 124.47 um, blocked on M1, M2, M3, M4, M5, M6, M7, M8 ov
      - Layer
      - Straps
      - Direction
-     - Width (um)
+     - Straps of each width (um)
      - Centres (um)
    * - ``VDD``
      - M9
      - 31
      - vertical
-     - 0.96
+     - 16 of 0.96, 15 of 2.00
      - 1.25 to 188.75
    * - ``VSS``
      - M9
      - 16
      - vertical
-     - 2.00
+     - 16 of 2.00
      - 4.50 to 192.00
 
 .. End of the printed table
@@ -702,6 +703,49 @@ by the three event-state macros that the workload does not use in a cycle.
 It holds only with the top's bumps on the sites above, and the top's own
 drop adds to it.
 
+Test, scan and synchronizers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``IDCODE`` reads 0x21C7_0001. ``BIST_STATUS`` has twelve fail flags, from
+  bit 4 up in the order of the Test access port and BIST section below
+  followed by ``u_es2`` and ``u_es3``. A pass reads 0x0003. With the
+  testbench's planted stuck-at fault (address 77, bit 13) the alternate
+  SRAMs read 0x5551 and 0xAAA1, and a fault in ``u_es2`` or ``u_es3``
+  alone reads 0x4001 or 0x8001. The ``bist`` run checks these on the RTL and
+  on the final netlist.
+* Sixteen chains hold 9,194 scan flops: chains 0 to 13 on ``clk`` with 644
+  to 647 flops, chain 14 on ``pclk`` with 89 and chain 15 on ``tck`` with
+  78, listed in shift order in ``build/ipc_16k/scan_chains.txt``.
+* ``scan_en`` and ``test_mode`` are held by case analysis in every sign-off
+  mode, so no mode times them. The layout bounds ``scan_en`` to 10 ns, one
+  shift period, and the tester must let it settle for a shift period
+  between shift and capture.
+* The synchronizers leave at least 1,007 ps to resolve into ``clk`` at SS,
+  9.8 ns into ``pclk`` and 19.8 ns into ``tck`` (``make
+  derivative-synchronizers``). No failure rate is computed, since the kit
+  gives no resolution time constant.
+
+Left to the top for 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Hold inside the block is +9.55 ps at FF, on ``pclk`` inputs into the APB
+  held request; 105 endpoints are under 15 ps at FF, most of them scan hops.
+* The drop. The block reads 1.97% on VSS and 1.56% on VDD of the 2.4% that
+  the specification allows at the workload's power, so the top's grid and
+  bumps have 0.43% on VSS and 0.84% on VDD left at that power if the 2.4% is
+  to hold for both levels together.
+* Port budgets count from the clock arrival of a reference register near the
+  mean, at its late arrival for both inputs and outputs. At SS that register
+  arrives 23 ps after the mean, so the outputs are timed against a capture
+  edge 23 ps later than the mean arrival would give, and the inputs 23 ps
+  harder. The margins in the table below count from the mean.
+* The timing models carry the constraints' 5% OCV derate on their input
+  setup and hold arcs, minimum period and pulse widths, and none on their
+  clock-to-output arcs. The top must not derate the input arcs again.
+  Written without the derate, ``tm_req_data[63]``'s setup arc at SS is
+  14.3 ps instead of 36.9 ps (measured in a separate session; the released
+  models are not written that way).
+
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -717,7 +761,7 @@ path into or out of an SRAM rests on the typical-only SRAM views.
 
 .. Printed by flow/views_report.py (make derivative-views): port timing
 
-Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+Printed by make views from the layout of commit df9071f (layout input sum 88a896cd4ef3).
 
 .. list-table::
    :header-rows: 1
@@ -831,7 +875,7 @@ Printed by make views from the layout of commit efb81d0 (layout input sum 88a896
 
 .. Printed by flow/views_report.py (make derivative-views): mode constraints
 
-Printed by make views from the layout of commit efb81d0 (layout input sum 88a896cd4ef3).
+Printed by make views from the layout of commit df9071f (layout input sum 88a896cd4ef3).
 
 .. list-table::
    :header-rows: 1
@@ -1152,8 +1196,11 @@ clock is ideal (``ntf_ready`` then reads 329 ps after the clock pin, and 608
 ps once the clock is propagated), so the top times the block with propagated
 clocks.
 
-The models hold nominal delays. Sign-off's 5% OCV derate is left for the
-top to apply, and so is the drive of the clock pin. Sign-off also counts each
+The models' clock-to-output and clock tree arcs hold nominal delays, but
+their input setup and hold arcs, minimum period and pulse widths carry
+sign-off's 5% OCV derate, since the models are written with the functional
+constraints loaded. The top applies its own derate to the output and clock
+arcs only, and the drive of the clock pin. Sign-off also counts each
 budget from the late or early arrival of one reference register near the mean
 (280.7 and 232.9 ps for ``clk``), not from the mean itself. Its port slacks
 therefore differ from these margins: with the sign-off constraints the
@@ -1182,7 +1229,7 @@ west edge.
 
 Printed by make views from the layout of commit 2205170 (layout input sum 57b6270c9256).
 
-The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die.
+The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over the whole die, and on M8 in 19 rectangles.
 
 .. list-table::
    :header-rows: 1
@@ -1270,31 +1317,19 @@ The abstract is 191.97 x 120.69 um, blocked on M1, M2, M3, M4, M5, M6, M7 over t
      - Layer
      - Straps
      - Direction
-     - Width (um)
+     - Straps of each width (um)
      - Centres (um)
    * - ``VDD``
-     - M8
-     - 9
-     - horizontal
-     - 2.00
-     - 13.00 to 113.00
-   * - ``VDD``
      - M9
      - 15
      - vertical
-     - 2.00
+     - 15 of 2.00
      - 10.50 to 185.50
    * - ``VSS``
-     - M8
-     - 10
-     - horizontal
-     - 2.00
-     - 7.00 to 119.50
-   * - ``VSS``
      - M9
      - 15
      - vertical
-     - 2.00
+     - 15 of 2.00
      - 4.50 to 179.50
 
 .. End of the printed table

@@ -428,6 +428,17 @@ The figures above are from ``signoff run signoff/ipc_16k.toml --record`` on
 the closed layout, which wrote the derivative's recorded figures, and from
 the project's checks on the same netlist.
 
+.. image:: layout_2_0.png
+   :width: 600
+
+The closed 2.0 layout (``make derivative-picture``), 198 x 124 um. The row
+of twelve SRAMs (black) runs along the south edge, with the assignment data
+and tag macros to the west, the event-state macros in the middle and the
+descriptor stack and ``u_vpb`` to the east. The thread rings (blue) fill the
+north, the management port (pink) stands at the north pins, and the intake
+(green), queue writer (purple) and memory port (yellow) sit over the row;
+grey is logic without a unit name, buffers and the clock tree.
+
 What each release closed
 ------------------------
 

@@ -5,6 +5,7 @@ With --doc, the printed tables also replace their earlier copies in that documen
 """
 import argparse
 import bisect
+import collections
 import re
 import subprocess
 import sys
@@ -332,12 +333,13 @@ def pin_table(lef_path):
             straps = [shape for shape in shapes if shape[0] == layer]
             vertical = all(y1 - y0 > x1 - x0 for _, x0, y0, x1, y1 in straps)
             centres = sorted((x0 + x1) / 2 if vertical else (y0 + y1) / 2 for _, x0, y0, x1, y1 in straps)
-            strap_width = straps[0][3] - straps[0][1] if vertical else straps[0][4] - straps[0][2]
+            widths = collections.Counter(round(x1 - x0 if vertical else y1 - y0, 3) for _, x0, y0, x1, y1 in straps)
+            width_text = ", ".join(f"{count} of {width:.2f}" for width, count in sorted(widths.items()))
             supplies.append([f"``{name}``", layer, str(len(straps)), "vertical" if vertical else "horizontal",
-                             f"{strap_width:.2f}", f"{centres[0]:.2f} to {centres[-1]:.2f}"])
+                             width_text, f"{centres[0]:.2f} to {centres[-1]:.2f}"])
 
     pins_rst = list_table(["Pins", "Count", "Side", "Layers", "Span along the edge (um)"], rows)
-    supply_rst = list_table(["Supply", "Layer", "Straps", "Direction", "Width (um)", "Centres (um)"], supplies)
+    supply_rst = list_table(["Supply", "Layer", "Straps", "Direction", "Straps of each width (um)", "Centres (um)"], supplies)
     whole = [layer for layer, boxes in blocked.items() if boxes == [(0.0, 0.0, width, height)]]
     partly = [f"{layer} in {len(boxes)} rectangles" for layer, boxes in blocked.items() if layer not in whole]
     outline = f"The abstract is {width:.2f} x {height:.2f} um, blocked on {', '.join(whole)} over the whole die"

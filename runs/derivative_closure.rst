@@ -218,6 +218,10 @@ the pending row: remove the row", and 17 figures were written to
      - 99.8% of lines, 98.8% of branches
      - 99.8% of lines, 98.8% of branches
 
+Sign-off's DRC ran the kit's deck on 52 of the die's 260 windows, its
+default draw, and did not judge 40,387 markers in 14 rules that the stock
+blocks break too.
+
 The drop map's worst points stay where the first pass put them: on VDD the
 descriptor stack ``u_qd1`` at the east end of the macro row, and on VSS the
 event-state macro ``u_es2`` beside the VSS bump at (167, 10). Both rails keep
@@ -342,3 +346,60 @@ stages are DFFASRHQNx1 LVT (reset synchronizers) or SDFHx1 LVT (the others).
 
 ``mbist`` gives the same figure for every stage. The kit gives no resolution
 time constant for its flops, so no failure rate is computed.
+
+Views and the abstract check
+----------------------------
+
+``make derivative-views`` writes the derivative's views from the closed
+layout, and ``make derivative-release-views`` released the abstract and the
+SS and FF timing models into ``views/2.0/``, which three ``[[rebuilt]]``
+entries hold. The mode constraints written for the top give sign-off's
+worst slacks within 0.002 ps in every mode at SS and FF.
+
+The new abstract check (``make abstract-check``, ``flow/abstract_check.py``)
+compares each release's released abstract with its GDS: the outline against
+the GDS's die box, every pin name against the GDS's labels, and every pin
+rectangle, by layer and to the GDS unit, against the GDS's pin shapes, with
+each label on its shape. Its first run failed every release on the same
+difference::
+
+  pin VDD: M8 rectangle (2.768 12 186.912 14) of the abstract has no pin shape in the GDS, drawn on 80/0 but not on 80/251
+
+The abstract script made every M8 and M9 strap a supply pin, while the
+layout's supply pins, and so the GDS's pin shapes, are on M9 alone. The
+abstract now carries the M9 straps as pins and blocks the M8 straps strap by
+strap, and the abstracts of 1.0 to 1.3 were written again from their
+unchanged layouts (their timing models came out byte for byte the same).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Abstract check
+   * - 1.0, 1.1, 1.2, 1.3
+     - PASS, 819 of 819 rectangles, 791 of 791 labels on their shapes
+   * - 2.0
+     - PASS, 836 of 836 rectangles, 791 of 791 labels on their shapes
+
+``make abstract-check-bad-case`` moves ``tm_req_valid`` 0.2 um in a copy of
+the abstract and requires the check to name it; it also feeds five
+unreadable inputs, each of which must stop the check::
+
+  abstract bad case moved_pin: refused, pin tm_req_valid: M7 rectangle (95.944 120.62 95.976 120.69) of the abstract is (95.744 120.62 95.776 120.69) in the GDS, moved by (-0.2 0)
+  CHECK abstract-bad-case PASS 6 of 6 bad inputs refused
+
+The check does not compare the obstructions. It runs after each release's
+sign-off in ``make signoff``.
+
+Review
+------
+
+A reviewer who had not worked on the derivative read the closed layout
+before the release run (*Design review*, Review of the closed derivative,
+R1 to R13). The one serious finding, R1, was that the released 2.0 abstract
+had been written by the abstract script before that script was committed;
+it was committed with the abstracts of every release, and the release run
+rebuilds them all from one commit. The moderate findings led to the
+integration notes' own 2.0 sections on test, scan, synchronizers, the drop's
+share and the timing models' derate; the port gate copies' taps (R5) stay as
+they are and are listed.

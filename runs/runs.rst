@@ -218,3 +218,19 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 2 edges by 2 tracks
      - 0
      - 8242 (sign-off's, without fill and taps)
+   * - `Release 2.0, run 3: hold from tm_req_data after extraction <derivative_closure.rst>`_
+     - routed; timing groups of sign-off only
+     - +61.3 (flow), +71.0 (sign-off)
+     - 0
+     - +9.0 (flow), +9.55 (sign-off, FF)
+     - 2 edges by 2 tracks
+     - 0
+     - 8253 (sign-off's, without fill and taps)
+   * - `Release 2.0, run 4: recording sign-off <derivative_closure.rst>`_
+     - signed off with --record; 29 groups passed, record failed on its pending row, which was then taken out
+     - +71.0 (sign-off)
+     - 0
+     - +9.55 (sign-off, FF)
+     - 2 edges by 2 tracks
+     - 0
+     - 8253 (sign-off's, without fill and taps)
