@@ -225,7 +225,40 @@ blocks break too.
 The drop map's worst points stay where the first pass put them: on VDD the
 descriptor stack ``u_qd1`` at the east end of the macro row, and on VSS the
 event-state macro ``u_es2`` beside the VSS bump at (167, 10). Both rails keep
-more than 0.4 points under the 2.2% that this release aimed at.
+more than 0.2 points under the 2.2% that this release aimed at. The worst
+points of the drop maps (sign-off's ``ir/VDD.voltage.csv`` and
+``ir/VSS.voltage.csv``, one point for every 15 um square, against 0.7 V):
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD
+     - Drop
+     - VSS
+     - Rise
+   * - ``u_qd1`` (169.7, 11.9)
+     - 10.9 mV, 1.56%
+     - ``u_es2`` (136.9, 21.9)
+     - 13.8 mV, 1.97%
+   * - ``u_es3`` (146.3, 22.3)
+     - 9.8 mV, 1.40%
+     - ``u_es1`` (121.5, 21.9)
+     - 12.9 mV, 1.85%
+   * - ``u_qd0`` (169.7, 34.6)
+     - 9.0 mV, 1.29%
+     - ``u_es0`` (112.1, 21.9)
+     - 12.9 mV, 1.84%
+   * - ``u_vpb`` (183.3, 22.3)
+     - 8.7 mV, 1.24%
+     - ``u_es3`` (146.3, 21.9)
+     - 12.6 mV, 1.80%
+   * - row end at (189.7, 1.9)
+     - 8.4 mV, 1.19%
+     - row end at (130.6, 1.1)
+     - 12.1 mV, 1.74%
+
+Every worst point is an SRAM of the row, or a row end beside it, where the
+stated SRAM power stands.
 
 Project checks
 --------------
