@@ -138,8 +138,9 @@ derivative-picture: derivative
 	$(KLAYOUT_PYTHON) flow/picture.py $(DERIVATIVE_B)/7_final.def doc/layout_2_0.png $(PICTURE_LEFS)
 
 # The derivative's whole sign-off, then its worst paths and the project's
-# checks on its final netlist.
-derivative-signoff: derivative-views derivative-floorplan-check derivative-leakage derivative-synchronizers derivative-bad-cases
+# checks on its final netlist; the four-state check needs the derivative's
+# harness.
+derivative-signoff: derivative-views derivative-floorplan-check derivative-leakage derivative-synchronizers derivative-bad-cases $(DERIVATIVE_XHARNESS)
 	signoff run signoff/ipc_16k.toml $(SIGNOFF_FLAGS)
 	$(DERIVATIVE_MAKE) worst-paths SIGNOFF_OUT=build/signoff/ipc_16k
 	$(DERIVATIVE_CHECKS) checks check-bad-cases
