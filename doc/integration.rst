@@ -666,9 +666,10 @@ net. The drop figure below holds only with the top's bumps on these sites.
 Power and drop
 ~~~~~~~~~~~~~~
 
-The figures come from the release sign-off of the closed layout and the
+The figures come from the derivative's sign-off in the release run and the
 project's checks on its final netlist (run record *Release 2.0: closure of
-the 16,384-source derivative*).
+the 16,384-source derivative*, Release run); they equal its recorded
+figures.
 
 .. list-table::
    :header-rows: 1

@@ -424,14 +424,18 @@ the 16,384-source derivative*, and its closure and record in the run record
        faults in ``u_es2`` and ``u_es3`` among them
      - sign-off, ``gatesim``
 
-The figures above are from ``signoff run signoff/ipc_16k.toml --record`` on
-the closed layout, which wrote the derivative's recorded figures, and from
-the project's checks on the same netlist.
+The figures above are from the release run of a clean checkout of
+``852c393``, which rebuilt all five releases and signed each off with
+``SIGNOFF PASS`` and its 19 recorded figures, and from the project's checks
+on the derivative's netlist, which ran in a second make of the derivative
+alone at ``fb9a6ea`` after the first stopped at its four-state check (run
+record *Release 2.0: closure*, Release run). They equal those of the
+recording sign-off, ``signoff run signoff/ipc_16k.toml --record``.
 
 .. image:: layout_2_0.png
    :width: 600
 
-The closed 2.0 layout (``make derivative-picture``), 198 x 124 um. The row
+The released 2.0 layout (``make derivative-picture``), 198 x 124 um. The row
 of twelve SRAMs (black) runs along the south edge, with the assignment data
 and tag macros to the west, the event-state macros in the middle and the
 descriptor stack and ``u_vpb`` to the east. The thread rings (blue) fill the
@@ -446,7 +450,8 @@ Release 2.0:
 
 - A 16,384-source derivative, ``ipc_16k``, specified, reviewed, patched and
   laid out in its own outline, closed with +71.0 ps of setup slack at SS,
-  and recorded. Its outline is a locked goal.
+  recorded, and signed off in the release run of all five releases. Its
+  outline is a locked goal.
 - The trace of the port's input paths: the port gate copies' delay buffers
   were set on placement estimates, and hold repair on global routes then
   padded the pins ahead of the head registers. The derivative repairs that
@@ -581,3 +586,11 @@ These are the items that the README's open list names, in full.
   3,184 hold buffers, 1,968 of them on scan shift paths alone.
 - 2.0's idle clock-gate check runs on the RTL only, and leaves out the TAP's
   data gate, whose enable is undefined until ``tck`` has run.
+- The release run of ``852c393`` rebuilt and signed off all five releases
+  and ran every check of the first four, but stopped at the derivative's
+  four-state check: the derivative's sign-off target did not make the
+  check's harness, which the development build folder had kept. The
+  derivative's sign-off and every check after it passed in a second make
+  at ``fb9a6ea``, which adds that prerequisite, on the same layout (run
+  record *Release 2.0: closure*, Release run). No single make has yet run
+  all five releases and every check to the end.

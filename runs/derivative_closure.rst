@@ -5,7 +5,7 @@ The derivative's first pass (run record *Release 2.0: first pass of the
 16,384-source derivative*) ended with 28 groups passed and the record open,
 with +29.7 ps of setup slack at SS. This record traces that path, gives the
 fix and what it gained, and then covers the tests, synchronizers, views,
-abstract check, review and record that the release needed. The RTL stayed
+abstract check, review, record and release run that the release needed. The RTL stayed
 frozen (``ipc_16k/rtl.patch`` of the freeze). Layout runs use eight threads.
 
 Trace of the worst setup path
@@ -436,3 +436,71 @@ rebuilds them all from one commit. The moderate findings led to the
 integration notes' own 2.0 sections on test, scan, synchronizers, the drop's
 share and the timing models' derate; the port gate copies' taps (R5) stay as
 they are and are listed.
+
+Release run
+-----------
+
+A clean checkout of ``852c393``, with an empty build folder and no other
+make or run beside it, ran ``make signoff SIGNOFF_FLAGS=--release`` on 15
+cores (layout stages at eight threads). It rebuilt every release from
+committed files: the 950 MHz grade, the 1.0 layout, 1.1 and 1.2 on it, and
+the derivative, each followed by its project checks, views bad case and
+abstract check. The sign-off verdicts, in the order of the run::
+
+  SIGNOFF PASS ipc_950: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS ipc: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS ipc_eco: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS ipc_pwr: 31 passed; not applicable: antenna, levels, faults
+  SIGNOFF PASS ipc_16k: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       19 of 19 items passed   (in each of the five)
+
+On 1.3, 1.0, 1.1 and 1.2 every project check passed (8 of 8, 15 of 15 bad
+inputs refused), the views bad case was refused, and the abstract check
+found 0 differences with 6 of 6 bad inputs refused; the grade's
+synchronizer and leakage checks and, after 1.2, the implant and leakage
+checks passed and refused their bad cases. The sign-off figures equal those
+recorded: setup at SS +7.7, +35.1, +35.1, +15.0 and +71.0 ps, hold at FF
++10.4, +9.7, +9.7, +10.2 and +9.55 ps, drop 2.27, 2.06, 2.06, 2.06 and
+1.97%.
+
+On the derivative, the floorplan, leakage and synchronizer checks passed and
+refused their bad cases before sign-off, and power, gating, VT and scan
+passed after it. The four-state check then failed::
+
+  CHECK xprop FAIL rtl_epoch0 gave no verdict (exit 1), netlist_epoch0 gave no verdict (exit 1), rtl_epoch1 gave no verdict (exit 1), netlist_epoch1 gave no verdict (exit 1)
+
+Each of its four simulator runs reported that
+``build/ipc_16k/checks/xcheck_harness.sv`` could not be read. The
+derivative's harness (1.1's with ``ipc_16k/xcheck_harness.patch``) was
+made only by ``make derivative-checks``; ``derivative-signoff`` did not ask
+for it, and the development build folder had kept it from earlier runs. The
+check failed, as a check that cannot run must, and make stopped with exit 2
+after 3 h 21 min (200 min 51 s wall, 1,123 min user).
+
+``fb9a6ea`` adds the harness to ``derivative-signoff``'s prerequisites and
+changes nothing else. The same checkout was fast-forwarded to it and ran
+``make derivative-signoff SIGNOFF_FLAGS=--release`` alone. Its stamps redid
+no layout stage, and it ran the derivative's views, floorplan, leakage and
+synchronizer checks, its whole sign-off again and every check after it, in
+27 min 44 s, ending with make exit 0::
+
+  SIGNOFF PASS ipc_16k: 30 passed; not applicable: frozen, antenna, levels, faults
+  PASS  record       19 of 19 items passed
+  CHECK xprop PASS rtl_epoch0 11 control outputs known, netlist_epoch0 11 control outputs known, rtl_epoch1 11 control outputs known, netlist_epoch1 11 control outputs known
+  CHECK bad-cases PASS 15 of 15 bad inputs refused
+  CHECK idle-gates PASS 306 gates watched in 4 idle windows (3300 cycles), none open
+  CHECK abstract PASS 2.0: 0 differences; outline matches; 791 pins, 791 labelled in the GDS; 836 of 836 rectangles matched, 836 pin shapes in the GDS; 791 of 791 labels on their shapes
+  CHECK abstract-bad-case PASS 6 of 6 bad inputs refused
+
+Power (idle 7.3%, quarter 32.3% at TT; 12.8% and 36.3% at SS), gating
+99.0%, SLVT 0.0%, scan 16 of 16 chains, no idle SRAM enable in 2,501
+cycles and the floorplan figures (54.0% at the start) passed as in the
+record run, the views bad case and the idle clock-gate bad case were
+refused, and the three ``[[rebuilt]]`` views matched ``views/2.0``. The
+derivative's picture drawn from this build (``make derivative-picture``) is
+byte for byte the committed ``doc/layout_2_0.png``.
+
+So every release was rebuilt and signed off in one run of one commit, and
+the project's checks of the first four ran in it; the derivative's checks
+after its sign-off ran in a second make on the same layout, from a commit
+that differs from the first by one prerequisite. The README lists this.

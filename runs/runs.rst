@@ -234,3 +234,11 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 2 edges by 2 tracks
      - 0
      - 8253 (sign-off's, without fill and taps)
+   * - `Release run of all five releases, clean checkout of 852c393 <derivative_closure.rst>`_
+     - release sign-off PASS of 1.3, 1.0, 1.1, 1.2 and 2.0 and the checks of the first four, 3 h 21 min on 15 cores; stopped at 2.0's four-state check (no harness), then 2.0's sign-off and checks PASS in a second make at fb9a6ea, 28 min
+     - +7.7, +35.1, +35.1, +15.0 and +71.0 (sign-off)
+     - 0
+     - +10.4, +9.7, +9.7, +10.2 and +9.55 (sign-off, FF)
+     - 
+     - 0
+     - 8236, 8514, 8544, 8544 and 8253 (sign-off's, without fill and taps)
