@@ -304,8 +304,8 @@ sign-off rule, it ran ``make signoff SIGNOFF_FLAGS=--release``: ``SIGNOFF
 PASS ipc_950: 31 passed``, not applicable antenna, levels and faults, with
 ``frozen`` (ports, pins, pin order and outline against 1.0), ``goals``,
 ``rebuilt`` and ``record`` passed, and then ``SIGNOFF PASS`` for 1.0 (30
-passed), 1.1 (31) and 1.2 (31), each holding its 19 recorded figures (run
-record *Release 1.3*). The project's checks passed on each release's
+passed), 1.1 (31) and 1.2 (31), each holding its recorded figures
+(record group 19 of 19; run record *Release 1.3*). The project's checks passed on each release's
 build. The figures above come from that run and the checks on its
 netlist. Setup slack at SS is +7.7 ps, 2.3 ps under the +10 ps floor that
 the grade was to keep, on ``tm_req_data`` into the port's head register;
@@ -426,7 +426,7 @@ the 16,384-source derivative*, and its closure and record in the run record
 
 The figures above are from the release run of a clean checkout of
 ``852c393``, which rebuilt all five releases and signed each off with
-``SIGNOFF PASS`` and its 19 recorded figures, and from the project's checks
+``SIGNOFF PASS`` holding its recorded figures, and from the project's checks
 on the derivative's netlist, which ran in a second make of the derivative
 alone at ``fb9a6ea`` after the first stopped at its four-state check (run
 record *Release 2.0: closure*, Release run). They equal those of the
