@@ -87,7 +87,7 @@ STA ?= sta
 # make views writes the views of every release; release-1.0-views those of
 # the build folder alone, which the 1.1, 1.2 and 1.3 targets run on their own.
 .PHONY: release-1.0-views
-views: release-1.0-views eco-views pwr-views grade-views
+views: release-1.0-views eco-views pwr-views grade-views grade-eco-views derivative-views
 
 release-1.0-views: $(VIEW_FILES) $(VIEWS)/check/mode_sdc.txt $(VIEWS)/views_report.rst
 	@cat $(VIEWS)/check/mode_sdc.txt
@@ -176,7 +176,7 @@ early: $(B)/4_place.odb
 	signoff run signoff/ipc.toml --early $(B)/4_place.def
 
 # Each step runs whatever the one before gave; the last line counts them.
-CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock grade-lock derivative-bench derivative-early
+CI_STEPS := signoff-function place equivalence early floorplan-check check-bad-case eco-bench pwr-lock grade-lock grade-eco-lock derivative-bench derivative-early
 
 signoff-function:
 	signoff run signoff/ipc.toml --only lock,design,bench,coverage,mutants
@@ -202,6 +202,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: ipc-signoff
 signoff:
 	$(MAKE) --no-print-directory grade-signoff
+	$(MAKE) --no-print-directory grade-eco-signoff
 	$(MAKE) --no-print-directory ipc-signoff
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory pwr-signoff
@@ -223,6 +224,7 @@ include checks/checks.mk
 include eco/eco.mk
 include pwr/pwr.mk
 include ipc_950/grade.mk
+include ipc_950_eco/grade_eco.mk
 include ipc_16k/derivative.mk
 include flow/abstract.mk
 

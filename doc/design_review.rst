@@ -836,3 +836,112 @@ the layout, but ran no sign-off. R1 is the one serious finding.
      - minor
      - The closure record states both.
      - run record *Release 2.0: closure*
+
+Review of the 950 MHz grade's timing ECO
+----------------------------------------
+
+Before the stage's first run, a reviewer who had not worked on the ECO read
+its plan and estimate (Release 1.4: plan of the timing ECO of the 950 MHz
+grade), the estimate's script and reports, the 1.3 layout scripts and logs,
+and sign-off's reports of the 1.3 layout. The reviewer ran read-only scripts
+on those files, among them a net-by-net comparison of the 1.0 and 1.1 final
+DEFs, and ran no timing session, layout tool or sign-off. G1 is the one
+serious finding. The plan, the estimate and the stage were changed before
+the first run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The goal of 168 nets rerouted counted touched nets only. Sign-off
+       counts new, deleted and changed nets (the 1.1 figure of 1,191 is 435
+       new, 216 deleted and 540 changed), so each buffer taken out costs two.
+     - serious
+     - The estimate counts deleted, changed and new nets (199) and the
+       router's neighbours by the 1.1 share; the goal is 226.
+     - ``goals`` in the record run
+   * - G2
+     - The tool's hold repair in memory put 24 buffers on the 14 short scan
+       hops, where one each suffices, and the goal left two.
+     - moderate
+     - The stage puts one BUFx2 beside each short register pin itself and
+       adds a second only if the end is still short; estimate 14, goal 15.
+     - the stage's log and ``goals``
+   * - G3
+     - The stage's timer reads port paths apart from sign-off: the legs up
+       to 2.9 ps under it in setup and up to 1.6 ps over it in hold, and the
+       reset outputs 48 ps under it.
+     - moderate
+     - The constraints are read again once the SPEF is in. The remaining
+       offset comes from the reference register, which a session with both
+       corners picks apart from sign-off's corner-by-corner runs; the plan
+       states it, the hold aims carry it, and the stage stops on a setup end
+       under +13.5 ps.
+     - the record run's ``slack`` against the stage's log
+   * - G4
+     - The plan put the extra hold delay on estimates alone, while 1.3's
+       last repair padded 690 ends that met hold and added 450 buffers.
+     - moderate
+     - The cause is restated, and the stage no longer uses the tool's hold
+       repair.
+     - the stage's log (no padding line)
+   * - G5
+     - The balance moves the port gates' clocks about 23 ps earlier, which
+       takes ``tm_req_valid`` into their enables from +41 to about +17 ps,
+       and the stage judged register data pins only and had no budget for
+       a setup fix.
+     - moderate
+     - The stage judges every endpoint, enables and outputs included, and
+       stops on an end it took under +13.5 ps; the plan names the class.
+     - the stage's final report and ``slack`` in the record run
+   * - G6
+     - The plan said no other class was under +25 ps; 36 ends of three
+       classes are.
+     - minor
+     - Corrected in the plan.
+     - the plan's table
+   * - G7
+     - The router may rip up a clock trunk beside a changed net, and only
+       the five changed clock nets were watched.
+     - minor
+     - The stage compares every clock net's wires with the start and stops
+       on a change it did not make.
+     - the stage's checks
+   * - G8
+     - CI's lock step reads the frozen list, which exists only after the
+       stage's first run.
+     - minor
+     - The list is committed with the stage's first layout.
+     - ``bash .ci/run`` on a fresh clone
+   * - G9
+     - The repair in memory resized one cell unnamed, and a resized start
+       cell would break the goal of none.
+     - minor
+     - The tool's repair is gone; the stage compares every start cell's
+       master with the start and stops on a change.
+     - the stage's checks and ``goals``
+   * - G10
+     - An end that the repair could not close within its own net only
+       printed a line.
+     - minor
+     - The stage stops on any end whose hold it took under +10 ps, and an
+       end with under 50 ps of setup takes no hold buffer.
+     - the first stage run, which stopped on ``out_data[53]``
+   * - G11
+     - The plan said little of how the views change.
+     - minor
+     - The plan and the integration notes give the hold margin of
+       ``tm_req_data`` in the FF model and the moved enables.
+     - *Integration notes*, Release 1.4
+   * - G12
+     - Fill put back beside cells of another threshold can leave implant
+       slivers, as in the first 1.2 run.
+     - minor
+     - The implant check runs on the 1.4 GDS against 1.3's count.
+     - ``make grade-eco-implant-check``

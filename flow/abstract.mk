@@ -3,17 +3,19 @@
 # outline, pin names, and every pin rectangle against the GDS pin shapes and
 # labels. ABSTRACT_BUILD moves all build folders at once.
 ABSTRACT_RELEASE ?= 1.0
-ABSTRACT_RELEASES ?= 1.0 1.1 1.2 1.3 2.0
+ABSTRACT_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 2.0
 ABSTRACT_BUILD ?= build
 ABSTRACT_FOLDER_1.0 := ipc
 ABSTRACT_FOLDER_1.1 := eco
 ABSTRACT_FOLDER_1.2 := pwr
 ABSTRACT_FOLDER_1.3 := ipc_950
+ABSTRACT_FOLDER_1.4 := ipc_950_eco
 ABSTRACT_FOLDER_2.0 := ipc_16k
 ABSTRACT_VIEWS_1.0 := views
 ABSTRACT_VIEWS_1.1 := views/1.1
 ABSTRACT_VIEWS_1.2 := views/1.2
 ABSTRACT_VIEWS_1.3 := views/1.3
+ABSTRACT_VIEWS_1.4 := views/1.4
 ABSTRACT_VIEWS_2.0 := views/2.0
 abstract_lef = $(ABSTRACT_VIEWS_$(1))/ipc.lef
 abstract_gds = $(ABSTRACT_BUILD)/$(ABSTRACT_FOLDER_$(1))/ipc.gds

@@ -2,7 +2,9 @@
 
 Usage: picture.py DEF PNG [LEF ...]; PICTURE_HIGHLIGHT, a pattern of instance
 names, or PICTURE_HIGHLIGHT_FILE, a list with one name at the start of each
-line, draws those cells in red over the rest.
+line, draws those cells in red over the rest. PICTURE_MARKS, entries
+FILE:RRGGBB, rings in that colour each box of FILE (lines of a name and a box
+in um), such as the cells that an ECO added or took out.
 """
 import os
 import re
@@ -79,6 +81,21 @@ for instance, master, x, y, orient in placed:
 boundary = layout.layer(100, 0)
 top.shapes(boundary).insert(db.DBox(*die))
 
+# MARKS
+# A ring of 3 um around each box, so that a single buffer shows at this scale.
+marks = []
+for entry in os.environ.get("PICTURE_MARKS", "").split():
+    path, colour = entry.rsplit(":", 1)
+    layer = layout.layer(101 + len(marks), 0)
+    marks.append((layer, int(colour, 16)))
+    for line in open(path):
+        words = line.split("\t") if "\t" in line else line.split()
+        if len(words) < 5:
+            sys.exit("picture: a mark needs a name and a box: " + line.strip())
+        x0, y0, x1, y1 = (float(word) for word in words[1:5])
+        centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+        top.shapes(layer).insert(db.DBox(centre_x - 1.5, centre_y - 1.5, centre_x + 1.5, centre_y + 1.5))
+
 # RENDER
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -98,6 +115,13 @@ properties.source_layer_index = boundary
 properties.frame_color = 0x000000
 properties.dither_pattern = 1
 view.insert_layer(view.end_layers(), properties)
+for layer, colour in marks:
+    properties = lay.LayerPropertiesNode()
+    properties.source_layer_index = layer
+    properties.frame_color = colour
+    properties.dither_pattern = 1
+    properties.width = 2
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
 width_px = 1200

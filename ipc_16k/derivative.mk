@@ -121,7 +121,7 @@ derivative-synchronizers: derivative
 	  echo "synchronizer bad case: passed, but must fail"; exit 1; fi; \
 	  echo "synchronizer bad case: refused, $$(tail -1 $(DERIVATIVE_B)/reports/synchronizers_bad.txt)"
 	@for mode in func mbist; do \
-	  BUILD_DIR=$(DERIVATIVE_B) SYNC_MODE=$$mode SYNC_REPORT=$(DERIVATIVE_B)/reports/sync_resolution_$$mode.txt $(STA) -no_init -exit ipc_16k/sync_resolution.tcl \
+	  BUILD_DIR=$(DERIVATIVE_B) SYNC_MODE=$$mode SYNC_SDC=constraints/ipc_16k/ipc_16k_$$mode.sdc SYNC_REPORT=$(DERIVATIVE_B)/reports/sync_resolution_$$mode.txt $(STA) -no_init -exit ipc_16k/sync_resolution.tcl \
 	    > $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log 2>&1 || { tail -20 $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log; exit 1; }; \
 	  tail -1 $(DERIVATIVE_B)/logs/sync_resolution_$$mode.log; sort -k3 -n $(DERIVATIVE_B)/reports/sync_resolution_$$mode.txt | head -3; \
 	done

@@ -1,6 +1,6 @@
 source flow/ipc/routed_timing.tcl
 set mode $::env(SYNC_MODE)
-read_constraints constraints/ipc_16k/ipc_16k_$mode.sdc
+read_constraints $::env(SYNC_SDC)
 set_propagated_clock [all_clocks]
 
 # RESOLUTION TIME

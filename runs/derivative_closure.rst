@@ -107,6 +107,12 @@ cost 21.9 ps (102.2 against 80.3 ps), and the rest of the path gained about
 ``tm_req_data[51]`` into ``u_tm_port.head[24]`` carries three BUFx4 hold
 buffers (123 ps of its 208 ps from the pin), and its head copy hangs behind
 two delay buffers on a tap near the clock pin. Release 1.3 was not changed.
+Read again on the 1.3 layout of the release run of ``852c393`` for release
+1.4, this paragraph does not hold in its detail: the worst path is
+``tm_req_data[56]`` into ``head[28]``, the three BUFx4 of ``tm_req_data[51]``
+stand on its skid leg, and no hold buffer stands between a pin of
+``tm_req_data`` and its fork (Release 1.4: plan of the timing ECO of the
+950 MHz grade).
 
 Fix
 ---
