@@ -50,6 +50,23 @@ ipc_950,setup_slack_ns,0.007726
 ipc_950,synth_cells,52288
 ipc_950,timed_endpoints,59082
 ipc_950,wire_length_um,440601
+ipc_950_eco,bench_notify_cycles,2
+ipc_950_eco,bench_quarter_notify_cycles,8.0214
+ipc_950_eco,bench_window_end_ns,11807.1
+ipc_950_eco,bench_window_start_ns,7599.1
+ipc_950_eco,cell_area_um2,8228.37
+ipc_950_eco,core_area_um2,22498.2
+ipc_950_eco,die_area_um2,23168.9
+ipc_950_eco,excepted_endpoints,10650
+ipc_950_eco,exceptions,15
+ipc_950_eco,hold_slack_ns,0.010406
+ipc_950_eco,max_delays_ns,31.052
+ipc_950_eco,period_ns,1.052
+ipc_950_eco,power_mw,33.4755
+ipc_950_eco,setup_slack_ns,0.019278
+ipc_950_eco,synth_cells,52288
+ipc_950_eco,timed_endpoints,59082
+ipc_950_eco,wire_length_um,440517
 ipc_eco,bench_notify_cycles,2
 ipc_eco,bench_quarter_notify_cycles,8
 ipc_eco,bench_window_end_ns,13057.7
