@@ -5,8 +5,9 @@ The block ``ipc`` goes to the processor top as a hard macro of 191.97 x
 120.69 um, signed off at its own level and released as version 1.0 (run
 record *Sign-off from a clean checkout*), as version 1.1, which adds one
 register (Release 1.1 below), as version 1.2, which cuts its leakage by
-threshold swaps on the 1.1 layout (Release 1.2 below), and as version 1.3, a
-950 MHz grade of the 1.1 function in the same place (Release 1.3 below). These notes give what
+threshold swaps on the 1.1 layout (Release 1.2 below), as version 1.3, a
+950 MHz grade of the 1.1 function in the same place (Release 1.3 below), and
+as version 1.4, that grade with a timing ECO (Release 1.4 below). These notes give what
 the top needs to place, route, time and test it, and what we did not check
 here.
 
@@ -474,9 +475,61 @@ and ``tck`` keep more than 9.8 ns.
 Everything after the 2.0 section holds for every release, with the 1.1
 files under ``build/eco`` and ``views/1.1/``, the 1.2 files under
 ``build/pwr`` and ``views/1.2/``, the 1.3 files under ``build/ipc_950`` and
-``views/1.3/``, and the 2.0 files under ``build/ipc_16k`` and ``views/2.0/``,
-in place of the 1.0 ones. For 1.3, read 1.052 ns wherever the core clock's
+``views/1.3/``, the 1.4 files under ``build/ipc_950_eco`` and ``views/1.4/``,
+and the 2.0 files under ``build/ipc_16k`` and ``views/2.0/``,
+in place of the 1.0 ones. For 1.3 and 1.4, read 1.052 ns wherever the core clock's
 period is given. For 2.0, the section below replaces the figures it gives.
+
+Release 1.4: timing ECO of the 950 MHz grade
+--------------------------------------------
+
+Release 1.4 is the 1.3 layout with a timing ECO (run record *Release 1.4*),
+and takes 1.3's place at the top with nothing changed but its timing models:
+
+* The ports, pins, pin order, outline, grid and bump feed points are 1.3's.
+  The 1.4 abstract (``views/1.4/ipc.lef``) is byte for byte 1.3's, and the
+  abstract check passes on 1.4's GDS.
+* The constraints, clocks and budgets are 1.3's, at 1.052 ns.
+* The timing models (``views/1.4/ipc_ss.lib``, ``ipc_ff.lib``) change, since
+  the head and skid registers of the thread management port are clocked
+  about 25 ps earlier at SS and ``tm_req_data`` reaches them through fewer
+  hold buffers.
+
+``make grade-eco-views`` writes the views under ``build/ipc_950_eco``, ``make
+grade-eco-release-views`` releases them into ``views/1.4/``, and ``make
+grade-eco-views-compare`` prints the port timing of both releases. Every
+figure of the table in Release 1.3 above moves by 0.3 ps or less, but one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - 1.3 at SS (ps)
+     - 1.4 at SS (ps)
+     - 1.3 at FF (ps)
+     - 1.4 at FF (ps)
+     - Budget (ps)
+   * - thread management
+     - input, setup
+     - -29.4
+     - -42.7
+     - -35.3
+     - -35.0
+     - 765
+
+The worst input setup time at the clock pin falls by 13.3 ps at SS, because
+the earlier-clocked registers capture sooner; sign-off times the budgets
+from the mean arrival, and ``tm_req_data`` keeps +34.3 ps of setup in the
+block. Hold of ``tm_req_data`` into those registers is +14.8 ps or more at
+FF in 1.4, against +20.8 ps in 1.3, and the scan hops out of them hold at
++11.5 ps or more. A top that times the block flat should expect those hold
+figures to read a few ps lower than the block's own sign-off.
+
+Sign-off's power of the workload at TT is 33.48 mW (1.3: 33.49 mW), and
+the static drop 2.27% on VDD and 1.91% on VSS, as in 1.3. The
+synchronizers into ``clk`` leave 880.7 ps or more to resolve at SS in
+``func`` and ``mbist`` (1.3: 880.8 ps).
 
 Release 2.0: the 16,384-source derivative
 -----------------------------------------

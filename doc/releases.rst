@@ -1,12 +1,12 @@
 Release notes
 =============
 
-``ipc`` has five releases. Release 1.0 is the frozen design. Release 1.1
+``ipc`` has six releases. Release 1.0 is the frozen design. Release 1.1
 adds one register by a functional ECO on the 1.0 routed layout, release 1.2
 cuts the standard-cell leakage by threshold swaps on the 1.1 routed layout,
 release 1.3 is a 950 MHz grade of the 1.1 function in the same place at the
-top, and release 2.0 is a derivative with 16,384 sources in an outline of
-its own. The figures of every release against the targets
+top, release 1.4 is that grade with a timing ECO on its routed layout, and
+release 2.0 is a derivative with 16,384 sources in an outline of its own. The figures of every release against the targets
 are tabled in the README, and its open list holds the weaknesses of each.
 
 Release 1.0
@@ -319,6 +319,85 @@ The 1.3 layout (``make grade-picture``). The macro row, pins and grid are
 those of 1.0; the thread rings (blue) fill the north, the port's logic
 (pink) stands at the north pins.
 
+Release 1.4: timing ECO of the 950 MHz grade
+--------------------------------------------
+
+Release 1.4, ``ipc_950_eco``, is the 1.3 routed layout with a scripted
+timing ECO. 1.3 kept +7.7 ps of setup slack at SS, under the +10 ps floor
+that the grade was to keep, on ``tm_req_data`` into the port's head and skid
+registers, whose legs carried more hold buffers than their hold needed. The
+stage (*Release 1.4: plan of the timing ECO of the 950 MHz grade*, run
+record *Release 1.4*) takes out the delay buffer in front of five port gate
+copies whose registers the extracted wires clock late, takes 83 hold buffers
+off those legs while each keeps +15 ps of hold at FF, and puts one hold
+buffer beside each of the 14 scan hops that the earlier clock took under
++12 ps. No placed cell moves, only the 199 changed nets are routed again,
+and fill is put back. The sources, constraints, ports, pins, outline and
+abstract are 1.3's; the top takes 1.4's timing models in place of 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - 1.3
+     - 1.4
+   * - setup slack, SS, ``func`` and ``mbist``
+     - at least +10 ps (aim +15 ps)
+     - +7.7 ps, 18 ends under +15 ps
+     - +19.3 ps, none under +15 ps
+   * - hold slack, FF
+     - at least +10 ps
+     - +10.4 ps
+     - +10.4 ps
+   * - cells added, removed, resized, moved; nets rerouted
+     - at most the estimate and a tenth (15, 96, 0, 0; 226)
+     - 
+     - 14, 88, 0, 0; 199
+   * - static IR drop
+     - 2.4%
+     - 2.27% (VDD), 1.91% (VSS)
+     - 2.27% (VDD), 1.91% (VSS)
+   * - power ratios, TT and SS
+     - at most 15% and 40%
+     - 8.1%, 33.2%; 14.3%, 37.5%
+     - 7.8%, 33.0%; 14.0%, 37.3%
+   * - standard-cell leakage at SS, full load
+     - under 0.27 mW
+     - 0.198 mW
+     - 0.197 mW
+   * - SLVT cells, gating, idle SRAM enables
+     - 0%, at least 90%, never
+     - 0.0%, 99.1%, none
+     - 0.0%, 99.1%, none
+   * - scan, four-state
+     - every chain, no unknown control output
+     - 16 of 16, 11 of 11
+     - 16 of 16, 11 of 11
+   * - synchronizer stages
+     - LVT, resolution time reported
+     - 63 of 63 LVT, 881 ps or more into ``clk``
+     - 63 of 63 LVT, 880.7 ps or more into ``clk`` in ``func`` and ``mbist``
+
+Release 1.4 is the layout of commit ``728ae0e``, which also holds its
+record. A clean checkout of it ran ``make signoff SIGNOFF_FLAGS=--release``
+in one make (2 h 51 min on 15 cores): ``SIGNOFF PASS`` for ``ipc_950``,
+``ipc_950_eco`` (31 passed), ``ipc``, ``ipc_eco``, ``ipc_pwr`` and
+``ipc_16k``, each holding its recorded figures, with every project check,
+views bad case and abstract check after each (run record *Release 1.4*,
+Release run). The figures above come from that run and the checks on its
+netlist, which repeated those of the recording sign-off. Sign-off's second mutant draw on the
+grade's sources catches 25 of 30, one under its bar; the idle clock-gate
+check and a new gate-reset check refuse two of its survivors, and the other
+four change nothing that the ports or stated figures show.
+
+.. image:: layout_1_4.png
+   :width: 600
+
+The 1.4 layout (``make grade-eco-picture``): the cells that the ECO took
+out ringed in blue, at the north pins and beside the port gates, and its
+new hold buffers ringed in red.
+
 Release 2.0: the 16,384-source derivative
 -----------------------------------------
 
@@ -430,7 +509,8 @@ The figures above are from the release run of a clean checkout of
 on the derivative's netlist, which ran in a second make of the derivative
 alone at ``fb9a6ea`` after the first stopped at its four-state check (run
 record *Release 2.0: closure*, Release run). They equal those of the
-recording sign-off, ``signoff run signoff/ipc_16k.toml --record``.
+recording sign-off, ``signoff run signoff/ipc_16k.toml --record``. The
+release run of ``728ae0e`` repeated them, with every check, in one make.
 
 .. image:: layout_2_0.png
    :width: 600
@@ -445,6 +525,24 @@ grey is logic without a unit name, buffers and the clock tree.
 
 What each release closed
 ------------------------
+
+Release 1.4:
+
+- The grade's setup floor: +19.3 ps at SS in ``func`` and ``mbist``, from
+  +7.7 ps in 1.3, with no endpoint under +15 ps, by a scripted timing ECO
+  on the 1.3 routed layout with its plan, estimate and review (*Design
+  review*, Review of the 950 MHz grade's timing ECO, G1 to G12).
+- The trace of the class: no hold buffer stood between a pin and its fork,
+  the legs' hold buffers were over what their hold needed, and the layout
+  tool's hold repair pads ends that meet hold narrowly. The 1.4 stage adds
+  its own hold buffers.
+- Sign-off's second mutant draw on the grade, with the idle clock-gate
+  check and a gate-reset check on the grade's RTL, which refuse two of its
+  survivors.
+- The 1.4 views in ``views/1.4/``; the abstract is 1.3's.
+- One make that rebuilds and signs off every release and runs every check
+  to the end: the release run of ``728ae0e``. The release run of 2.0 had
+  needed a second make for the derivative's checks.
 
 Release 2.0:
 
@@ -510,26 +608,27 @@ Open items and weaknesses
 
 These are the items that the README's open list names, in full.
 
-- The 950 MHz grade keeps +7.7 ps of setup slack at SS in ``func`` and
-  ``mbist``, 2.3 ps under the +10 ps floor that it was to keep. The worst
-  paths are ``tm_req_data`` into the port's head and skid registers, which
-  the port-register skew (33.2 ps of 52.6 ps at SS) leaves little room to
-  clock later. The router's timer read +7.6 ps on the same layout, after
-  repair had aimed at 12 ps (run record *Release 1.3*). The derivative's
-  trace found the cause on this class of path: the worst 1.3 path,
-  ``tm_req_data[51]`` into ``head[24]``, carries three hold buffers (123 ps
-  of its 208 ps from the pin), put there by hold repair on global routes for
-  port registers whose clock copies hang behind delay buffers set on
-  placement estimates (run record *Release 2.0: closure*, Trace). Release
-  1.3 was not changed.
-- The grade's hold slack at FF is +10.4 ps, and its drop 2.27% against
-  2.4%, with 1.0's grid and the scaled SRAM power (an estimate).
+- Release 1.3 keeps +7.7 ps of setup slack at SS, 2.3 ps under the +10 ps
+  floor that the grade was to keep, and stays buildable and unchanged.
+  Release 1.4, its timing ECO, has +19.3 ps on the same layout (run record
+  *Release 1.4*). The derivative's trace had put three hold buffers of
+  ``tm_req_data[51]`` on the pin side of the fork into ``head[24]``; read
+  again on the 1.3 layout, they stand on the skid leg, and the worst path
+  is ``tm_req_data[56]`` into ``head[28]``.
+- The grade's hold slack at FF is +10.4 ps in 1.3 and 1.4, and its drop
+  2.27% against 2.4%, with 1.0's grid and the scaled SRAM power (an estimate).
 - The grade's four-state check runs its harness clock at 1.176 ns (a netlist
   run with no delays), and no failure rate is computed for its synchronizers,
   since the kit gives no resolution time constant.
-- The grade's mutants were drawn once (default draw: 100%, control logic
-  85%, three control survivors in the queue writer and a ring's update); the
-  second draw was not run on the patched sources.
+- The grade's second mutant draw (``--seed 2``) catches 25 of 30 over all
+  modules, one under its bar, and 19 of 20 in control logic. Survivors 2 and
+  23 are refused by the gate-reset and idle clock-gate checks, which the
+  draw does not count; 3, 8, 24 and 105 change nothing that the ports or
+  stated figures show, and no test refuses them (run record *Release 1.4*).
+- In 1.4, three scan hops out of the head and skid registers hold at +11.5
+  to +12.2 ps at FF, which the stage's timer read 1.6 ps higher, and the
+  legs of ``tm_req_data`` hold at +14.8 ps or more; a top that times the
+  block flat reads hold a few ps worse (*Integration notes*, Release 1.4).
 - SRAM timing, power and drop rest on typical-only views and the stated SRAM
   power, and are estimates. The drop counts the typical views' power and the
   stated power together, so it is pessimistic by the first.
@@ -584,13 +683,6 @@ These are the items that the README's open list names, in full.
   the original gates, beside the clock pin, 130 um from the copies; only
   their delay buffers are set on extracted wires. The final netlist holds
   3,184 hold buffers, 1,968 of them on scan shift paths alone.
-- 2.0's idle clock-gate check runs on the RTL only, and leaves out the TAP's
-  data gate, whose enable is undefined until ``tck`` has run.
-- The release run of ``852c393`` rebuilt and signed off all five releases
-  and ran every check of the first four, but stopped at the derivative's
-  four-state check: the derivative's sign-off target did not make the
-  check's harness, which the development build folder had kept. The
-  derivative's sign-off and every check after it passed in a second make
-  at ``fb9a6ea``, which adds that prerequisite, on the same layout (run
-  record *Release 2.0: closure*, Release run). No single make has yet run
-  all five releases and every check to the end.
+- The idle clock-gate checks of 2.0 and of the grade run on the RTL only,
+  and leave out the TAP's data gate, whose enable is undefined until
+  ``tck`` has run.

@@ -242,3 +242,35 @@ typical-only views with a 10% derate, so every slack here is an estimate.
      - 
      - 0
      - 8236, 8514, 8544, 8544 and 8253 (sign-off's, without fill and taps)
+   * - `Release 1.4, run 1: timing ECO of the grade on the 1.3 layout <grade_eco_record.rst>`_
+     - stopped by the stage's own check: a hold buffer on out_data[53] took its setup to +2.3 ps (stage's timer)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - `Release 1.4, run 2 <grade_eco_record.rst>`_
+     - ECO stage passed its checks; whole sign-off failed frozen on the five rehung port gate copies, then listed
+     - +8.2 (stage, reset outputs), +30.4 on the legs (stage); +19.3 (sign-off)
+     - 0
+     - +10.6 (stage), +10.4 (sign-off, FF)
+     - 
+     - 0
+     - 8228 (sign-off's, without fill and taps)
+   * - `Release 1.4: recording sign-off <grade_eco_record.rst>`_
+     - signed off with --record; 30 groups passed, record failed on its pending row, which was then taken out
+     - +19.3 (sign-off)
+     - 0
+     - +10.4 (sign-off, FF)
+     - 
+     - 0
+     - 8228 (sign-off's, without fill and taps)
+   * - `Release run of all six releases, clean checkout of 728ae0e <grade_eco_record.rst>`_
+     - release sign-off PASS of 1.3, 1.4, 1.0, 1.1, 1.2 and 2.0 with every project check, views bad case and abstract check after each, in one make, exit 0, 2 h 51 min on 15 cores
+     - +7.7, +19.3, +35.1, +35.1, +15.0 and +71.0 (sign-off)
+     - 0
+     - +10.4, +10.4, +9.7, +9.7, +10.2 and +9.55 (sign-off, FF)
+     - 
+     - 0
+     - 8236, 8228, 8514, 8544, 8544 and 8253 (sign-off's, without fill and taps)
