@@ -1456,9 +1456,11 @@ Clocks and resets
      - at least four ``clk`` cycles
      - every core flop is reset, the ready outputs fall at once, and a memory
        request or management response not yet taken is withdrawn
-     - the epoch bit changes, the block writes every word of the event-state,
-       tag, descriptor and backlog SRAMs (256 cycles), and the ready outputs
-       stay low and APB accesses end with ``apb_slverr`` until ``STATUS[0]``
+     - once ``rst_n`` has been high over three ``clk`` edges, the epoch bit
+       changes, the block writes every word of the event-state, tag,
+       descriptor and backlog SRAMs (256 cycles), and the ready outputs stay
+       low and APB accesses end with ``apb_slverr`` until ``STATUS[0]`` is
+       set, and so do those that start within two ``pclk`` cycles after it
        is set
    * - ``presetn``
      - at least two ``pclk`` cycles
@@ -1469,7 +1471,8 @@ Clocks and resets
      - ``tap_tdo`` is low and any BIST request is withdrawn, while a BIST run
        in the core goes on
      - the TAP flops are reset on the first two ``tck`` edges, which leave
-       it in Test-Logic-Reset with ``IDCODE`` selected
+       it in Test-Logic-Reset with ``IDCODE`` selected whatever TMS holds;
+       the third edge follows TMS
 
 The domains may be reset in any order, and each alone. Memory must answer or
 drop every request from before a core reset before the next core reset is
@@ -1480,10 +1483,10 @@ BIST.
 Test access port and BIST
 -------------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
-boundary scan. TDI and TMS are sampled on the rising edge of ``tck``, and TDO
-changes on the falling edge. Data registers shift least significant bit
-first.
+The TAP follows IEEE 1149.1, apart from its reset (Clocks and resets), with a
+4-bit instruction register and no boundary scan. TDI and TMS are sampled on
+the rising edge of ``tck``, and TDO changes on the falling edge. Data
+registers shift least significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -1500,8 +1503,8 @@ first.
      - 1 bit: 1 requests a BIST run, 0 withdraws the request
    * - ``BIST_STATUS``
      - 1001
-     - 16 bits: ``[0]`` done, ``[1]`` pass, ``[2]`` refused, ``[3]`` running,
-       ``[13:4]`` one fail flag for each SRAM
+     - 16 bits: ``[0]`` done, ``[1]`` pass, ``[2]`` refused (done stays
+       clear), ``[3]`` running, ``[13:4]`` one fail flag for each SRAM
    * - ``BYPASS``
      - 1111 and every other code
      - 1 bit
@@ -1511,11 +1514,12 @@ A BIST run goes as follows:
 1. Reset the TAP with ``trst_n`` and ``tck`` running, or with five ``tck``
    cycles at TMS high. The core must be out of reset, initialized and idle.
 2. Load ``BIST_CTRL`` and update it with 1.
-3. Load ``BIST_STATUS`` and read it until bit 0 is set. A request that meets
-   any notification, management request, fill, queue write or presentation in
-   progress is refused (bit 2) and does not run.
-4. Update ``BIST_CTRL`` with 0, and reset the core before it is used again,
-   because March C- overwrites every SRAM.
+3. Load ``BIST_STATUS`` and read it until bit 0 or bit 2 is set. A request
+   that meets any notification, management request, fill, queue write or
+   presentation in progress is refused (bit 2) and does not run.
+4. Update ``BIST_CTRL`` with 0, since a request still held starts another
+   run after the core's initialization. Then reset the core before it is
+   used again, because March C- overwrites every SRAM.
 
 The run takes about 2,600 ``clk`` cycles. A pass reads ``0x0003`` (done and
 pass, no fail flag). A failing SRAM sets its flag and clears pass. The flags

@@ -225,6 +225,9 @@ Word 0 is at the lower address.
    * - 0
      - ``[63]``
      - enable
+   * - 0
+     - other
+     - reserved
    * - 1
      - ``[8:0]``
      - target: VP number for OS and user levels, thread number for the
@@ -271,8 +274,17 @@ The block caches 128 descriptors, direct-mapped on ``Q[6:0]``. Word 0 of a
 cached descriptor is written back to memory when it is evicted or synced by
 ``DESC_SYNC``. Word 1 is never written. A descriptor is read again from
 memory only after every write-back of that descriptor has been acknowledged,
-so a refill can never return an index older than the one written back.
-Software must sync a descriptor before it reads or changes it in memory.
+so after a write-back that memory acknowledges without an error a refill can
+never return an index older than the one written back. A write-back answered
+with an error is counted in ``CNT_MEM_ERR`` and not repeated, and
+``DESC_SYNC`` still completes without ``apb_slverr``. Memory then keeps the
+older word 0, so software must rebuild that queue. Software must sync a
+descriptor before it reads or changes it in memory.
+
+A descriptor read answered with an error drops the waiting event, which is
+counted in ``CNT_MEM_ERR`` once for each failing word and not in
+``CNT_DROP``, and the descriptor is not cached but read again for the next
+event.
 
 Presentation
 ------------
@@ -359,9 +371,11 @@ Thread management port
    * - ``[63:60]``, ``[57:56]``, ``[54:48]``, ``[47:40]``
      - operation, ring, thread and identifier of the request
    * - ``[32]``
-     - error: the request changed nothing
+     - error: the request was refused (cases below)
    * - ``[31:0]``
      - result, by operation (below)
+   * - other
+     - zero
 
 .. list-table:: Operations
    :header-rows: 1
@@ -373,7 +387,7 @@ Thread management port
      - if the most favored pending priority ``p`` is below the current
        priority, clears bit ``p`` and sets the current priority to ``p``;
        otherwise nothing changes
-     - ``[3:0]`` ``p``, or 15 when nothing was taken
+     - ``[3:0]`` ``p``, or 15 when nothing was taken, without the error bit
    * - set priority
      - sets the current priority
      - ``[3:0]`` the previous current priority
@@ -398,9 +412,12 @@ a ring that holds none.
 Acknowledge, set priority and read take effect at the edge after the request
 is registered at the port, that is one cycle after the transfer edge, and the
 exception line follows on that same edge. A request that waits behind earlier
-ones takes effect one cycle after it reaches the head. A push or a pull waits
-until every event that has passed the compare has finished, blocks new
-presentations while it works, and takes a few cycles.
+ones takes effect once the port has room for its response, and at the latest
+on the edge at which ``tm_rsp_valid`` presents that response. A push or a pull
+waits until every event that has passed the compare has finished, and blocks
+new presentations from then until its response has been registered. This
+takes a few cycles, and lasts while two earlier responses wait for
+``tm_rsp_ready``.
 
 Memory port
 -----------
@@ -455,10 +472,10 @@ keeps at most one request outstanding for each tag.
      - index: the completion entry (0 to 23) for a queue write, the word (0
        or 1) for a descriptor read, else 0
 
-The epoch bit changes at every release of the core reset. A response whose
-epoch is not the current one is accepted, dropped and counted in
-``CNT_STALE``, so no response to a request from before a reset can release a
-new event. A response whose tag names nothing outstanding is dropped and
+The epoch bit changes at every release of the core reset (see Reset). A
+response whose epoch is not the current one, whatever its error bit, is
+accepted, dropped and counted in ``CNT_STALE``, so no response to a request
+from before a reset can release a new event. A response whose tag names nothing outstanding is dropped and
 counted in ``CNT_MEM_ERR``. A write acknowledge with the error bit set drops
 its event (counted in ``CNT_MEM_ERR``). Up to 24 queue writes, one assignment
 read, two descriptor reads and one descriptor write-back can be outstanding.
@@ -467,14 +484,16 @@ APB registers
 -------------
 
 APB accesses are served by the core-domain register file through a
-handshake, so every access has wait states. With ``clk`` and ``pclk`` at their
-nominal periods, an access to a register has exactly three wait states. The
-first access after ``presetn`` is released also waits for the APB reset
-synchronizer and the reset handshake with the core, so it has three to six
-wait states. A write to a command register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``,
-``ES_FILL``, ``DESC_SYNC``) waits in addition until the command has been
-carried out at the core, which for ``DESC_SYNC`` includes the write-back's
-acknowledge from memory. Offsets not listed, and writes to read-only registers, complete with
+handshake, so every access that the core serves has wait states. With
+``clk`` and ``pclk`` at their nominal periods, each of them, to a listed
+offset or not, has exactly three. The first access after ``presetn`` is
+released also waits for the APB reset synchronizer and the reset handshake
+with the core, so it has three to six wait states. A write to a command
+register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``, ``ES_FILL``,
+``DESC_SYNC``) waits in addition until the command has been carried out at
+the core (below). An access refused for a core reset or initialization
+(see Reset) completes at once, with ``apb_slverr`` and no wait state.
+Offsets not listed, and writes to read-only registers, complete with
 ``apb_slverr`` and change nothing. Reads of command registers return 0.
 Offset 0x05C is listed from release 1.1 on: in release 1.0 an access to it
 completes with ``apb_slverr``, and in release 1.1 it is ``CNT_DROP_THREAD``
@@ -557,7 +576,8 @@ each register.
    * - 0x040
      - ``CNT_NOTIFY``
      - RO, write clears
-     - notifications accepted
+     - notifications taken by the intake, which can be up to two behind those
+       transferred
      - 1.0
    * - 0x044
      - ``CNT_EOI_ERR``
@@ -611,14 +631,18 @@ software written for release 1.0 reads the same ``CNT_DROP`` from release 1.1.
 A write of a command register completes
 only when the command has been carried out: ``SRC_STATE``, ``SRC_QUERY``,
 ``ASN_INVAL`` and ``ES_FILL`` once the intake has done them, and
-``DESC_SYNC`` once the write-back has been acknowledged (at once if the
-descriptor was not cached or not modified).
+``DESC_SYNC`` once every write-back of that descriptor has been acknowledged
+and no read of it is in flight (at once if none is, and the descriptor was
+not cached or not modified).
 
 Test access port
 ----------------
 
 An IEEE 1149.1 test access port with a 4-bit instruction register (capture
-value ``0001``), without boundary scan.
+value ``0001``), without boundary scan. It differs from IEEE 1149.1 in one
+point: after ``trst_n`` rises, the first two ``tck`` edges reset the TAP and
+leave it in Test-Logic-Reset whatever TMS holds, and the third edge follows
+TMS.
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +660,8 @@ value ``0001``), without boundary scan.
        request
    * - ``BIST_STATUS``
      - 1001
-     - 16 bits: ``[0]`` done, ``[1]`` pass, ``[2]`` refused, ``[3]`` running,
-       ``[13:4]`` fail flag of each SRAM
+     - 16 bits: ``[0]`` done, ``[1]`` pass, ``[2]`` refused (done stays
+       clear), ``[3]`` running, ``[13:4]`` fail flag of each SRAM
    * - ``BYPASS``
      - 1111, and every other code
      - 1 bit
@@ -647,7 +671,9 @@ The fail flags are in the order ``u_asn_data0`` to ``u_asn_data3``,
 4 up. The BIST runs March C- on all ten SRAMs at the core clock. A request is
 refused (status bit 2) unless the core is drained: no notification,
 management request, fill, queue write or presentation in progress. A BIST run
-overwrites every SRAM, so the core must be reset before it is used again.
+overwrites every SRAM, so the core must be reset before it is used again,
+with the request withdrawn first, since a request still held starts another
+run after the initialization.
 A request reaches the core only once the test access port's reset has been
 released and its flops have been reset by ``tck`` edges, so a test access port
 that is never clocked can never start the BIST.
@@ -666,12 +692,15 @@ synchronizer in its own clock domain.
   assignment-tag, descriptor and backlog SRAMs (every source off, every
   assignment and descriptor invalid, every backlog empty), which takes 256
   cycles. The ready outputs stay low until this initialization is done
-  (``STATUS[0]``), and APB accesses until then complete with ``apb_slverr``. Software then sets the base
-  registers and the source states. The memory side's agent is reset with the
-  block, and responses still in flight are dropped by the epoch. The epoch is
-  one bit, so it tells only one generation of requests apart: memory must
-  answer or drop every request from before a core reset before the next core
-  reset is released. Writes that memory accepted before a reset can still land
+  (``STATUS[0]``), and APB accesses until then complete with ``apb_slverr``,
+  and so do those that start within two ``pclk`` cycles after the ready
+  outputs rise. A release of ``rst_n`` for fewer than three ``clk`` edges
+  does not reach the core and does not change the epoch. Software then sets
+  the base registers and the source states. The memory side's agent is reset
+  with the block, and responses still in flight are dropped by the epoch. The
+  epoch is one bit, so it tells only one generation of requests apart: memory
+  must answer or drop every request from before a core reset before the next
+  core reset is released. Writes that memory accepted before a reset can still land
   after it, so software must rebuild descriptors and queues in memory only
   once they have landed.
 * APB reset (``presetn``). ``apb_ready`` is low while it is asserted. The core
@@ -679,9 +708,7 @@ synchronizer in its own clock domain.
   access is repeated or invented after release.
 * Core reset while APB is running. An APB access that the reset interrupts
   completes with ``apb_slverr``. Whether its write took effect before the
-  reset is not defined. Accesses during the core reset and until
-  initialization is done complete with ``apb_slverr``. No access is repeated
-  or invented after release.
+  reset is not defined. No access is repeated or invented after release.
 * Test access port reset (``trst_n``). The TAP controller goes to
   Test-Logic-Reset once ``tck`` runs, and any BIST request is withdrawn. A
   BIST run in progress in the core continues.
