@@ -1460,8 +1460,8 @@ Clocks and resets
        changes, the block writes every word of the event-state, tag,
        descriptor and backlog SRAMs (256 cycles), and the ready outputs stay
        low and APB accesses end with ``apb_slverr`` until ``STATUS[0]`` is
-       set, and so do those that start within two ``pclk`` cycles after it
-       is set
+       set, and so do those whose setup phase begins within one ``pclk``
+       cycle after the ready outputs rise
    * - ``presetn``
      - at least two ``pclk`` cycles
      - ``apb_ready`` is low, and the core side is not reset

@@ -492,7 +492,7 @@ with the core, so it has three to six wait states. A write to a command
 register (``SRC_STATE``, ``SRC_QUERY``, ``ASN_INVAL``, ``ES_FILL``,
 ``DESC_SYNC``) waits in addition until the command has been carried out at
 the core (below). An access refused for a core reset or initialization
-(see Reset) completes at once, with ``apb_slverr`` and no wait state.
+(see Reset) completes with ``apb_slverr`` after at most two wait states.
 Offsets not listed, and writes to read-only registers, complete with
 ``apb_slverr`` and change nothing. Reads of command registers return 0.
 Offset 0x05C is listed from release 1.1 on: in release 1.0 an access to it
@@ -693,8 +693,8 @@ synchronizer in its own clock domain.
   assignment and descriptor invalid, every backlog empty), which takes 256
   cycles. The ready outputs stay low until this initialization is done
   (``STATUS[0]``), and APB accesses until then complete with ``apb_slverr``,
-  and so do those that start within two ``pclk`` cycles after the ready
-  outputs rise. A release of ``rst_n`` for fewer than three ``clk`` edges
+  and so do those whose setup phase begins within one ``pclk`` cycle after
+  the ready outputs rise. A release of ``rst_n`` for fewer than three ``clk`` edges
   does not reach the core and does not change the epoch. Software then sets
   the base registers and the source states. The memory side's agent is reset
   with the block, and responses still in flight are dropped by the epoch. The
